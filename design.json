@@ -1,0 +1,90 @@
+{
+  "top": "nls_top",
+  "files": [
+    "rtl/nls_pkg.sv",
+    "rtl/nls_ahb.sv",
+    "rtl/nls_capture.sv",
+    "rtl/nls_clkrst.sv",
+    "rtl/nls_clock_gate.sv",
+    "rtl/nls_clock_mux.sv",
+    "rtl/nls_freq_est.sv",
+    "rtl/nls_ingress.sv",
+    "rtl/nls_joint_loop.sv",
+    "rtl/nls_lane_array.sv",
+    "rtl/nls_power_peak.sv",
+    "rtl/nls_reset_sync.sv",
+    "rtl/nls_search.sv",
+    "rtl/nls_sram_128x64.sv",
+    "rtl/nls_sram_256x32.sv",
+    "rtl/nls_sram_256x64.sv",
+    "rtl/nls_sync.sv",
+    "rtl/nls_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.740741,
+      "target_ns": 0.740741
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "nls_tb",
+    "files": [
+      "tb/nls_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nls_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/nls_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,26 @@
+module nls_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  // static select: scan_mode changes only while both clocks are stopped
+  (* dont_touch = "true" *)
+  INVx2_ASAP7_75t_R u_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
+
+endmodule
