@@ -184,7 +184,7 @@ At the end of each round the unit interpolates each enabled peak. With ``Q[w]`` 
 
     den  = 2 (2b - a - c)
     frac = 0                               if den = 0
-    frac = trunc(256 (a - c) / den)        otherwise, within -128..128
+    frac = trunc(256 (c - a) / den)        otherwise, within -128..128
 
 with ``trunc`` toward zero. The observation is the position ``((c_t - 32 + m) mod 8192) * 256 + frac`` modulo ``2^21`` in 1/256 of a sample, the power ``min(b, 2^32 - 1)`` and, for each antenna, the coherent centre values of the root slot (``c0``) and of reference 3 (``c1``). Observations go to D4 in order of peak, one a D4 cycle, the last one marked.
 

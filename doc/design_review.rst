@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The divided-clock ports had neither their clock nor its phase at the boundary. A front end on the other D2 parity launches 740.74 ps late and keeps 106 ps of an 847 ps input budget, and a timing controller that samples one to three CORE cycles after the block's D4 edge catches ``corr_word`` while it settles.
+     - high
+     - Forwarded clocks ``clk_d2_out`` (west) and ``clk_d4_out`` (east) as generated clocks on the ports, with the ingress and correction budgets counted from them.
+     - Constraints of both modes; sign-off timing at SS and FF; the testbench drives ingress from ``clk_d2_out`` and samples the correction on ``clk_d4_out``.
+   * - R2
+     - Divider gates closed during the CORE reset left every D2 and D4 register with a synchronous reset uncleared, so ``corr_valid`` stayed at 1 through a reset and was unknown through the first one.
+     - high
+     - The dividers run at their rates for 24 CORE cycles into a reset, long enough for the D4 reset to act, and only then stop (see S1). The D2 and D4 reset synchronizers take the CORE reset.
+     - Testbench: ``rst_n`` alone in mid-traffic, ``corr_valid`` low within 16 CORE cycles; divider run; four-state simulation with no control output unknown after reset.
+   * - R3
+     - ``hresetn`` released through a two-stage synchronizer kept the slave in reset for the first transfer after the release, which then completed OKAY and wrote nothing.
+     - medium
+     - ``hresetn`` is AHB's synchronously released bus reset, timed with the AHB input budget and used directly.
+     - Testbench: a write and a read in the first HCLK cycle after the release.
+   * - R4
+     - A reset of one side in mid-handshake cleared the held data while the other side was loading it, so a read returned 0 with OKAY and a write could store a mixed word.
+     - medium
+     - Held-data registers have no reset. A transfer during which the other side's reset is seen ends with ERROR, and the interface specification gives the outcome in each phase of the handshake (see S5).
+     - Testbench: each reset alone in each cycle of a configuration write, a reference write and a result read.
+   * - R5
+     - Toggle synchronizers for interrupt events raised a false ``ahb_irq`` after a reset of either side alone, depending on the number of past events.
+     - medium
+     - Interrupt causes are sticky levels in the CORE domain, cleared by write-one-to-clear through the handshake and synchronized as levels.
+     - Testbench: events, then each reset alone, with no interrupt raised.
+   * - R6
+     - The kit's models of ``fakeram_256x64`` and ``fakeram7_256x32`` OR each write into the old word and drive X while disabled, so the second lap of a capture buffer and every power update read wrong.
+     - medium
+     - The project's own models of all three macros, named as their models in sign-off.
+     - Testbench case ``wrap`` (a search across the wrap point after one lap); power sums over two tracking rounds; sign-off macros check of the model pins.
+   * - R7
+     - The plan gave one sample-buffer word every 8 decimated samples, against four samples a word.
+     - medium
+     - One word every 4 decimated samples (every 32 input samples, about every 703 D2 cycles at the nominal rate).
+     - Testbench: write pointers after a capture; case ``wrap``.
+   * - R8
+     - With one feed point a bump on a 50 um pitch, the block's 1.9 W/mm2 reads about 3% static drop against 2%.
+     - high
+     - Feed points under each bump's 16 x 16 um footprint of M9 straps, strap widths sized by analysis, power memories in two clusters.
+     - Sign-off ``ir`` with those sources; the bump assumption in the integration notes. Not yet run.
+   * - R9
+     - Flipping every macro of a stream group put the far row's clock and control pins 84 um from the channel mouth: about 115 ps of clock-pin slew against 60 ps, 30 ps of near-far skew, and no tapped rows in an 8 um channel for hold buffers.
+     - medium
+     - Only the row nearest the band is flipped, so the control pins of both rows meet at the group's middle. Selects, hold buffers and the channel clock buffer stand at the mouth.
+     - Floorplan check of orientations; the project's clock slew and skew script at SRAM clock pins; sign-off ``clocks`` and ``electrical``. The scripts run from the first clock tree.
+   * - R10
+     - The 62% was taken over the area outside the keep-out while sign-off's ``utilisation_pct`` divides by the whole core, so the outline and a floorplan check could disagree.
+     - medium
+     - The specification defines utilization over the core outside the keep-out, and the floorplan check prints both figures.
+     - Floorplan check, seen to fail on a wrong outline.
+   * - S1
+     - With both gates held open during ``rst_n``, the forwarded clocks ran at 1.35 GHz into the front end and the timing controller for the whole reset, which neither of them is built for, and no timing check sees it.
+     - high
+     - The dividers keep their rates into a reset and stop with the gates closed after 24 CORE cycles, then restart from phase 0 at the release. The CORE group stays in reset 17 more cycles so the D2 and D4 logic clears on running clocks. The minimum ``rst_n`` is 32 CORE cycles.
+     - Testbench divider run: the rising-to-rising interval of each forwarded clock is never below 2 and 4 CORE periods, across minimum and long resets.
+   * - S2
+     - ``rst_n`` asserted asynchronously reached synchronous-reset registers untimed, so a D4 edge during its propagation could send ``corr_valid`` with a partly cleared word, and the same net could cut a divider pulse short.
+     - high
+     - Both edges of ``rst_n`` are synchronized to CORE, and the domain resets are ordinary timed synchronous signals to every register and gate enable.
+     - Sign-off ``constrained`` and ``slack`` on the reset paths; ``crossings`` for the reset synchronizer.
+   * - S3
+     - LTE and NR captures had no common time origin, so an NR capture started later gave the LTE-to-NR offset an error of the start difference, and a reset between two streams' valids gave a bias that changed from reset to reset.
+     - medium
+     - Each stream's first sample is stamped from one free-running D2 counter, which also fixes its decimation phase, and the joint loop converts the stamp difference into the offset observation.
+     - Testbench case ``track``: NR streams start a known number of D2 cycles late, and the stamps and the loop's offset state follow the model.
+   * - S4
+     - A multicycle exception tied only to the launching register's enable let a faster capturing clock take unsettled data.
+     - medium
+     - No multicycle exception is used between CORE, D2 and D4. Every such path is timed single-cycle at the faster clock, and values for D4 change only at D4 edges.
+     - Sign-off ``exceptions`` (none on these clocks) and ``slack``.
+   * - S5
+     - A reference write that the CORE side had done before the CORE reset reached the HCLK side ended with ERROR, although the word had already been written, against the rule that such a transfer writes nothing.
+     - medium
+     - After an ERROR caused by ``rst_n`` during a reference write, the addressed word holds its old or its new value and must be written again before use. Register writes are undone by the reset itself.
+     - Testbench reset sweep over a reference write; the reference model accepts either value.
