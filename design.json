@@ -3,17 +3,30 @@
   "files": [
     "rtl/nls_pkg.sv",
     "rtl/nls_ahb.sv",
+    "rtl/nls_ahb_regs.sv",
+    "rtl/nls_ahb_slave.sv",
     "rtl/nls_capture.sv",
+    "rtl/nls_capture_group.sv",
     "rtl/nls_clkrst.sv",
     "rtl/nls_clock_gate.sv",
     "rtl/nls_clock_mux.sv",
+    "rtl/nls_freq_cordic.sv",
     "rtl/nls_freq_est.sv",
     "rtl/nls_ingress.sv",
+    "rtl/nls_ingress_cic.sv",
+    "rtl/nls_ingress_stream.sv",
     "rtl/nls_joint_loop.sv",
     "rtl/nls_lane_array.sv",
+    "rtl/nls_lane_cmul.sv",
+    "rtl/nls_lane_feeder.sv",
+    "rtl/nls_lane_mac.sv",
+    "rtl/nls_power_interp.sv",
+    "rtl/nls_power_list.sv",
     "rtl/nls_power_peak.sv",
+    "rtl/nls_power_queue.sv",
     "rtl/nls_reset_sync.sv",
     "rtl/nls_search.sv",
+    "rtl/nls_search_phase.sv",
     "rtl/nls_sram_128x64.sv",
     "rtl/nls_sram_256x32.sv",
     "rtl/nls_sram_256x64.sv",

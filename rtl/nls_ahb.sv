@@ -58,6 +58,9 @@ module nls_ahb
   input  logic [31:0] state_f,
   input  logic [31:0] state_d,
   input  logic [7:0][12:0] track_centre,
+  input  logic [7:0][1:0]  track_root,
+  input  logic [7:0][2:0]  track_bin,
+  input  logic             agc_hold,
   output logic ref_wr_req,
   output logic [7:0] ref_wr_addr,
   output logic [63:0] ref_wr_data,
@@ -69,38 +72,113 @@ module nls_ahb
   input  logic [31:0] result_rd_data
 );
 
-  assign ahb_hreadyout = '0;
-  assign ahb_hrdata = '0;
-  assign ahb_hresp = '0;
-  assign ahb_irq = '0;
-  assign cfg_capture_enable = '0;
-  assign cfg_agc_enable = '0;
-  assign cfg_agc_shift = '0;
-  assign cfg_agc_clip_limit = '0;
-  assign cfg_search_rat = '0;
-  assign cfg_search_n0 = '0;
-  assign cfg_search_count = '0;
-  assign cfg_bin_step = '0;
-  assign cfg_ref_active = '0;
-  assign cfg_track_enable = '0;
-  assign cfg_track_centre = '0;
-  assign cfg_track_root = '0;
-  assign cfg_track_bin = '0;
-  assign cfg_loop_enable = '0;
-  assign cfg_gain_t = '0;
-  assign cfg_gain_f = '0;
-  assign cfg_gain_d = '0;
-  assign cfg_gain_tf = '0;
-  assign cfg_phase_ref = '0;
-  assign cmd_search_start = '0;
-  assign cmd_track_start = '0;
-  assign cmd_track_load = '0;
-  assign cmd_power_clear = '0;
-  assign cmd_loop_reset = '0;
-  assign ref_wr_req = '0;
-  assign ref_wr_addr = '0;
-  assign ref_wr_data = '0;
-  assign result_rd_req = '0;
-  assign result_rd_addr = '0;
+  logic        request;
+  logic [15:2] request_addr;
+  logic        request_write;
+  logic [31:0] request_wdata;
+  logic        acknowledge;
+  logic [31:0] acknowledge_rdata;
+  logic        acknowledge_error;
+  logic        search_busy_held;
+  logic        track_busy_held;
+  logic [2:0]  irq_cause;
+
+  nls_ahb_slave u_slave (
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_mode         (scan_mode),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_irq           (ahb_irq),
+    .request           (request),
+    .request_addr      (request_addr),
+    .request_write     (request_write),
+    .request_wdata     (request_wdata),
+    .acknowledge       (acknowledge),
+    .acknowledge_rdata (acknowledge_rdata),
+    .acknowledge_error (acknowledge_error),
+    .core_reset        (core_reset),
+    .core_search_busy  (search_busy_held),
+    .core_track_busy   (track_busy_held),
+    .core_irq_cause    (irq_cause)
+  );
+
+  nls_ahb_regs u_regs (
+    .clk_core           (clk_core),
+    .core_reset         (core_reset),
+    .d4_strobe          (d4_strobe),
+    .hresetn            (hresetn),
+    .scan_mode          (scan_mode),
+    .request            (request),
+    .request_addr       (request_addr),
+    .request_write      (request_write),
+    .request_wdata      (request_wdata),
+    .acknowledge        (acknowledge),
+    .acknowledge_rdata  (acknowledge_rdata),
+    .acknowledge_error  (acknowledge_error),
+    .search_busy_held   (search_busy_held),
+    .track_busy_held    (track_busy_held),
+    .irq_cause          (irq_cause),
+    .cfg_capture_enable (cfg_capture_enable),
+    .cfg_agc_enable     (cfg_agc_enable),
+    .cfg_agc_shift      (cfg_agc_shift),
+    .cfg_agc_clip_limit (cfg_agc_clip_limit),
+    .cfg_search_rat     (cfg_search_rat),
+    .cfg_search_n0      (cfg_search_n0),
+    .cfg_search_count   (cfg_search_count),
+    .cfg_bin_step       (cfg_bin_step),
+    .cfg_ref_active     (cfg_ref_active),
+    .cfg_track_enable   (cfg_track_enable),
+    .cfg_track_centre   (cfg_track_centre),
+    .cfg_track_root     (cfg_track_root),
+    .cfg_track_bin      (cfg_track_bin),
+    .cfg_loop_enable    (cfg_loop_enable),
+    .cfg_gain_t         (cfg_gain_t),
+    .cfg_gain_f         (cfg_gain_f),
+    .cfg_gain_d         (cfg_gain_d),
+    .cfg_gain_tf        (cfg_gain_tf),
+    .cfg_phase_ref      (cfg_phase_ref),
+    .cmd_search_start   (cmd_search_start),
+    .cmd_track_start    (cmd_track_start),
+    .cmd_track_load     (cmd_track_load),
+    .cmd_power_clear    (cmd_power_clear),
+    .cmd_loop_reset     (cmd_loop_reset),
+    .search_busy        (search_busy),
+    .search_done        (search_done),
+    .track_busy         (track_busy),
+    .track_done         (track_done),
+    .loop_update        (loop_update),
+    .time_base          (time_base),
+    .stream_stamp       (stream_stamp),
+    .stream_running     (stream_running),
+    .write_pointer      (write_pointer),
+    .agc_shift          (agc_shift),
+    .epoch_stamp        (epoch_stamp),
+    .freq_err           (freq_err),
+    .state_t            (state_t),
+    .state_f            (state_f),
+    .state_d            (state_d),
+    .track_centre       (track_centre),
+    .track_root         (track_root),
+    .track_bin          (track_bin),
+    .agc_hold           (agc_hold),
+    .ref_wr_req         (ref_wr_req),
+    .ref_wr_addr        (ref_wr_addr),
+    .ref_wr_data        (ref_wr_data),
+    .ref_wr_ack         (ref_wr_ack),
+    .ref_wr_err         (ref_wr_err),
+    .result_rd_req      (result_rd_req),
+    .result_rd_addr     (result_rd_addr),
+    .result_rd_ack      (result_rd_ack),
+    .result_rd_data     (result_rd_data)
+  );
 
 endmodule
