@@ -259,7 +259,7 @@ Every register here is cleared by the CORE group reset. Fields not named read as
    * - 0x180
      - CORE_STATUS
      - read
-     - [0] search busy, [1] tracking round busy, [2] AGC held
+     - [0] search busy, [1] tracking round busy, [2] AGC held, [12:8] number of correlator lanes (``LANES``)
    * - 0x184
      - TIME_BASE
      - read

@@ -285,11 +285,11 @@ Each memory has a wrapper (``nls_sram_256x64``, ``nls_sram_256x32``, ``nls_sram_
 Size and throughput
 -------------------
 
-The size parameter is ``LANES`` in ``nls_pkg``, accepted from 12 to 28.
+The size parameter is ``LANES`` in ``nls_pkg``, accepted from 12 to 28. It is 17, the value at which the first synthesis of the whole block came nearest 80,000 cells (79,770 cells; 16 lanes gave 77,524, 18 gave 81,011 and 24 gave 89,415). The runs record gives the figures. Software reads the value in CORE_STATUS.
 
-A full search covers 76,800 offsets (20 ms at 3.84 Msps) and 30 hypotheses, so it takes ``76800 / LANES * 30 * 128`` CORE cycles without overhead: 12.29 million at 24 lanes and 24.58 million at 12, against 27.0 million CORE cycles in 20 ms. The testbench's workload searches one block of 384 offsets (1/200 of the period) and reports ``search_block_cycles``. The limits are ``200 * search_block_cycles`` at most 27,000,000 and, scaled to 12 lanes, ``200 * search_block_cycles * LANES / 12`` at most 27,000,000. At 24 lanes the second allows about 67,500 cycles a block against 61,440 without overhead, so the pass overhead must stay under about 10%.
+A full search covers 76,800 offsets (20 ms at 3.84 Msps) and 30 hypotheses, so it takes ``ceil(76800 / LANES) * 30 * 128`` CORE cycles without overhead: 17.35 million at 17 lanes and 24.58 million at 12, against 27.0 million CORE cycles in 20 ms. The testbench's workload searches one block of 384 offsets (1/200 of the period) and reports ``search_block_cycles``. The limits are ``200 * search_block_cycles`` at most 27,000,000 and, scaled to 12 lanes, ``200 * search_block_cycles * LANES / 12`` at most 27,000,000. At 17 lanes the block takes 23 blocks of 17 offsets, 88,320 cycles without overhead, so the second limit leaves 7.9% for pass overhead (95,294 cycles a block at the most).
 
-A tracking round of eight peaks takes ``8 * 4 * ceil(64 / LANES) * 128`` CORE cycles, 12,288 at 24 lanes (9.1 us).
+A tracking round of eight peaks takes ``8 * 4 * ceil(64 / LANES) * 128`` CORE cycles, 16,384 at 17 lanes (12.1 us).
 
 Floorplan
 ---------

@@ -222,14 +222,14 @@ sample 300 of streams 0 and 1 with a frequency offset of one bin step (6),
 root 0 at 110 (bin 2) and root 2 at 200 (bin 1).
 
 Strongest peak: offset %d, hypothesis 8 (antenna 0, root 1, bin 3).
-Ideal search cycles (passes x 128): %d at 24 lanes, %d at 12 lanes.
+Ideal search cycles (passes x 128): %d at %d lanes, %d at 12 lanes.
 The peak list is %s for LANES from 12 to 28.
 
 Peak list (expect_peaks.hex):
 %s
 
 expect_status.hex: STREAM_POINTER 0..3 (write pointer, AGC shift in [19:16]).
-""" % (count, samples, planted, model.search_cycles(384, 24), model.search_cycles(384, 12),
+""" % (count, samples, planted, model.search_cycles(384, lanes), lanes, model.search_cycles(384, 12),
        "the same" if independent else "NOT the same", peak_table(peaks))
     write_case(folder, params, memories, lines, lanes, 0, 1, readme)
     write_hex(folder, "expect_peaks.hex", peaks.result_words(), 8)
@@ -346,7 +346,7 @@ Root 0 and root 1 are planted on the LTE streams, root 2 on the NR streams,
 each with reference 3 added at the same offset, turned by 0.5 rad. The peaks
 lie at LTE offsets %d and %d and NR offset %d. TRACK_CFG places the windows
 of peaks 0 and 4 at +1 and -2 samples from them, so the centres move after
-round 0. Ideal round cycles (passes x 128): %d at 24 lanes, %d at 12 lanes.
+round 0. Ideal round cycles (passes x 128): %d at %d lanes, %d at 12 lanes.
 
 %s
 
@@ -356,7 +356,7 @@ expect_power.hex: RESULT words 0..2047 after round 1. Only the memories of the
 enabled peaks (words 0..511 and 1024..1279) are defined, because the others
 are never written. Their words are given as 0.
 expect_status.hex: STREAM_POINTER 0..3.
-""" % (nr_start, nr_start, true_0, true_1, true_4, model.tracking_round_cycles(3, 24),
+""" % (nr_start, nr_start, true_0, true_1, true_4, model.tracking_round_cycles(3, lanes), lanes,
        model.tracking_round_cycles(3, 12), "\n".join(summary))
     write_case(folder, params, memories, lines, lanes, rounds, 2, readme)
     write_hex(folder, "expect_rounds.hex", round_words, 8)
@@ -416,7 +416,7 @@ wrap, with a frequency offset of 5 (bin 1). Root 0 at sample 50 of the first
 lap is overwritten by the second lap and must not be found.
 
 Strongest peak: offset %d, hypothesis 11 (antenna 0, root 2, bin 1).
-Ideal search cycles (passes x 128): %d at 24 lanes, %d at 12 lanes.
+Ideal search cycles (passes x 128): %d at %d lanes, %d at 12 lanes.
 The peak list is %s for LANES from 12 to 28.
 
 Peak list (expect_peaks.hex):
@@ -425,7 +425,7 @@ Peak list (expect_peaks.hex):
 expect_status.hex: STREAM_POINTER 0..3. The AGC shift of every stream reads as
 the configured 4, because with AGC disabled the shift follows the configuration.
 """ % (samples, samples % model.BUFFER_SAMPLES, offsets, first, planted,
-       model.search_cycles(offsets, 24), model.search_cycles(offsets, 12),
+       model.search_cycles(offsets, lanes), lanes, model.search_cycles(offsets, 12),
        "the same" if independent else "NOT the same", peak_table(peaks))
     write_case(folder, params, memories, lines, lanes, 0, 1, readme)
     write_hex(folder, "expect_peaks.hex", peaks.result_words(), 8)
@@ -439,7 +439,7 @@ CASES = {"workload": workload, "track": track, "wrap": wrap}
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--lanes", type=int, default=24)
+    parser.add_argument("--lanes", type=int, default=17)
     parser.add_argument("--case", choices=sorted(CASES), action="append")
     arguments = parser.parse_args()
     require(LANE_RANGE[0] <= arguments.lanes <= LANE_RANGE[1], "LANES out of range")

@@ -1,4 +1,6 @@
-module nls_ahb_regs (
+module nls_ahb_regs
+  import nls_pkg::*;
+(
   input  logic             clk_core,
   input  logic             core_reset,
   input  logic             d4_strobe,
@@ -186,7 +188,10 @@ module nls_ahb_regs (
     if (page_status) begin
       mapped = request_addr[6:2] <= 5'h18 && request_addr[6:2] != 5'h07;
       case (request_addr[6:2]) inside
-        5'h00: read_word[2:0] = {agc_hold, track_busy_held, search_busy_held};
+        5'h00: begin
+          read_word[2:0] = {agc_hold, track_busy_held, search_busy_held};
+          read_word[12:8] = 5'(LANES);
+        end
         5'h01: read_word = time_base;
         [5'h02:5'h05]: read_word = stream_stamp[request_addr[3:2] - 2'd2];
         5'h06: read_word[3:0] = stream_running;

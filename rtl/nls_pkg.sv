@@ -1,7 +1,7 @@
 package nls_pkg;
 
   // correlator lanes
-  parameter int LANES = 24;
+  parameter int LANES = 17;
 
   // streams: LTE ant 0, LTE ant 1, NR ant 0, NR ant 1
   parameter int STREAMS = 4;
