@@ -1,0 +1,63 @@
+# synthesis: gatesyn
+SYNTH_EXE ?= gatesyn
+
+# place and route: laypnr, under OpenROAD-flow-scripts
+PNR_EXE ?= /usr/local/bin/laypnr
+
+# equivalence: eqcheck
+EQCHECK_EXE ?= eqcheck
+EQCHECK_BUDGET_S ?= 1800
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
+MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+$(BUILD)/synth.v: $(RTL) constraints/nls_func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(SYNTH_EXE) tools/synth.tcl $(BUILD)/synth $(THREADS) $(RTL) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(BUILD)/synth/synth.log
+	cp $(BUILD)/synth/synth.v $@
+
+# cells by unit, from a build that keeps the units apart
+UNITS = nls_clkrst nls_ingress nls_capture nls_lane_array nls_search nls_power_peak nls_freq_est nls_joint_loop nls_ahb
+
+synth-units: $(BUILD)/synth_units/synth_cells.txt
+
+$(BUILD)/synth_units/synth_cells.txt: $(RTL) constraints/nls_func.sdc tools/synth.tcl
+	mkdir -p $(BUILD)/synth_units
+	NLS_UNITS_APART="$(UNITS)" $(SYNTH_EXE) tools/synth.tcl $(BUILD)/synth_units $(THREADS) $(RTL) > $(BUILD)/synth_units/synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/synth_units/synth.log; exit 1)
+	grep -E "FLOW-040" $(BUILD)/synth_units/synth.log
+
+# The check runs in the real folder behind the build link, with its inputs one
+# folder below. Scan outputs leave both sides, and scan_en is held low.
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
+EQCHECK_NETLIST = $(firstword $(wildcard $(BUILD)/placed.v) $(BUILD)/synth.v)
+
+eqcheck: $(BUILD)/synth.v
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(SYNTH_EXE) ref --top nls_top $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
+	python3 tools/drop_output.py $(EQCHECK_NETLIST) scan_out $(EQCHECK_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'nls_top'" \
+	  "verilog_design2_top: 'nls_top'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'hclk', 'tck']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
