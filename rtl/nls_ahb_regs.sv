@@ -240,8 +240,12 @@ module nls_ahb_regs
     end
   end
 
+  // loaded only while the synchronized request is up, so the held address
+  // is never sampled as it changes
   always_ff @(posedge clk_core) begin
-    write_select <= write_target;
+    if (request_seen) begin
+      write_select <= write_target;
+    end
   end
 
   always_ff @(posedge clk_core) begin

@@ -80,10 +80,10 @@ module nls_capture_group
   end
 
   // capture register
+  // It loads in every cycle, so no enable has to reach its 64 bits; the word
+  // is used only in the cycle after capture_load.
   always_ff @(posedge clk_core) begin
-    if (capture_load) begin
-      capture_data <= group_data;
-    end
+    capture_data <= group_data;
   end
 
 endmodule

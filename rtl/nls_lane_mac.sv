@@ -17,15 +17,20 @@ module nls_lane_mac
 
   logic signed [7:0]          lane_ref_i;
   logic signed [7:0]          lane_ref_q;
+  logic                       lane_valid;
+  logic                       lane_first;
   logic signed [16:0]         sum_i;
   logic signed [16:0]         sum_q;
   logic signed [ACC_BITS-1:0] acc_i;
   logic signed [ACC_BITS-1:0] acc_q;
 
-  // own copy of the shared tap, to keep its fan-out local
+  // own copy of the shared tap and of the accumulate controls, to keep their fan-out local
+  // The controls arrive one cycle ahead of the products for that reason.
   always_ff @(posedge clk) begin
     lane_ref_i <= ref_i;
     lane_ref_q <= ref_q;
+    lane_valid <= sum_valid;
+    lane_first <= sum_first;
   end
 
   // x times conj(rb)
@@ -41,8 +46,8 @@ module nls_lane_mac
 
   // accumulate
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      if (sum_first) begin
+    if (lane_valid) begin
+      if (lane_first) begin
         acc_i <= ACC_BITS'(sum_i);
         acc_q <= ACC_BITS'(sum_q);
       end else begin
