@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one build whose result decided something. The records beside this file give the paths, the cause and the fix. Slacks are at SS in the functional mode, in ps; a dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - R01, lane count (17 lanes)
+     - synthesis
+     - -165 (ideal clocks, before repair)
+     - -
+     - -
+     - -
+     - -
+     - 36,499
+   * - R02a, 24 lanes
+     - placement
+     - -100.9 (D4), -90.9 (CORE)
+     - -3,677
+     - -
+     - -
+     - -
+     - 39,611
+   * - R02b, 17 lanes
+     - placement
+     - -105.1 (D2), -86.8 (CORE)
+     - -1,650
+     - -
+     - -
+     - -
+     - 38,573
+   * - R02e, adder derate
+     - placement
+     - -28.3 (CORE)
+     - -147
+     - -
+     - -
+     - -
+     - 38,940
