@@ -322,7 +322,7 @@ The chip's PLL takes a keep-out in the northwest corner, a quarter of the width 
    * - Fabric interface
      - south-east, next to its pins
 
-A stream group is eight banks in two pair-columns of two rows. In a pair the left macro is mirrored so that both macros' pins face a shared vertical channel. Only the row nearest the band is flipped, so its read-data pins end at the band and the control and clock pins of both rows meet at the group's middle. Macros keep their pin edges vertical (R0, MY, MX, R180), lie on the manufacturing grid and keep 14 um or 0 of row beside them.
+A stream group is eight banks in two pair-columns of two rows. In a pair the left macro is mirrored so that both macros' pins face a shared vertical channel. One row of each group is flipped so that the read-data pins of the row nearest the band end at the band and the control and clock pins of both rows meet at the group's middle. The macro's read-data pins lie at the bottom of its pin edge, so the flipped row is the one nearest the band in the south groups and the one farthest from it in the north groups. Macros keep their pin edges vertical (R0, MY, MX, R180), lie on the manufacturing grid and keep 14 um or 0 of row beside them.
 
 Power grid
 ----------
