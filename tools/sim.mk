@@ -27,3 +27,31 @@ xprop-fault:
 	cd build/xprop-fault && ! $(POPPY) sim -f files.f --top nls_xprop_tb --seed 1 -nospecify > xprop.log 2>&1
 	grep -q '^XPROP FAIL' build/xprop-fault/xprop.log
 	@echo "planted fault caught"
+
+# scan shift through every chain of the newest netlist, chains found in the netlist
+SCAN_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
+
+define scan_shift
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/scan_chains.py $(1) --out $(2) --models $(KIT_MODELS)
+	printf '%s\n' $(CURDIR)/$(2)/nls_scan_chains_pkg.sv $(abspath $(1)) $(CURDIR)/$(2)/cell_views.v $(SRAM_MODELS) \
+	  $(CURDIR)/tests/scan/nls_scan_tb.sv > $(2)/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(2)/files.f
+	cd $(2) && $(POPPY) sim -f files.f --top nls_scan_tb --seed 1 -nospecify --threads 3 --build-threads 3 > scan.log 2>&1; \
+	  echo $$? > status
+	grep -E '^ *[0-9]+ |^chain|^FAIL|SCAN' $(2)/scan.log
+endef
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),build/checks/scan)
+	test "$$(cat build/checks/scan/status)" -eq 0 && grep -q '^SCAN PASS' build/checks/scan/scan.log
+
+# one flop of chain 5 with its scan enable tied low must break that chain
+scan-shift-fails: scan-shift
+	mkdir -p build/checks/scan-fault
+	python3 tests/scan/tie_scan_enable.py $(SCAN_NETLIST) build/checks/scan/chains.tsv 5 build/checks/scan-fault/netlist.v
+	$(call scan_shift,build/checks/scan-fault/netlist.v,build/checks/scan-fault/run)
+	test "$$(cat build/checks/scan-fault/run/status)" -ne 0
+	grep -q '^FAIL  chain 5:' build/checks/scan-fault/run/scan.log
+	@echo "tied scan enable caught"
