@@ -4,6 +4,7 @@ RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
 include tools/sim.mk
+include scripts/checks.mk
 
 FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(wildcard flow/*.tcl) constraints/nls_func.sdc
 RESULTS := $(BUILD)/orfs/results/asap7/nls/base

@@ -1,0 +1,142 @@
+# the project's own checks, beside the sign-off command
+
+CHECKS = build/checks
+CHECK_THREADS = 3
+CHECK_PNR = $(PNR_EXE) -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_STAGES = $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb
+CHECK_DB = $(lastword $(wildcard $(CHECK_STAGES)))
+CHECK_TREE_DB = $(lastword $(wildcard $(filter-out %3_place.odb,$(CHECK_STAGES))))
+CHECK_SPEF = $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_CLOCKS = $(if $(filter %3_place.odb,$(CHECK_DB)),ideal,propagated)
+CHECK_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
+CHECK_SDC = constraints/nls_func.sdc constraints/nls_shift.sdc
+# the report of a check starts at its 'check:' line, after the libraries and layout are read
+CHECK_REPORT = awk '/^check: /{shown=1} shown || /^FAIL/'
+
+OWN_CHECKS = check-clock-tree check-slvt check-utilization check-clock-slew scan-shift crossings
+
+.PHONY: signoff-own signoff-own-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) so-slack
+
+# every own check runs, and the target fails if any of them does
+signoff-own:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  own checks:$$failed"; exit 1; fi; \
+	echo "PASS  own checks: $(OWN_CHECKS)"
+
+signoff-own-fails:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check-fails || failed="$$failed $$check-fails"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  bad inputs not refused:$$failed"; exit 1; fi; \
+	echo "PASS  every own check refused its bad input"
+
+# clock insertion and skew at SS, after the clock tree
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	@if [ -z "$(CHECK_TREE_DB)" ]; then echo "FAIL  clock tree check: no database with a clock tree in $(RESULTS)"; exit 1; fi
+	@failed=0; \
+	for mode in func shift; do \
+	  NLS_MODE=$$mode NLS_DB=$(CHECK_TREE_DB) NLS_CORNER=SS NLS_SDC=constraints/nls_$$mode.sdc NLS_SPEF=$(CHECK_SPEF) \
+	    $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || failed=1; \
+	  $(CHECK_REPORT) $(CHECKS)/clock_tree_$$mode.log; \
+	done; \
+	exit $$failed
+
+# the placed database has no tree yet, so every clock misses its limits
+check-clock-tree-fails:
+	@mkdir -p $(CHECKS)
+	NLS_MODE=func NLS_DB=$(RESULTS)/3_place.odb NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_fails.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "a layout without a clock tree passed"; exit 1; fi
+	grep -c '^FAIL' $(CHECKS)/clock_tree_fails.log
+	NLS_MODE=func NLS_DB=$(CHECKS)/missing.odb NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_missing.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_tree_missing.log
+
+# SLVT share of the final netlist
+check-slvt:
+	python3 scripts/check_slvt_share.py $(CHECK_NETLIST) --limit 28
+
+# every RVT cell of the netlist turned into SLVT
+check-slvt-fails:
+	@mkdir -p $(CHECKS)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECKS)/slvt_heavy.v
+	if python3 scripts/check_slvt_share.py $(CHECKS)/slvt_heavy.v --limit 28; then echo "an SLVT-heavy netlist passed"; exit 1; fi
+	if python3 scripts/check_slvt_share.py $(CHECKS)/missing.v --limit 28; then echo "a missing netlist passed"; exit 1; fi
+
+# utilization outside the PLL keep-out and over the whole core
+check-utilization:
+	@mkdir -p $(CHECKS)
+	@NLS_DB=$(CHECK_DB) $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	  status=$$?; $(CHECK_REPORT) $(CHECKS)/utilization.log; exit $$status
+
+# the floorplan before the scan swap lies below the band
+check-utilization-fails:
+	@mkdir -p $(CHECKS)
+	NLS_DB=$(RESULTS)/2_1_floorplan.odb $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_fails.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "the floorplan before the scan swap passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/utilization_fails.log
+	NLS_DB=$(CHECKS)/missing.odb $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_missing.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/utilization_missing.log
+
+# clock-pin slew, where the constraints limit it
+check-clock-slew:
+	@mkdir -p $(CHECKS)
+	@NLS_SDC="$(CHECK_SDC)" NLS_DB=$(CHECK_DB) NLS_CLOCKS=propagated NLS_SPEF=$(CHECK_SPEF) \
+	  $(CHECK_PNR) scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew.log 2>&1; \
+	  status=$$?; $(CHECK_REPORT) $(CHECKS)/clock_slew.log; exit $$status
+
+# a 60 ps limit on the placed database, which has no tree, and a limit that cannot be read
+check-clock-slew-fails:
+	@mkdir -p $(CHECKS)
+	cp constraints/nls_func.sdc $(CHECKS)/slew_limited.sdc
+	echo 'set_max_transition -clock_path 60 [all_clocks]' >> $(CHECKS)/slew_limited.sdc
+	cp constraints/nls_func.sdc $(CHECKS)/slew_unread.sdc
+	echo 'set_max_transition -clock_path $$clock_slew [all_clocks]' >> $(CHECKS)/slew_unread.sdc
+	NLS_SDC=$(CHECKS)/slew_limited.sdc NLS_DB=$(RESULTS)/3_place.odb $(CHECK_PNR) scripts/check_clock_slew.tcl \
+	  > $(CHECKS)/clock_slew_limited.log 2>&1; if [ $$? -eq 0 ]; then echo "a slew limit of 60 ps passed without a tree"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_slew_limited.log
+	NLS_SDC=$(CHECKS)/slew_unread.sdc $(CHECK_PNR) scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew_unread.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "an unread slew limit passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_slew_unread.log
+
+# crossing table from the newest database, or from a sign-off slack run where one exists
+CROSSINGS_SIGNOFF = $(patsubst %/timing/func/SS/sta.tsv,%,$(wildcard $(CHECKS)/so-slack/timing/func/SS/sta.tsv))
+
+define crossing_slacks
+	NLS_OUT=$(CHECKS)/$(1)_SS.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=SS NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) NLS_SPEF=$(CHECK_SPEF) \
+	  $(CHECK_PNR) scripts/crossing_slacks.tcl > $(CHECKS)/$(1)_SS.log 2>&1 || (grep FAIL $(CHECKS)/$(1)_SS.log; exit 1)
+	NLS_OUT=$(CHECKS)/$(1)_FF.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=FF NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) NLS_SPEF=$(CHECK_SPEF) \
+	  $(CHECK_PNR) scripts/crossing_slacks.tcl > $(CHECKS)/$(1)_FF.log 2>&1 || (grep FAIL $(CHECKS)/$(1)_FF.log; exit 1)
+endef
+
+crossings:
+	@mkdir -p $(CHECKS)
+	$(call crossing_slacks,crossings,constraints/nls_func.sdc)
+	python3 scripts/crossings_table.py --own $(CHECKS)/crossings_SS.tsv $(CHECKS)/crossings_FF.tsv \
+	  $(if $(CROSSINGS_SIGNOFF),--signoff $(CROSSINGS_SIGNOFF)) --sdc constraints/nls_func.sdc --out doc/crossings.rst
+
+# a multicycle path from D4 to CORE, and a sign-off table that cannot be read
+crossings-fails:
+	@mkdir -p $(CHECKS)/so-broken/timing/func/SS $(CHECKS)/so-broken/timing/func/FF
+	cp constraints/nls_func.sdc $(CHECKS)/crossings_multicycle.sdc
+	printf '%s\n' '' '# loop states change only at D4 edges' \
+	  'set_multicycle_path 4 -setup -from [get_clocks CLK_D4] -to [get_clocks CLK_CORE]' >> $(CHECKS)/crossings_multicycle.sdc
+	$(call crossing_slacks,crossings_multicycle,$(CHECKS)/crossings_multicycle.sdc)
+	if python3 scripts/crossings_table.py --own $(CHECKS)/crossings_multicycle_SS.tsv $(CHECKS)/crossings_multicycle_FF.tsv \
+	  --sdc $(CHECKS)/crossings_multicycle.sdc --out $(CHECKS)/crossings_multicycle.rst; then echo "a multicycle path passed"; exit 1; fi
+	grep -A1 'multicycle' $(CHECKS)/crossings_multicycle.rst | head -4
+	printf 'sink\tCLK_CORE\tu_a/CLK\t0.1\nslack\tmax\tsetup\t0\n' > $(CHECKS)/so-broken/timing/func/SS/sta.tsv
+	cp $(CHECKS)/so-broken/timing/func/SS/sta.tsv $(CHECKS)/so-broken/timing/func/FF/sta.tsv
+	if python3 scripts/crossings_table.py --own $(CHECKS)/crossings_multicycle_SS.tsv $(CHECKS)/crossings_multicycle_FF.tsv \
+	  --signoff $(CHECKS)/so-broken --out $(CHECKS)/crossings_broken.rst; then echo "an unread sign-off table passed"; exit 1; fi
+
+# sign-off slack run for the crossing table, once the layout is routed
+so-slack:
+	signoff run -j $(CHECK_THREADS) signoff/nls.toml --only slack --out $(CHECKS)/so-slack
