@@ -36,7 +36,7 @@ $(BUILD)/synth_units/synth_cells.txt: $(RTL) constraints/nls_func.sdc tools/synt
 # The check runs in the real folder behind the build link, with its inputs one
 # folder below. Scan outputs leave both sides, and scan_en is held low.
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
-EQCHECK_NETLIST = $(firstword $(wildcard $(BUILD)/placed.v) $(BUILD)/synth.v)
+EQCHECK_NETLIST = $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/placed.v) $(BUILD)/synth.v)
 
 eqcheck: $(BUILD)/synth.v
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
