@@ -6,13 +6,15 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(wildcard flow/*.tcl) constraints/nls_func.sdc
+PLACE_HOOKS := $(addprefix flow/,nls_util.tcl floorplan_size.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_stitch.tcl write_def.tcl)
+FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(PLACE_HOOKS) constraints/nls_func.sdc
 RESULTS := $(BUILD)/orfs/results/asap7/nls/base
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(BUILD)/orfs) NLS_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 PNR := $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth synth-units floorplan place eqcheck check-floorplan check-floorplan-fails early image clean
+.PHONY: all synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
+  signoff-slack signoff-full bumps image clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -37,6 +39,60 @@ $(BUILD)/placed.def: $(BUILD)/floorplan.def
 	NLS_ODB=$(RESULTS)/3_place.odb NLS_DEF=$@ NLS_VERILOG=$(BUILD)/placed.v $(PNR) flow/write_def.tcl
 	NLS_ODB=$(RESULTS)/3_place.odb NLS_SDC=$(RESULTS)/3_place.sdc $(PNR) flow/report_timing.tcl > $(BUILD)/placed_timing.txt
 	cat $(BUILD)/placed_timing.txt
+
+# clock trees, SRAM channel buffers, forwarded clocks and timing repair
+LOGS := $(BUILD)/orfs/logs/asap7/nls/base
+
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.def: $(BUILD)/placed.def flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl
+	$(FLOW) do-cts
+	NLS_ODB=$(RESULTS)/4_cts.odb NLS_DEF=$@ $(PNR) flow/write_def.tcl
+	sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/4_1_cts.log | tail -20 > $(BUILD)/cts_clocks.txt
+	cat $(BUILD)/cts_clocks.txt
+
+# global route with repair, detailed route, antennas and filler cells
+route: $(BUILD)/routed.def
+
+$(BUILD)/routed.def: $(BUILD)/cts.def
+	$(FLOW) do-route
+	NLS_ODB=$(RESULTS)/5_route.odb NLS_DEF=$@ $(PNR) flow/write_def.tcl
+
+# final database, netlist and DEF, then the GDS merge
+final: $(BUILD)/final.def
+
+$(BUILD)/final.def: $(BUILD)/routed.def flow/final_report.tcl flow/final_clocks.tcl
+	$(FLOW) do-finish
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# last repairs on the routed database, then final and GDS again
+eco: $(BUILD)/final.def flow/eco.tcl
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW) do-finish
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	$(FLOW) do-gds
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+
+# feed points under the assumed bumps, from the grid's M9 straps
+bumps: signoff/nls_bumps.toml
+
+signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
+	python3 flow/bump_sources.py $(BUILD)/floorplan.def $@
+
+# sign-off: slack and electrical between layouts, the whole run at the end
+signoff-slack: $(BUILD)/final.gds
+	signoff run signoff/nls.toml --only slack,electrical --out build/so-slack -j $(THREADS)
+
+signoff-full: $(BUILD)/final.gds
+	signoff run signoff/nls.toml --out build/signoff-full -j 8
 
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -58,3 +58,22 @@ export PLACE_DENSITY = 0.72
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export PRE_CTS_TCL = $(NLS_FLOW)cts.tcl
+export NLS_SRAM_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
+export NLS_SRAM_CLOCK_SIZES = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -max_skew 40 -max_slew 60 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NLS_FLOW)cts_repair.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
+
+# final report and the ECO stage
+export PRE_FINAL_REPORT_TCL = $(NLS_FLOW)final_report.tcl
+export POST_FINAL_REPORT_TCL = $(NLS_FLOW)final_clocks.tcl
+export NLS_SIGNOFF_SPEF ?= $(NLS_ROOT)/build/signoff-full/parasitics

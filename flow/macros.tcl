@@ -14,8 +14,9 @@ lassign [nls_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 # row's at the north edge, and the control pins of both rows meet in the middle.
 #
 # The M4 pins sit on tracks when an upright macro starts on a multiple of
-# 0.048 um and a flipped one 0.024 um off it, so the upper row stands 0.024 um
-# clear of the lower one.
+# 0.048 um and a flipped one 0.024 um off it. The upper row stands 0.12 um
+# clear of the lower one, since the macros' M4 obstructions count as wide
+# metal and need 0.072 um of spacing, and 0.048 um at diagonal corners.
 proc nls_track_y {y flipped up} {
   set offset [expr {$flipped ? 0.024 : 0.0}]
   set steps [expr {($y - $offset) / 0.048}]
@@ -24,14 +25,14 @@ proc nls_track_y {y flipped up} {
 }
 
 proc nls_block_height {macro_height} {
-  expr {2 * $macro_height + 0.024}
+  expr {2 * $macro_height + 0.12}
 }
 
 proc nls_place_block {insts x y} {
   lassign [nls_macro_size [[[lindex $insts 0] getMaster] getName]] macro_width macro_height
   set orients {{MY R0} {R180 MX}}
   set row_y [list [nls_track_y $y 0 0]]
-  lappend row_y [nls_track_y [expr {[lindex $row_y 0] + $macro_height}] 1 1]
+  lappend row_y [nls_track_y [expr {[lindex $row_y 0] + $macro_height + 0.096}] 1 1]
   set index 0
   foreach inst $insts {
     set pair [expr {$index / 4}]

@@ -46,3 +46,19 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - 38,940
+   * - R03, first route
+     - detailed route
+     - +32.5 (global route, estimate)
+     - 0
+     - +15.0 (global route, estimate)
+     - 0
+     - 49
+     - 39,668
+   * - R04, first sign-off
+     - sign-off
+     - met in every mode and corner
+     - 0
+     - -82.5 (shift, SS)
+     - 0
+     - 1
+     - 39,534

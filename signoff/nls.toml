@@ -1,9 +1,9 @@
-include = "signoff/nls.limits.toml"
+include = ["signoff/nls.limits.toml", "signoff/nls_bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/nls/synth.v"
-def = "build/nls/placed.def"
+def = "build/nls/final.def"
 gds = "build/nls/final.gds"
 
 [[macro]]

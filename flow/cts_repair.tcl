@@ -1,0 +1,217 @@
+source $::env(NLS_FLOW)clock_report.tcl
+
+set block [ord::get_db_block]
+
+proc nls_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Leaf drivers of the tree below a root cell: {instance input_net x y} for
+# every tree buffer whose net reaches a register's clock pin. The walk goes
+# through buffers and inverters only, so it stops at the divider gates.
+proc nls_tree_leaves {root_name} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue driver]
+    set net [[nls_output_iterm $driver] getNet]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master] && ![string match *_buffer_* [$inst getName]]} {
+        lappend queue $inst
+      } elseif {[regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf && $driver ne $root} {
+      set input [$driver findITerm A]
+      lassign [$driver getLocation] x y
+      lappend leaves [list $driver [$input getNet] $x $y]
+    }
+  }
+  return $leaves
+}
+
+proc nls_nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 2] - $x) + abs([lindex $leaf 3] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# SRAM channels and forwarded clocks on the register tree
+# Each hung buffer takes the input net of the nearest leaf buffer, so it
+# stands level with that buffer and its SRAM or port pins arrive with the
+# registers it serves.
+proc nls_output_iterm_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+set leaves_of {}
+set hung {}
+set channels {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst nls_clock]
+  if {$property eq "NULL"} {
+    continue
+  }
+  set root [$property getValue]
+  if {![dict exists $leaves_of $root]} {
+    dict set leaves_of $root [nls_tree_leaves $root]
+  }
+  lappend hung [list $inst $root]
+}
+
+set port_registers [nls_port_registers]
+foreach item $hung {
+  lassign $item inst root
+  set leaves [dict get $leaves_of $root]
+  set output_net [[nls_output_iterm $inst] getNet]
+  set port [lindex [$output_net getBTerms] 0]
+  if {$port ne ""} {
+    # the leaf that clocks most of the port's registers
+    set count {}
+    foreach name [dict get $port_registers [$port getName]] {
+      set register [$block findInst $name]
+      if {$register eq "NULL"} {
+        continue
+      }
+      set clock_net [[$register findITerm CLK] getNet]
+      foreach leaf $leaves {
+        if {[[nls_output_iterm [lindex $leaf 0]] getNet] eq $clock_net} {
+          dict incr count [lsearch -exact $leaves $leaf]
+        }
+      }
+    }
+    if {[dict size $count] == 0} {
+      error "cts: no leaf clocks the registers of [$port getName]"
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $count]
+    set leaf [lindex $leaves [lindex $ranked 0]]
+  } else {
+    lassign [$inst getLocation] x y
+    set leaf [nls_nearest_leaf $leaves $x $y]
+  }
+  if {$leaf eq ""} {
+    error "cts: no tree under $root for [$inst getName]"
+  }
+  [$inst findITerm A] connect [lindex $leaf 1]
+  if {$port eq ""} {
+    lappend channels [list $inst [lindex $leaf 0]]
+  }
+  puts "cts: [$inst getName] hung beside [[lindex $leaf 0] getName]"
+}
+detailed_placement
+
+# constraints again
+# Port budgets count from the mean arrival at the port registers, which
+# exists only now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(NLS_FLOW)nls_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late arrival of the first rising clock at a pin, at the slow corner
+proc nls_rise_arrival {pin} {
+  set scene [[lindex [sta::scenes] 0] name]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return ""
+  }
+  return $late
+}
+
+proc nls_mean_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set time [nls_rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# SRAM channel balance
+# The SRAM clock pins load a channel's buffer with about 100 fF at the end of
+# a long wire, so they come late if the buffer stands level with a leaf. Each
+# channel buffer is moved up to two levels up the tree and sized until its
+# pins arrive with the registers of the leaf beside it. The upper levels of
+# the tree are left alone, since wide loads there delay every register. Two
+# rounds, as each move shifts the others a little.
+set sizes $::env(NLS_SRAM_CLOCK_SIZES)
+foreach round {1 2} {
+  foreach channel $channels {
+    lassign $channel inst leaf
+    set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
+    set output_net [[nls_output_iterm $inst] getNet]
+    set input [$inst findITerm A]
+    set path {}
+    set net [[$leaf findITerm A] getNet]
+    while {1} {
+      lappend path $net
+      set driver [[nls_output_iterm_of_net $net] getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set candidates [lrange $path 0 [expr {min(2, [llength $path] - 4)}]]
+    set best ""
+    foreach net $candidates {
+      $input disconnect
+      $input connect $net
+      foreach size $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set gap [expr {[nls_mean_arrival $output_net] - $target}]
+        if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
+          set best [list $net $size $gap]
+        }
+      }
+    }
+    lassign $best net size gap
+    $input disconnect
+    $input connect $net
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    puts [format "cts: round %d, %s on %s as %s, %.1f ps from its leaf" $round [$inst getName] [$net getName] $size $gap]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+nls_clock_report
+
+# timing repair, both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+nls_clock_report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
