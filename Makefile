@@ -122,3 +122,38 @@ doc/images/nls_placed.png: $(BUILD)/placed.def flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration
+# Function checks of the sign-off, the own RTL checks, the flow at full
+# size through detailed routing, equivalence of its netlist, the early
+# sign-off of the placed layout and the floorplan check, in that order.
+CI := build/ci
+SIGNOFF_FUNCTION := lock,design,bench
+
+.PHONY: ci cases-current route-check route-check-fails
+
+ci:
+	python3 model/nls_model.py --selftest
+	$(MAKE) --no-print-directory cases-current
+	signoff run signoff/nls.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/function
+	$(MAKE) --no-print-directory xprop xprop-fault
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory route final
+	$(MAKE) --no-print-directory route-check route-check-fails
+	$(MAKE) --no-print-directory eqcheck
+
+# committed cases equal what their generator writes
+cases-current:
+	rm -rf $(CI)/cases
+	python3 model/gen_cases.py --out $(CI)/cases > /dev/null
+	diff -r $(CI)/cases tests/cases
+	rm -rf model/__pycache__
+
+# router markers and flow slack that no pending row lists
+route-check:
+	python3 scripts/check_route.py --logs $(BUILD)/orfs/logs/asap7/nls/base --pending signoff/pending
+
+route-check-fails:
+	if python3 scripts/check_route.py --logs tests/cases/route_check_bad --pending tests/cases/route_check_bad/pending; \
+	  then echo "unlisted router markers passed"; exit 1; fi
