@@ -66,6 +66,7 @@
   "bench": {
     "top": "nls_tb",
     "files": [
+      "tb/nls_tb_monitor.sv",
       "tb/nls_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +lanes=17",
+      "+test=track +lanes=17",
+      "+test=wrap +lanes=17",
+      "+test=clocks +lanes=17",
+      "+test=resets +lanes=17",
+      "+test=handshake +lanes=17",
+      "+test=ahb +lanes=17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -144,7 +144,12 @@ module nls_ingress_stream (
         large_seen <= 1'b0;
       end else if (pack) begin
         write_pointer <= write_pointer + 13'd1;
-        wr_data[16*slot +: 16] <= {out_q, out_i};
+        case (slot)
+          2'd0: wr_data[15:0] <= {out_q, out_i};
+          2'd1: wr_data[31:16] <= {out_q, out_i};
+          2'd2: wr_data[47:32] <= {out_q, out_i};
+          default: wr_data[63:48] <= {out_q, out_i};
+        endcase
         if (slot == 2'd3) begin
           wr_addr <= write_pointer[12:2];
         end
