@@ -55,3 +55,23 @@ scan-shift-fails: scan-shift
 	test "$$(cat build/checks/scan-fault/run/status)" -ne 0
 	grep -q '^FAIL  chain 5:' build/checks/scan-fault/run/scan.log
 	@echo "tied scan enable caught"
+
+# workload at the smallest lane count, outside sign-off
+# The RTL is copied with LANES = 12 and the cases are generated for it; the
+# run prints the search cycles that the 12-lane goal scales.
+LANES12 = build/lanes12
+TB_FILES = $(CURDIR)/tb/nls_tb_monitor.sv $(CURDIR)/tb/nls_tb.sv
+
+.PHONY: lanes12
+lanes12:
+	rm -rf $(LANES12) && mkdir -p $(LANES12)
+	cp -r rtl $(LANES12)/rtl
+	sed -i 's/parameter int LANES = [0-9]*;/parameter int LANES = 12;/' $(LANES12)/rtl/nls_pkg.sv
+	python3 model/gen_cases.py --out $(LANES12)/cases --lanes 12 --case workload > /dev/null
+	rm -rf model/__pycache__
+	printf '%s\n' $(addprefix $(CURDIR)/$(LANES12)/,$(RTL_FILES)) $(SRAM_MODELS) $(TB_FILES) > $(LANES12)/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(LANES12)/files.f
+	$(POPPY) sim -f $(LANES12)/files.f --top nls_tb --seed 1 -nospecify --timescale 1ns/1ps \
+	  +test=workload +lanes=12 +cases=$(LANES12)/cases +period_ns=0.740741 > $(LANES12)/workload.log 2>&1; \
+	  status=$$?; grep -E '^FIGURE|BENCH' $(LANES12)/workload.log; test $$status -eq 0
+	tail -1 $(LANES12)/workload.log | grep -q '^BENCH PASS'
