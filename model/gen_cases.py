@@ -279,14 +279,14 @@ def track(out, lanes):
     track_cfg = [
         model.track_word(true_0 + 1, 0, 3),
         model.track_word(true_1, 1, 3),
-        model.track_word(1000, 1, 2),
-        model.track_word(2000, 2, 4),
+        model.track_word(60, 1, 2),
+        model.track_word(200, 2, 4),
         model.track_word(true_4 - 2, 2, 2),
-        model.track_word(3000, 0, 1),
-        model.track_word(4000, 1, 0),
-        model.track_word(8191, 2, 3),
+        model.track_word(60, 0, 1),
+        model.track_word(190, 1, 0),
+        model.track_word(100, 2, 3),
     ]
-    params["track_enable"] = 0x13
+    params["track_enable"] = 0xFF
     params["track_cfg"] = track_cfg
     params["loop_ctrl"] = 1
     params["gains"] = (3000, 5000, 128, 2000)
@@ -335,7 +335,7 @@ def track(out, lanes):
 
     folder = os.path.join(out, "track")
     readme = """
-Tracking: peaks 0 and 1 (LTE) and 4 (NR) over 2 rounds, reference memory 1,
+Tracking: all eight peaks over 2 rounds, reference memory 1,
 loop enabled with gains T 3000, F 5000, D 128, TF 2000 and phase reference
 0x1000. Commands: CTRL 0x0C (power clear and track load), then CTRL 0x02 for
 each round. Every stream has random gaps in ing_valid (data on invalid lines is
@@ -346,7 +346,9 @@ Root 0 and root 1 are planted on the LTE streams, root 2 on the NR streams,
 each with reference 3 added at the same offset, turned by 0.5 rad. The peaks
 lie at LTE offsets %d and %d and NR offset %d. TRACK_CFG places the windows
 of peaks 0 and 4 at +1 and -2 samples from them, so the centres move after
-round 0. Ideal round cycles (passes x 128): %d at %d lanes, %d at 12 lanes.
+round 0. Peaks 2, 3, 5, 6 and 7 have windows on noise alone, so every power
+memory is written. Ideal round cycles (passes x 128): %d at %d lanes, %d at 12
+lanes.
 
 %s
 
@@ -356,8 +358,8 @@ expect_power.hex: RESULT words 0..2047 after round 1. Only the memories of the
 enabled peaks (words 0..511 and 1024..1279) are defined, because the others
 are never written. Their words are given as 0.
 expect_status.hex: STREAM_POINTER 0..3.
-""" % (nr_start, nr_start, true_0, true_1, true_4, model.tracking_round_cycles(3, lanes), lanes,
-       model.tracking_round_cycles(3, 12), "\n".join(summary))
+""" % (nr_start, nr_start, true_0, true_1, true_4, model.tracking_round_cycles(8, lanes), lanes,
+       model.tracking_round_cycles(8, 12), "\n".join(summary))
     write_case(folder, params, memories, lines, lanes, rounds, 2, readme)
     write_hex(folder, "expect_rounds.hex", round_words, 8)
     write_hex(folder, "expect_power.hex", power_words, 8)

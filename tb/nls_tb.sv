@@ -83,6 +83,8 @@ module nls_tb;
   logic [55:0]  corr_word;
   logic         corr_valid;
   logic         hclk;
+  logic         hclk_sample;
+  bit           hclk_high = 0;
   logic         hresetn;
   logic         ahb_hsel;
   logic [15:0]  ahb_haddr;
@@ -142,7 +144,7 @@ module nls_tb;
 
   nls_tb_monitor monitor (
     .clk_core      (clk_core),
-    .hclk          (hclk),
+    .hclk_sample   (hclk_sample),
     .rst_n         (rst_n),
     .hresetn       (hresetn),
     .scan_mode     (scan_mode),
@@ -247,7 +249,7 @@ module nls_tb;
     irq_violations = 0;
   end
 
-  always @(negedge hclk) begin
+  always @(posedge hclk_sample) begin
     if (irq_forbidden && hresetn && ahb_irq !== 1'b0) begin
       irq_violations++;
       if (irq_violations == 1) begin
@@ -303,8 +305,9 @@ module nls_tb;
     end
   end
 
-  // AHB master: inputs change 200 ps after a rising HCLK edge, outputs are
-  // sampled at the falling edge, where they hold what the next rising edge sees
+  // AHB master: inputs change 200 ps after a rising HCLK edge and outputs are
+  // sampled 200 ps before the next one, away from every clock edge, because
+  // sampling on an edge raced with the design's own updates in Verilator
   realtime accept_time;
   longint  accept_core;
   int      address_waits;
@@ -365,7 +368,7 @@ module nls_tb;
         ahb_hwrite = request_write;
         ahb_hsize = request_size;
         forever begin
-          @(negedge hclk);
+          @(posedge hclk_sample);
           ready = ahb_hreadyout;
           bus_reset_n = hresetn;
           @(posedge hclk);
@@ -395,7 +398,7 @@ module nls_tb;
         ahb_hwdata = request_write ? request_wdata : '0;
         waits = 0;
         forever begin
-          @(negedge hclk);
+          @(posedge hclk_sample);
           ready = ahb_hreadyout;
           resp = ahb_hresp;
           result_rdata = ahb_hrdata;
@@ -505,13 +508,13 @@ module nls_tb;
     ahb_htrans = trans;
     ahb_hwrite = write;
     ahb_hsize = 3'd2;
-    @(negedge hclk);
+    @(posedge hclk_sample);
     first_ready = ahb_hreadyout;
     @(posedge hclk);
     #(0.2);
     ahb_idle();
     ahb_hwdata = 32'hFFFF_FFFF;
-    @(negedge hclk);
+    @(posedge hclk_sample);
     ready = ahb_hreadyout;
     resp = ahb_hresp;
     @(posedge hclk);
@@ -547,7 +550,7 @@ module nls_tb;
     limit = longint'(real'(core_cycles) * 2.0 * core_half / 2.5) + 16;
     seen = 0;
     for (longint i = 0; i < limit; i++) begin
-      @(negedge hclk);
+      @(posedge hclk_sample);
       if (ahb_irq === 1'b1) begin
         seen = 1;
         return;
@@ -1107,6 +1110,7 @@ module nls_tb;
   endtask
 
   task automatic test_clocks();
+    bit error_seen;
     int shift_cycles;
     bit matched;
     bring_up(64, 4);
@@ -1172,6 +1176,34 @@ module nls_tb;
                      tck_log.size(), d2_log.size(), d4_log.size()));
     end
     rst_n = 1;
+
+    // shift mode: the fabric interface runs on tck, also with hclk held high
+    // An unmapped read must get its two-cycle ERROR on tck edges.
+    hclk_high = 1;
+    @(negedge tck);
+    ahb_hsel = 1;
+    ahb_haddr = 16'h00F0;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    error_seen = 0;
+    @(posedge tck);
+    #(1.0);
+    ahb_idle();
+    if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+      error_seen = 1;
+    end
+    repeat (2) begin
+      @(posedge tck);
+      #(1.0);
+      if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+        error_seen = 1;
+      end
+    end
+    if (!error_seen) begin
+      fail("shift mode: the fabric interface gave no ERROR on tck with hclk held high");
+    end
+    hclk_high = 0;
 
     // back to functional clocks through a reset
     @(negedge tck);
@@ -1748,12 +1780,12 @@ module nls_tb;
     check_read(IRQ_CAUSE, 32'h1, "IRQ_CAUSE after search A");
     check_read(CORE_STATUS, lanes_field, "CORE_STATUS after search A");
     ahb_write(IRQ_ENABLE, 32'h6);
-    repeat (8) @(negedge hclk);
+    repeat (8) @(posedge hclk_sample);
     if (ahb_irq !== 1'b0) begin
       fail("ahb_irq high for a disabled cause");
     end
     ahb_write(IRQ_ENABLE, 32'h1);
-    repeat (4) @(negedge hclk);
+    repeat (4) @(posedge hclk_sample);
     if (ahb_irq !== 1'b1) begin
       fail("ahb_irq low with search done enabled");
     end
@@ -1766,7 +1798,7 @@ module nls_tb;
     check_read(IRQ_CAUSE, 0, "IRQ_CAUSE after clearing");
     wait_status(1, 1'b0, 8, seen);
     check_read(IRQ_STATUS, 0, "IRQ_STATUS after clearing");
-    repeat (2) @(negedge hclk);
+    repeat (2) @(posedge hclk_sample);
     if (ahb_irq !== 1'b0) begin
       fail("ahb_irq high after its cause was cleared");
     end
@@ -1833,13 +1865,13 @@ module nls_tb;
     // causes cleared one at a time
     ahb_write(IRQ_CAUSE, 32'h2);
     check_read(IRQ_CAUSE, 32'h4, "IRQ_CAUSE after clearing round done");
-    repeat (4) @(negedge hclk);
+    repeat (4) @(posedge hclk_sample);
     if (ahb_irq !== 1'b1) begin
       fail("ahb_irq low with loop update still set");
     end
     ahb_write(IRQ_CAUSE, 32'h4);
     check_read(IRQ_CAUSE, 0, "IRQ_CAUSE after clearing loop update");
-    repeat (6) @(negedge hclk);
+    repeat (6) @(posedge hclk_sample);
     if (ahb_irq !== 1'b0) begin
       fail("ahb_irq high after every cause was cleared");
     end
@@ -1858,6 +1890,7 @@ module nls_tb;
   initial begin
     clk_core = 0;
     hclk = 0;
+    hclk_sample = 0;
     tck = 0;
     rst_n = 0;
     hresetn = 0;
@@ -1896,10 +1929,12 @@ module nls_tb;
     // edges end in 3 and 7 ps, so they never meet a CORE edge
     core_half = real'(longint'(period_ns * 500.0)) / 1000.0;
     hclk_offset_ps = 113 + 100 * longint'(seed % 23);
-    watchdog_ns = 2.0e6;
-    if (test == "clocks") begin
-      watchdog_ns = 1.0e5;
-    end
+    case (test)
+      "workload": watchdog_ns = 3.0e5;
+      "wrap": watchdog_ns = 4.0e5;
+      "clocks": watchdog_ns = 2.0e4;
+      default: watchdog_ns = 2.0e5;
+    endcase
     $display("test %s, CORE period %0.3f ns, seed %0d, lanes %0d", test, 2.0 * core_half, seed, lanes);
 
     fork
@@ -1912,8 +1947,12 @@ module nls_tb;
         forever begin
           hclk = 1;
           #(1.25);
-          hclk = 0;
-          #(1.25);
+          hclk = hclk_high;
+          #(1.05);
+          hclk_sample = 1;
+          #(0.1);
+          hclk_sample = 0;
+          #(0.1);
         end
       end
       begin
