@@ -2,7 +2,7 @@
 
 module nls_tb_monitor (
   input  logic        clk_core,
-  input  logic        hclk,
+  input  logic        hclk_sample,
   input  logic        rst_n,
   input  logic        hresetn,
   input  logic        scan_mode,
@@ -22,7 +22,7 @@ module nls_tb_monitor (
 
   task automatic fail(input string what);
     failures++;
-    $display("BENCH FAIL at %0t ps: %s", $realtime * 1000.0, what);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, what);
   endtask
 
   // core edge bookkeeping
@@ -225,23 +225,23 @@ module nls_tb_monitor (
     end
   end
 
-  // AHB responses, sampled between HCLK edges
+  // AHB responses, sampled just before each HCLK edge
   logic ahb_on;
 
   assign ahb_on = armed && hresetn && !scan_mode;
 
   property ahb_known;
-    @(negedge hclk) disable iff (!ahb_on)
+    @(posedge hclk_sample) disable iff (!ahb_on)
       !$isunknown({ahb_hreadyout, ahb_hresp, ahb_irq});
   endproperty
 
   property ahb_error_second_cycle;
-    @(negedge hclk) disable iff (!ahb_on)
+    @(posedge hclk_sample) disable iff (!ahb_on)
       (ahb_hresp && !ahb_hreadyout) |=> (ahb_hresp && ahb_hreadyout);
   endproperty
 
   property ahb_error_first_cycle;
-    @(negedge hclk) disable iff (!ahb_on)
+    @(posedge hclk_sample) disable iff (!ahb_on)
       (ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout);
   endproperty
 
