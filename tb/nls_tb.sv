@@ -308,7 +308,6 @@ module nls_tb;
   // AHB master: inputs change 200 ps after a rising HCLK edge and outputs are
   // sampled 200 ps before the next one, away from every clock edge, because
   // sampling on an edge raced with the design's own updates in Verilator
-  realtime accept_time;
   longint  accept_core;
   int      address_waits;
   int      transfer_cycles;
@@ -389,7 +388,6 @@ module nls_tb;
             disable serve;
           end
         end
-        accept_time = $realtime;
         accept_core = core_count;
 
         // data phase
@@ -634,7 +632,6 @@ module nls_tb;
   // rst_n alone, with the fabric side watching
   task automatic core_reset_event(input int cycles, input bit poke, input string what);
     bit          seen;
-    logic [31:0] data;
     logic [31:0] enable;
     ahb_read(IRQ_ENABLE, enable);
     check_read(IRQ_STATUS, 0, {what, ": IRQ_STATUS before the reset"});
@@ -897,7 +894,6 @@ module nls_tb;
   endfunction
 
   task automatic case_search(input bit figures);
-    logic [31:0] data;
     longint      start;
     longint      cycles;
     longint      least;
@@ -1111,7 +1107,6 @@ module nls_tb;
 
   task automatic test_clocks();
     bit error_seen;
-    int shift_cycles;
     bit matched;
     bring_up(64, 4);
     logging = 1;
@@ -1902,7 +1897,6 @@ module nls_tb;
     armed = 0;
     clock_checks = 1;
     failures = 0;
-    accept_time = 0.0;
     accept_core = 0;
     address_waits = 0;
     transfer_cycles = 0;

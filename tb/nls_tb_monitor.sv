@@ -215,10 +215,9 @@ module nls_tb_monitor (
     corr_reset_since = !rst_n;
   end
 
-  // correction port quiet in reset; cycle 16 of the reset sequence is the
-  // 18th CORE edge that samples rst_n low
+  // correction port quiet from the 16th CORE edge that samples rst_n low
   always @(negedge clk_core) begin
-    if (armed && !scan_mode && low_edges >= 18) begin
+    if (armed && !scan_mode && low_edges >= 16) begin
       if (corr_valid !== 1'b0 || corr_word !== '0) begin
         fail($sformatf("corr_valid %b corr_word %h at CORE edge %0d of rst_n low", corr_valid, corr_word, low_edges));
       end
