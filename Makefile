@@ -13,7 +13,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
   WORK_HOME=$(abspath $(BUILD)/orfs) NLS_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
 PNR := $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
+.PHONY: all signoff synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
   signoff-slack signoff-full bumps image clean
 .DELETE_ON_ERROR:
 
@@ -94,6 +94,14 @@ signoff-slack: $(BUILD)/final.gds
 signoff-full: $(BUILD)/final.gds
 	signoff run signoff/nls.toml --out build/signoff-full -j 8
 
+# the whole sign-off from the RTL: layout to GDS with the repair stage, the
+# sign-off run and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory signoff-own
+
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/placed.def
@@ -114,11 +122,11 @@ check-floorplan-fails: $(BUILD)/placed.def
 early: $(BUILD)/placed.def
 	signoff run -j $(THREADS) signoff/nls.toml --early $(BUILD)/placed.def --out build/signoff-early
 
-image: doc/images/nls_placed.png
+image: doc/images/nls_final.png
 
-doc/images/nls_placed.png: $(BUILD)/placed.def flow/image.tcl
+doc/images/nls_final.png: $(BUILD)/final.def flow/image.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen NLS_DEF=$(BUILD)/placed.def NLS_PNG=$@ openroad -no_splash -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen NLS_DEF=$(BUILD)/final.def NLS_PNG=$@ openroad -no_splash -exit flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -128,7 +136,7 @@ clean:
 # size through detailed routing, equivalence of its netlist, the early
 # sign-off of the placed layout and the floorplan check, in that order.
 CI := build/ci
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci cases-current route-check route-check-fails
 

@@ -10,6 +10,7 @@ export NLS_BUILD ?= $(NLS_ROOT)/build/nls
 export SYNTH_NETLIST_FILES = $(NLS_BUILD)/synth.v
 export SDC_FILE = $(NLS_FLOW)nls_flow.sdc
 export NLS_FUNC_SDC = $(NLS_ROOT)/constraints/nls_func.sdc
+export NLS_SHIFT_SDC = $(NLS_ROOT)/constraints/nls_shift.sdc
 
 # libraries
 # LVT comes first, so the tie, tap, fill and hold cells are LVT.
@@ -77,3 +78,5 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(NLS_FLOW)final_report.tcl
 export POST_FINAL_REPORT_TCL = $(NLS_FLOW)final_clocks.tcl
 export NLS_SIGNOFF_SPEF ?= $(NLS_ROOT)/build/signoff-full/parasitics
+# on extracted wires the ECO keeps only the few ps between this extraction and sign-off's
+export NLS_ECO_HOLD_MARGIN = 5

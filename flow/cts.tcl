@@ -116,3 +116,44 @@ foreach port {clk_d2_out clk_d4_out} {
   $input disconnect
   puts "cts: $port buffer [$driver getName] taken off the tree"
 }
+
+# port buffers
+# The placement's port buffering leaves rst_n bare, so it gets a buffer here.
+# The clock ports feed the clock muxes, and scan_mode is constant in every
+# mode. Timing repair takes out buffers that it did not put in, so every port
+# buffer but those of the forwarded clocks, which are rewired after the tree,
+# is kept by dont_touch.
+set constant_ports {clk_core hclk tck scan_mode}
+proc nls_port_loads {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return {}
+  }
+  lmap iterm [$net getITerms] { $iterm getInst }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $constant_ports} {
+    continue
+  }
+  set loads [nls_port_loads $bterm]
+  if {[llength $loads] == 0 || [llength [lsearch -all -inline -regexp [lmap inst $loads { [$inst getMaster] getName }] {^BUF}]] > 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [$bterm getName]
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  puts "cts: $name given a port buffer"
+}
+
+set kept 0
+foreach bterm [$block getBTerms] {
+  foreach inst [nls_port_loads $bterm] {
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [odb::dbStringProperty_find $inst nls_clock] eq "NULL"} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept port buffers kept by dont_touch"

@@ -120,7 +120,7 @@ foreach item $hung {
   }
   [$inst findITerm A] connect [lindex $leaf 1]
   if {$port eq ""} {
-    lappend channels [list $inst [lindex $leaf 0]]
+    lappend channels [list $inst [lindex $leaf 0] $root]
   }
   puts "cts: [$inst getName] hung beside [[lindex $leaf 0] getName]"
 }
@@ -158,50 +158,102 @@ proc nls_mean_arrival {net} {
 }
 
 # SRAM channel balance
-# The SRAM clock pins load a channel's buffer with about 100 fF at the end of
-# a long wire, so they come late if the buffer stands level with a leaf. Each
-# channel buffer is moved up to two levels up the tree and sized until its
-# pins arrive with the registers of the leaf beside it. The upper levels of
-# the tree are left alone, since wide loads there delay every register. Two
-# rounds, as each move shifts the others a little.
-set sizes $::env(NLS_SRAM_CLOCK_SIZES)
-foreach round {1 2} {
-  foreach channel $channels {
-    lassign $channel inst leaf
-    set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
-    set output_net [[nls_output_iterm $inst] getNet]
-    set input [$inst findITerm A]
-    set path {}
-    set net [[$leaf findITerm A] getNet]
-    while {1} {
-      lappend path $net
-      set driver [[nls_output_iterm_of_net $net] getInst]
-      if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
+# A channel buffer drives four 25 fF clock pins at the far end of a wire of
+# about 42 um along the channel, which takes some 65 ps after extraction, so
+# the channels come late when their buffers stand level with a leaf. Each
+# buffer is tried on the input nets of the three nearest leaves and of their
+# parents, up to two levels above a leaf, as each size, and keeps the net and
+# size whose pins come nearest the registers of the leaf beside it. The net
+# of the root cell itself is left alone, since a long branch there would
+# slow the whole tree.
+#
+# The plain wire values of the platform price the channel wire at twice its
+# extracted delay, so the estimates here use the extraction rules.
+set_extraction_rules_file $::env(RCX_RULES)
+estimate_parasitics -placement
+
+proc nls_tap_nets {leaf} {
+  set path {}
+  set net [[$leaf findITerm A] getNet]
+  while {1} {
+    lappend path $net
+    set driver [[nls_output_iterm_of_net $net] getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      break
     }
-    set candidates [lrange $path 0 [expr {min(2, [llength $path] - 4)}]]
-    set best ""
-    foreach net $candidates {
-      $input disconnect
-      $input connect $net
-      foreach size $sizes {
-        $inst swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set gap [expr {[nls_mean_arrival $output_net] - $target}]
-        if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
-          set best [list $net $size $gap]
-        }
-      }
-    }
-    lassign $best net size gap
+    set net [[$driver findITerm A] getNet]
+  }
+  lrange $path 0 [expr {max(0, min(2, [llength $path] - 2))}]
+}
+
+proc nls_try_taps {inst nets sizes target} {
+  set output_net [[nls_output_iterm $inst] getNet]
+  set input [$inst findITerm A]
+  set best ""
+  foreach net $nets {
     $input disconnect
     $input connect $net
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    puts [format "cts: round %d, %s on %s as %s, %.1f ps from its leaf" $round [$inst getName] [$net getName] $size $gap]
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set gap [expr {[nls_mean_arrival $output_net] - $target}]
+      if {$best eq "" || abs($gap) < abs([lindex $best 2])} {
+        set best [list $net $size $gap]
+      }
+    }
+  }
+  lassign $best net size gap
+  $input disconnect
+  $input connect $net
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  return $best
+}
+
+set sizes $::env(NLS_SRAM_CLOCK_SIZES)
+set chosen {}
+foreach channel $channels {
+  lassign $channel inst leaf root
+  set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
+  lassign [$inst getLocation] x y
+  set ranked [lsort -integer -index 1 [lmap candidate [dict get $leaves_of $root] {
+    list [lindex $candidate 0] [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]
+  }]]
+  set nets {}
+  foreach candidate [lrange $ranked 0 2] {
+    foreach net [nls_tap_nets [lindex $candidate 0]] {
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  lassign [nls_try_taps $inst $nets $sizes $target] net size gap
+  lappend chosen [list $inst $net $leaf]
+  puts [format "cts: %s on %s as %s, %.1f ps from its leaf (%d nets tried)" [$inst getName] [$net getName] $size $gap \
+    [llength $nets]]
+}
+
+# A net that takes several channel buffers carries their branches as well,
+# which slows every register behind it, so its driver gets the largest size.
+set taken {}
+foreach item $chosen {
+  dict incr taken [[lindex $item 1] getName]
+}
+dict for {name count} $taken {
+  set driver [[nls_output_iterm_of_net [$block findNet $name]] getInst]
+  if {$count > 1 && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster [lindex $sizes end]]
+    puts "cts: [$driver getName] drives $count channel buffers, now [lindex $sizes end]"
   }
 }
+
+# each move shifts the others a little, so the sizes are tried once more
+foreach item $chosen {
+  lassign $item inst net leaf
+  set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
+  lassign [nls_try_taps $inst [list $net] $sizes $target] net size gap
+  puts [format "cts: %s on %s as %s, %.1f ps from its leaf" [$inst getName] [$net getName] $size $gap]
+}
+
 detailed_placement
 estimate_parasitics -placement
 nls_clock_report

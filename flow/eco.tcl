@@ -1,20 +1,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 read_sdc $::env(NLS_FLOW)nls_flow.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Sign-off's own extraction is read where a whole run has left it, so that
-# the repair sees the slack that sign-off saw.
+# Sign-off's own extraction is read where a whole run has left it after the
+# last routing, so that the repair sees the slack that sign-off saw.
 set spef_dir $::env(NLS_SIGNOFF_SPEF)
-if {[file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_dir/$corner.spef
+set routed $::env(RESULTS_DIR)/5_route.odb
+set fresh 1
+foreach corner {SS FF} {
+  if {![file exists $spef_dir/$corner.spef] || [file mtime $spef_dir/$corner.spef] < [file mtime $routed]} {
+    set fresh 0
   }
+}
+if {$fresh} {
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
 } else {
+  # one extraction, read into each corner, as the final report does
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -27,10 +39,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair on the routed database
+# repair in the functional mode
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(NLS_ECO_HOLD_MARGIN) -verbose
+
+# hold in the shift mode
+# The functional constraints bound the scan inputs without a hold check, so
+# the shift constraints replace them here for a hold repair of their own.
+# Shift setup has a whole TCK period and needs nothing. The flow's SDC file of
+# this stage is left as it is.
+set_mode shift
+read_sdc $::env(NLS_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(NLS_ECO_HOLD_MARGIN) -verbose
+report_worst_slack -min
 detailed_placement
 
 # Wires of every net at a new, moved or resized cell are taken away, so the
@@ -64,4 +88,3 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

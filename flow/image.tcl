@@ -21,4 +21,4 @@ foreach net {VDD VSS} {
   }
 }
 
-save_image -resolution 0.26 $::env(NLS_PNG)
+save_image -resolution 0.6 $::env(NLS_PNG)

@@ -104,17 +104,22 @@ if {[llength $powers] == 8} {
   puts "macros: [llength $powers] power memories, 8 expected; none placed"
 }
 
-# reference memories on the south edge east of LTE group 1, pins facing east
-# toward the lane array
+# reference memories east of LTE group 1, pins facing east toward the lane array
+# They draw the most power for their area, so the pair straddles the first row
+# of ground bumps, 50 um from the south edge, where the drop analysis places
+# them. The upper one stands 0.096 um clear of the lower one. Abutted, a wire
+# into its lowest pin came 0.048 um from the lower macro's M4 obstruction,
+# which counts as wide metal and needs 0.072 um.
 set references [nls_masters_of fakeram7_128x64]
 lassign [nls_macro_size fakeram7_128x64] reference_width reference_height
-set reference_y $margin
+set ground_bump_row 50.0
+set reference_y [expr {max($margin, $ground_bump_row - $reference_height - 0.048)}]
 foreach inst $references {
   set reference_y [nls_track_y $reference_y 0 1]
   place_macro -macro_name [$inst getName] -location [list [expr {$margin + 2 * $group_width}] $reference_y] \
     -orientation MY -exact
   $inst setPlacementStatus LOCKED
-  set reference_y [expr {$reference_y + $reference_height}]
+  set reference_y [expr {$reference_y + $reference_height + 0.096}]
 }
 
 # every macro inside the core, none overlapping another

@@ -15,12 +15,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # mesh
-# M9 straps repeat every 10.8 um, so every 16 um bump footprint covers one of
-# each supply. M6 and M8 run the same way, so narrow M7 straps under the M9
-# straps join them. Cuts above M6 are spread to the deck's via spacing.
+# M8 and M9 straps are as wide as the layers allow (2 um) and 1 um apart, the
+# wide-metal spacing, so each 16 um bump footprint covers two or three of each
+# supply; the SRAMs at the die edges draw their current tens of um along them
+# to the nearest bump. M6 and M8 run the same way, so narrow M7 straps join
+# them. Cuts above M6 are spread to the deck's via spacing.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.0 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.0 -offset 2.7
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

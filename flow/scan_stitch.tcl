@@ -168,9 +168,9 @@ foreach chain $ordered {
     set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $scan_in connect $in_net
   }
-  set buffer [nls_port_buffer "scan_in_buffer_$index" $scan_in]
-  [$buffer findITerm A] connect $in_net
-  set previous [nls_output_net $buffer Y]
+  set in_buffer [nls_port_buffer "scan_in_buffer_$index" $scan_in]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [nls_output_net $in_buffer Y]
 
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
@@ -178,11 +178,17 @@ foreach chain $ordered {
   }
 
   nls_free_output $scan_out
-  set buffer [nls_port_buffer "scan_out_buffer_$index" $scan_out]
-  [$buffer findITerm A] connect $previous
+  set out_buffer [nls_port_buffer "scan_out_buffer_$index" $scan_out]
+  [$out_buffer findITerm A] connect $previous
   set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
   $scan_out connect $out_net
-  [$buffer findITerm Y] connect $out_net
+  [$out_buffer findITerm Y] connect $out_net
+
+  # Timing repair takes out buffers that it did not put in, so the port
+  # buffers are kept by dont_touch once they are wired. The nets behind them
+  # stay free, so hold repair can still pad the first flop of a chain.
+  $in_buffer setDoNotTouch 1
+  $out_buffer setDoNotTouch 1
 
   puts [format "scan: chain %2d %-4s %5d flops" $index $domain [llength $insts]]
   incr index

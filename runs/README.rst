@@ -62,3 +62,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 1
      - 39,534
+   * - R06, closure of the R04 misses
+     - sign-off, after the ECO stage
+     - +46.1 (sign-off, all modes and corners)
+     - 0
+     - +6.5 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,253
