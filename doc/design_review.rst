@@ -51,12 +51,12 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - With one feed point a bump on a 50 um pitch, the block's 1.9 W/mm2 reads about 3% static drop against 2%.
      - high
      - Feed points under each bump's 16 x 16 um footprint of M9 straps, strap widths sized by analysis, power memories in two clusters.
-     - Sign-off ``ir`` with those sources; the bump assumption in the integration notes. Not yet run.
+     - Sign-off ``ir`` with those sources (run R07b: 1.94% on VSS, 1.29% on VDD, after widening the M8 and M9 straps and moving the reference memories onto a ground bump row); the bump assumption in the integration notes.
    * - R9
      - Flipping every macro of a stream group put the far row's clock and control pins 84 um from the channel mouth: about 115 ps of clock-pin slew against 60 ps, 30 ps of near-far skew, and no tapped rows in an 8 um channel for hold buffers.
      - medium
      - Only the row nearest the band is flipped, so the control pins of both rows meet at the group's middle. Selects, hold buffers and the channel clock buffer stand at the mouth.
-     - Floorplan check of orientations; the project's clock slew and skew script at SRAM clock pins; sign-off ``clocks`` and ``electrical``. The scripts run from the first clock tree.
+     - Floorplan check of orientations; the project's clock tree script, with skew at the SRAM clock pins (run R07b: D2 47.1 ps, crossing pairs 50.5 ps at the most); sign-off ``clocks`` and ``electrical``.
    * - R10
      - The 62% was taken over the area outside the keep-out while sign-off's ``utilisation_pct`` divides by the whole core, so the outline and a floorplan check could disagree.
      - medium

@@ -25,7 +25,7 @@ After both resets, software enables the captures, loads the two reference memori
 Power
 -----
 
-The block's power pins are its M9 straps, VDD and VSS. The static IR-drop analysis assumes flip-chip bumps on a 50 um pitch for each rail, each over a 16 x 16 um footprint of M9 straps, and feeds the grid at every strap point under those footprints. The chip's bump plan over the block must give at least that density, because the 2% drop limit is met only with it. The SRAM powers used for the analysis (2.0 mW for each sample buffer at 675 MHz, 2.5 mW for each power and reference memory at 1.35 GHz) are estimates from abstract models.
+The block's power pins are its M9 straps, VDD and VSS. The static IR-drop analysis assumes flip-chip bumps on a 50 um pitch for each rail, each over a 16 x 16 um footprint of M9 straps, and feeds the grid at every strap point under those footprints. Counted from the block's south-west corner, the VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um. The chip's bump plan over the block must give at least that density and that alignment, because the 2% drop limit is met only with it: the reference memories sit on the first VSS bump row, and the worst drop found (1.94% on VSS, 1.29% on VDD) is at the power memories in the north-east corner. The SRAM powers used for the analysis (2.0 mW for each sample buffer at 675 MHz, 2.5 mW for each power and reference memory at 1.35 GHz) are estimates from abstract models.
 
 Keep-out
 --------
