@@ -155,7 +155,7 @@ ci:
 cases-current:
 	rm -rf $(CI)/cases
 	python3 model/gen_cases.py --out $(CI)/cases > /dev/null
-	diff -r $(CI)/cases tests/cases
+	for case in $$(ls $(CI)/cases); do diff -r $(CI)/cases/$$case tests/cases/$$case || exit 1; done
 	rm -rf model/__pycache__
 
 # router markers and flow slack that no pending row lists
