@@ -70,3 +70,35 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,253
+   * - R05, function checks
+     - sign-off function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R07a, wider M8 and M9 straps
+     - repair stage, drop analysis
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - R07b, reference memories on a ground bump row
+     - repair stage, drop analysis
+     - +67.8 (flow's final report)
+     - 0
+     - +13.7 (flow's final report)
+     - 0
+     - 0
+     - -
+   * - R08, whole sign-off of R07b
+     - sign-off, SIGNOFF PASS
+     - +74.5 (sign-off, all modes and corners)
+     - 0
+     - +13.2 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,085
