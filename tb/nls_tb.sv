@@ -1651,7 +1651,19 @@ module nls_tb;
     longint      start;
     bit          seen;
     int          updates;
+    logic [31:0] time_first;
+    logic [31:0] time_second;
     bring_up(64, 4);
+
+    // the time base counts D2 cycles
+    // Each read samples it somewhere inside its handshake, so the difference
+    // may differ from the wait by the spread of that sampling point.
+    ahb_read(TIME_BASE, time_first);
+    wait_d2_cycles(200);
+    ahb_read(TIME_BASE, time_second);
+    if (time_second - time_first < 190 || time_second - time_first > 230) begin
+      fail($sformatf("TIME_BASE moved by %0d over about 200 D2 cycles", time_second - time_first));
+    end
 
     // fabric registers
     check_read(ID, ID_VALUE, "ID");
