@@ -5,7 +5,7 @@ The network-listen synchronizer (NLS) holds the frame timing and frequency of an
 
 The block is one hardened level, ``nls``, with top module ``nls_top``, laid out flat in ASAP7. It is signed off at SS, 0.63 V, 100 C for setup and at FF for hold, in two modes, ``func`` and ``shift``.
 
-Ports, registers and the outcome of every access are given in the interface specification (doc/interface.rst). This document gives the function, clocking, memories, sizes and floorplan.
+Ports, registers and the outcome of every access are given in the NLS interface specification. This document gives the function, clocking, memories, sizes and floorplan.
 
 Clocks
 ------
