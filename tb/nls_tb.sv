@@ -1658,11 +1658,15 @@ module nls_tb;
     // the time base counts D2 cycles
     // Each read samples it somewhere inside its handshake, so the difference
     // may differ from the wait by the spread of that sampling point.
+    // Waits of both parities make a count that alternates show.
     ahb_read(TIME_BASE, time_first);
-    wait_d2_cycles(200);
-    ahb_read(TIME_BASE, time_second);
-    if (time_second - time_first < 190 || time_second - time_first > 230) begin
-      fail($sformatf("TIME_BASE moved by %0d over about 200 D2 cycles", time_second - time_first));
+    for (int wait_cycles = 200; wait_cycles < 204; wait_cycles++) begin
+      wait_d2_cycles(wait_cycles);
+      ahb_read(TIME_BASE, time_second);
+      if (time_second - time_first < wait_cycles - 10 || time_second - time_first > wait_cycles + 30) begin
+        fail($sformatf("TIME_BASE moved by %0d over about %0d D2 cycles", time_second - time_first, wait_cycles));
+      end
+      time_first = time_second;
     end
 
     // fabric registers
