@@ -33,7 +33,7 @@ RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`. From here o
 
 The die is 338.688 x 211.680 um (71,693 um2), set by the macro rows along the north edge; the core outside the PLL keep-out is 61.0% full after routing.
 
-Nothing is pending. Weaknesses that remain known: three mutants of the all-modules draw and two of the control draw survive (listed in run record R05); the static drop on VSS has 0.4 mV of margin at the power memories in the north-east corner and rests on the bump alignment given in the integration notes; the SRAM figures rest on abstract, typical-only views; the sign-off DRC deck checks 150 of the die's windows by default, and the rest of the die was not checked by it. The hand-off views beyond the routed database, GDS, netlist and SPEF (LEF abstract and Liberty models for the chip top) are not made yet.
+Nothing is pending. Weaknesses that remain known: three mutants of the all-modules draw and two of the control draw survive (listed in run record R05); the static drop on VSS has 0.4 mV of margin at the power memories in the north-east corner and rests on the bump alignment given in the integration notes; the SRAM figures rest on abstract, typical-only views; the sign-off DRC deck checks 150 of the die's windows by default, and the rest of the die was not checked by it. The hand-off views (`make handoff`: GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and both modes' constraints) are read back once by their own check; no chip-top run has used them yet, and the timing models leave out the constraints' exceptions written with `-through` or `-to`.
 
 ## Using the repository
 
@@ -45,6 +45,7 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 | `make place`, `cts`, `route`, `final`, `gds`, `eco` | the layout flow, stage by stage, in `build/nls` |
 | `make signoff` | the whole rebuild to GDS with the repair stage, the sign-off run and the project's own checks |
 | `make signoff-own` | the own checks: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
+| `make handoff` | the hand-off views for the chip top in `build/handoff` |
 | `make eqcheck` | equivalence of the newest netlist with the RTL |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make xprop`, `make lanes12` | four-state reset check; the workload at 12 lanes |
