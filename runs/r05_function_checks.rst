@@ -34,10 +34,11 @@ With a passing bench, the mutant check first stopped before drawing a mutant: tw
 
 Two survivors of the first draw got better tests. A write enable of power memory 6, inverted, changed nothing because no run tracked peak 6; the track case now tracks all eight peaks. The fabric clock multiplexer with its select stuck low changed nothing because no run clocked the fabric interface in the shift mode with ``hclk`` high; the clock run now does and expects the ERROR of an unmapped read on ``tck`` edges.
 
-Three mutants of the all-modules draw and two of the control draw still survive, and stay listed here as known weaknesses of the testbench:
+After the whole sign-off run R08, a third better test went in: the time base is read over four waits of 200 to 203 D2 cycles and must move by the wait, give or take the handshake. That caught the surviving time-base mutant, and the control draw rose to 19 of 20 (95%) in a function-check run of the same RTL.
+
+Three mutants of the all-modules draw and one of the control draw still survive, and stay listed here as known weaknesses of the testbench:
 
 - ``nls_lane_array.sv`` line 257, ``feed_start & feed_pick_queued`` inverted, which changes which feed a queued pass takes.
 - ``nls_lane_mac.sv`` line 50, bit 0 of lane 6's first accumulate stuck at 1, which only reaches an output when the accumulator's low byte carries into the bits that the power uses.
 - ``nls_freq_cordic.sv`` line 42, bit 5 of the negated start value stuck at 1, which moves the angle by less than one step for the magnitudes of the track case.
-- ``nls_ingress.sv`` line 65, bit 10 of the time base's increment inverted; no run compares TIME_BASE readings with the elapsed D2 cycles.
 - ``nls_search.sv`` line 110, bit 3 of the block offset inverted; the peak lists of the cases do not depend on the order in which blocks are searched.

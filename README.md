@@ -33,7 +33,7 @@ RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`. From here o
 
 The die is 338.688 x 211.680 um (71,693 um2), set by the macro rows along the north edge; the core outside the PLL keep-out is 61.0% full after routing.
 
-Nothing is pending. Weaknesses that remain known: three mutants of the all-modules draw and two of the control draw survive (listed in run record R05); the static drop on VSS has 0.4 mV of margin at the power memories in the north-east corner and rests on the bump alignment given in the integration notes; the SRAM figures rest on abstract, typical-only views; the sign-off DRC deck checks 150 of the die's windows by default, and the rest of the die was not checked by it. The hand-off views (`make handoff`: GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and both modes' constraints) are read back once by their own check; no chip-top run has used them yet, and the timing models leave out the constraints' exceptions written with `-through` or `-to`.
+Nothing is pending. Weaknesses that remain known: three mutants of the all-modules draw and one of the control draw survive (listed in run record R05; the function checks after R08 catch 90% and 95%); the static drop on VSS has 0.4 mV of margin at the power memories in the north-east corner and rests on the bump alignment given in the integration notes; the SRAM figures rest on abstract, typical-only views; the sign-off DRC deck checks 150 of the die's windows by default, and the rest of the die was not checked by it. The hand-off views (`make handoff`: GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and both modes' constraints) are read back once by their own check; no chip-top run has used them yet, and the timing models leave out the constraints' exceptions written with `-through` or `-to`.
 
 ## Using the repository
 
