@@ -112,3 +112,10 @@ max = 27000000
 figure = "full_search_cycles_12_lanes"
 value = "bench_search_block_cycles * 200 * bench_lanes / 12"
 max = 27000000
+
+# outline frozen at RTL freeze: 338.688 x 211.680 um, the smallest die of
+# 1.6:1 and whole 8-row steps that holds the synthesized netlist, its scan swap
+# and the 42 macros at 62% utilization outside the PLL keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 71694

@@ -24,6 +24,7 @@ The block is signed off. The whole sign-off run R08 on the layout of R07b, rebui
 | The same scaled to 12 lanes | <= 27.0 M CORE cycles | 25.05 M | R08 sign-off goals |
 | The search run at 12 lanes | fits 27.0 M | 24.59 M (200 x 122,961) | `make lanes12` |
 | Synthesized cells | about 80,000 | 79,922 | R08 sign-off (size) |
+| Die area, outline frozen at RTL freeze | <= 71,694 um2 | 71,693 um2 (338.688 x 211.680 um) | R08 layout (DEF die area) |
 
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures of the SRAMs rest on abstract, typical-only models and are estimates.
 
