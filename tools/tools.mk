@@ -62,15 +62,17 @@ eqcheck: $(BUILD)/synth.v
 	  "budget_wall_s: $(EQCHECK_BUDGET_S)" > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
-# Hand-off views of the chip top from the final layout. laypnr writes the
-# abstract and one Liberty view per session, each with its corner alone, from
-# the functional SDC without its driving cell, and openroad reads them back.
+# Hand-off views of the chip top, from the final layout and the extraction of
+# the whole sign-off run. laypnr names each reference register of the port
+# budgets in a copy of the constraints for each mode and corner, writes the
+# abstract, and writes one Liberty view per session with its corner alone,
+# from the functional copy without its driving cell; openroad reads them back.
 HANDOFF := build/handoff
-HANDOFF_FINAL = $(BUILD)/orfs/results/asap7/nls/base
-HANDOFF_THREADS ?= 2
-HANDOFF_PNR = $(PNR_EXE) -no_splash -exit -threads $(HANDOFF_THREADS)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v nls_top.spef nls_func.sdc nls_shift.sdc)
-HANDOFF_ENV = NLS_ODB=$(HANDOFF_FINAL)/6_final.odb NLS_SPEF=$(HANDOFF_FINAL)/6_final.spef NLS_SDC=$(HANDOFF)/work/nls_views.sdc
+HANDOFF_PNR = $(PNR_EXE) -no_splash -exit -threads $(THREADS)
+HANDOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/nls_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v \
+  nls_top_ss.spef nls_top_ff.spef nls_crossings.rst) $(HANDOFF_SDC)
 
 .PHONY: handoff
 
@@ -78,30 +80,33 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	NLS_HANDOFF=$(HANDOFF) openroad -no_splash -exit flow/handoff_check.tcl > $(HANDOFF)/work/check.log 2>&1; \
 	  status=$$?; grep -E '^FAIL|hand-off views' $(HANDOFF)/work/check.log || tail -5 $(HANDOFF)/work/check.log; exit $$status
 
-$(HANDOFF)/work/nls_views.sdc: constraints/nls_func.sdc
+$(HANDOFF)/nls_%_ss.sdc: constraints/nls_%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/SS.spef flow/standalone_sdc.tcl
 	mkdir -p $(HANDOFF)/work
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=SS NLS_SDC=$< NLS_SPEF=$(HANDOFF_SPEF)/SS.spef NLS_OUT=$@ \
+	  $(HANDOFF_PNR) flow/standalone_sdc.tcl > $(HANDOFF)/work/sdc_$*_ss.log 2>&1 || (tail -5 $(HANDOFF)/work/sdc_$*_ss.log; exit 1)
+
+$(HANDOFF)/nls_%_ff.sdc: constraints/nls_%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/FF.spef flow/standalone_sdc.tcl
+	mkdir -p $(HANDOFF)/work
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=FF NLS_SDC=$< NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_OUT=$@ \
+	  $(HANDOFF_PNR) flow/standalone_sdc.tcl > $(HANDOFF)/work/sdc_$*_ff.log 2>&1 || (tail -5 $(HANDOFF)/work/sdc_$*_ff.log; exit 1)
+
+$(HANDOFF)/work/nls_views_%.sdc: $(HANDOFF)/nls_func_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/nls_top_ss.lib $(HANDOFF)/nls_top.lef &: $(BUILD)/final.def $(HANDOFF)/work/nls_views.sdc flow/handoff.tcl
-	$(HANDOFF_ENV) NLS_CORNER=SS NLS_LIB=$(HANDOFF)/nls_top_ss.lib NLS_LEF=$(HANDOFF)/nls_top.lef \
+$(HANDOFF)/nls_top_ss.lib $(HANDOFF)/nls_top.lef &: $(BUILD)/final.def $(HANDOFF)/work/nls_views_ss.sdc $(HANDOFF_SPEF)/SS.spef flow/handoff.tcl
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/SS.spef NLS_SDC=$(HANDOFF)/work/nls_views_ss.sdc \
+	  NLS_CORNER=SS NLS_LIB=$(HANDOFF)/nls_top_ss.lib NLS_LEF=$(HANDOFF)/nls_top.lef \
 	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/ss.log 2>&1 || (tail -5 $(HANDOFF)/work/ss.log; exit 1)
 
-$(HANDOFF)/nls_top_ff.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views.sdc flow/handoff.tcl
-	$(HANDOFF_ENV) NLS_CORNER=FF NLS_LIB=$@ \
+$(HANDOFF)/nls_top_ff.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views_ff.sdc $(HANDOFF_SPEF)/FF.spef flow/handoff.tcl
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_SDC=$(HANDOFF)/work/nls_views_ff.sdc \
+	  NLS_CORNER=FF NLS_LIB=$@ \
 	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/ff.log 2>&1 || (tail -5 $(HANDOFF)/work/ff.log; exit 1)
 
-$(HANDOFF)/nls_top.gds: $(BUILD)/final.gds
+$(HANDOFF)/nls_top_ss.spef: $(HANDOFF_SPEF)/SS.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/nls_top.v: $(BUILD)/final.def
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.v $@
-
-$(HANDOFF)/nls_top.spef: $(BUILD)/final.def
-	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FINAL)/6_final.spef $@
-
-$(HANDOFF)/nls_func.sdc $(HANDOFF)/nls_shift.sdc: $(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/nls_top_ff.spef: $(HANDOFF_SPEF)/FF.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
