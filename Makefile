@@ -1,10 +1,14 @@
-THREADS ?= 6
+# every flow stage, the repair stage and the sign-off run use this count, so
+# that a commit gives one layout
+THREADS := 8
 BUILD := build/nls
+SIGNOFF_OUT := build/signoff-full
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+-include scripts/trial.mk scripts/images.mk
 
 PLACE_HOOKS := $(addprefix flow/,nls_util.tcl floorplan_size.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_stitch.tcl write_def.tcl)
 FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(PLACE_HOOKS) constraints/nls_func.sdc
@@ -14,7 +18,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 PNR := $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
 .PHONY: all signoff synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
-  signoff-slack signoff-full bumps image clean
+  signoff-slack signoff-full handoff-list bumps image clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -61,10 +65,14 @@ $(BUILD)/routed.def: $(BUILD)/cts.def
 # final database, netlist and DEF, then the GDS merge
 final: $(BUILD)/final.def
 
+# the clock report of the final report, on extracted wires
+FINAL_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/6_report.log | tail -20 > $(BUILD)/final_clocks.txt
+
 $(BUILD)/final.def: $(BUILD)/routed.def flow/final_report.tcl flow/final_clocks.tcl
 	$(FLOW) do-finish
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	$(FINAL_CLOCKS)
 
 gds: $(BUILD)/final.gds
 
@@ -78,6 +86,7 @@ eco: $(BUILD)/final.def flow/eco.tcl
 	$(FLOW) do-finish
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	$(FINAL_CLOCKS)
 	$(FLOW) do-gds
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
@@ -87,20 +96,70 @@ bumps: signoff/nls_bumps.toml
 signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
 	python3 flow/bump_sources.py $(BUILD)/floorplan.def $@
 
+# static drop with the bumps moved by half a pitch in x, in y and in both,
+# each in a sign-off run of its own
+ALIGN := build/ir-align
+ALIGNMENTS := x:25:0 y:0:25 xy:25:25
+
+.PHONY: ir-alignments
+
+ir-alignments: $(BUILD)/final.gds
+	for alignment in $(ALIGNMENTS); do \
+	  set -- $$(echo $$alignment | tr : ' '); mkdir -p $(ALIGN)/$$1; \
+	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 || exit 1; \
+	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" signoff/nls.toml > $(ALIGN)/$$1/nls.toml; \
+	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j $(THREADS) > $(ALIGN)/$$1.log 2>&1; \
+	  tail -3 $(ALIGN)/$$1.log; \
+	done
+
 # sign-off: slack and electrical between layouts, the whole run at the end
 signoff-slack: $(BUILD)/final.gds
 	signoff run signoff/nls.toml --only slack,electrical --out build/so-slack -j $(THREADS)
 
 signoff-full: $(BUILD)/final.gds
-	signoff run signoff/nls.toml --out build/signoff-full -j 8
+	signoff run signoff/nls.toml --out $(SIGNOFF_OUT) -j $(THREADS) --record
 
-# the whole sign-off from the RTL: layout to GDS with the repair stage, the
-# sign-off run and the project's own checks
+# hand-off copies of the layout and the crossing table
+$(HANDOFF)/nls_top.odb: $(BUILD)/final.def
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.odb $@
+
+$(HANDOFF)/nls_top.def: $(BUILD)/final.def
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/nls_top.gds: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/nls_top.v: $(BUILD)/final.def
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/nls_crossings.rst: doc/crossings.rst
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# the list of the hand-off views with their sizes, checksums and commit
+handoff-list:
+	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS))
+
+# The whole rebuild from the RTL: layout to GDS with the repair stage, the
+# sign-off run, the own checks with the crossing table on the sign-off's
+# extraction, the hand-off views and their trial at a chip top. Every step
+# after the layout runs even where one before it failed.
+SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial
+
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-full
-	$(MAKE) --no-print-directory signoff-own
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	$(MAKE) --no-print-directory handoff-list || failed="$$failed handoff-list"; \
+	if [ -n "$$failed" ]; then echo "FAIL  make signoff:$$failed"; exit 1; fi; \
+	echo "PASS  make signoff: $(SIGNOFF_STEPS) handoff-list"
 
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

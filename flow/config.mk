@@ -77,6 +77,5 @@ export SKIP_REPORT_METRICS = 1
 # final report and the ECO stage
 export PRE_FINAL_REPORT_TCL = $(NLS_FLOW)final_report.tcl
 export POST_FINAL_REPORT_TCL = $(NLS_FLOW)final_clocks.tcl
-export NLS_SIGNOFF_SPEF ?= $(NLS_ROOT)/build/signoff-full/parasitics
-# on extracted wires the ECO keeps only the few ps between this extraction and sign-off's
+# on extracted wires the ECO keeps only the few ps between the flow's extraction and sign-off's
 export NLS_ECO_HOLD_MARGIN = 5

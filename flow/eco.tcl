@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# the routed database as the route stage left it, so that the stage repeats
+load_design 5_3_fillcell.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
@@ -7,26 +8,11 @@ read_sdc $::env(NLS_FLOW)nls_flow.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Sign-off's own extraction is read where a whole run has left it after the
-# last routing, so that the repair sees the slack that sign-off saw.
-set spef_dir $::env(NLS_SIGNOFF_SPEF)
-set routed $::env(RESULTS_DIR)/5_route.odb
-set fresh 1
-foreach corner {SS FF} {
-  if {![file exists $spef_dir/$corner.spef] || [file mtime $spef_dir/$corner.spef] < [file mtime $routed]} {
-    set fresh 0
-  }
-}
-if {$fresh} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-} else {
-  # one extraction, read into each corner, as the final report does
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-  }
+# one extraction, read into each corner, as the final report does
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 report_worst_slack -max
 report_worst_slack -min

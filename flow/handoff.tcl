@@ -13,12 +13,12 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
-# final layout, functional constraints and extracted wires
+# final layout, extracted wires and functional constraints
 read_db $::env(NLS_ODB)
+read_spef $::env(NLS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(NLS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(NLS_SPEF)
 
 # the model carries the tree's latency, not a source latency
 set_clock_latency -source 0 [all_clocks]

@@ -12,8 +12,18 @@ proc check {ok text} {
 }
 
 # every view is there
-foreach file {nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v nls_top.spef nls_func.sdc nls_shift.sdc} {
+set views {nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v nls_top_ss.spef nls_top_ff.spef
+  nls_func_ss.sdc nls_func_ff.sdc nls_shift_ss.sdc nls_shift_ff.sdc nls_crossings.rst}
+foreach file $views {
   check [expr {[file exists $dir/$file] && [file size $dir/$file] > 0}] "$file present"
+}
+
+# constraints that read nothing outside their own file
+foreach file [glob -nocomplain $dir/nls_*_??.sdc] {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  check [expr {![regexp {(^|\n)\s*source\s|/opt/|build/|at_mean_arrival} $text]}] "[file tail $file] stands alone"
 }
 
 # abstract

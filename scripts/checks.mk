@@ -106,21 +106,25 @@ check-clock-slew-fails:
 	  if [ $$? -eq 0 ]; then echo "an unread slew limit passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/clock_slew_unread.log
 
-# crossing table from the newest database, or from a sign-off slack run where one exists
-CROSSINGS_SIGNOFF = $(patsubst %/timing/func/SS/sta.tsv,%,$(wildcard $(CHECKS)/so-slack/timing/func/SS/sta.tsv))
+# crossing table from the final database, on the extraction of the whole sign-off run
 
 define crossing_slacks
-	NLS_OUT=$(CHECKS)/$(1)_SS.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=SS NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) NLS_SPEF=$(CHECK_SPEF) \
+	NLS_OUT=$(CHECKS)/$(1)_SS.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=SS NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) \
+	  NLS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  $(CHECK_PNR) scripts/crossing_slacks.tcl > $(CHECKS)/$(1)_SS.log 2>&1 || (grep FAIL $(CHECKS)/$(1)_SS.log; exit 1)
-	NLS_OUT=$(CHECKS)/$(1)_FF.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=FF NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) NLS_SPEF=$(CHECK_SPEF) \
+	NLS_OUT=$(CHECKS)/$(1)_FF.tsv NLS_DB=$(CHECK_DB) NLS_CORNER=FF NLS_SDC=$(2) NLS_CLOCKS=$(CHECK_CLOCKS) \
+	  NLS_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	  $(CHECK_PNR) scripts/crossing_slacks.tcl > $(CHECKS)/$(1)_FF.log 2>&1 || (grep FAIL $(CHECKS)/$(1)_FF.log; exit 1)
 endef
 
 crossings:
 	@mkdir -p $(CHECKS)
+	@for corner in SS FF; do \
+	  if [ ! -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ]; then echo "FAIL  crossing table: no $$corner extraction in $(SIGNOFF_OUT)"; exit 1; fi; \
+	done
 	$(call crossing_slacks,crossings,constraints/nls_func.sdc)
 	python3 scripts/crossings_table.py --own $(CHECKS)/crossings_SS.tsv $(CHECKS)/crossings_FF.tsv \
-	  $(if $(CROSSINGS_SIGNOFF),--signoff $(CROSSINGS_SIGNOFF)) --sdc constraints/nls_func.sdc --out doc/crossings.rst
+	  --sdc constraints/nls_func.sdc --out doc/crossings.rst
 
 # a multicycle path from D4 to CORE, and a sign-off table that cannot be read
 crossings-fails:

@@ -171,9 +171,13 @@ def main():
         else:
             database, corner, clocks, parasitics = described[0]
             stage = "with ideal clocks" if clocks == "ideal" else "with propagated clocks"
-            wires = "estimated from placement" if parasitics == "estimated" else f"from ``{parasitics}``"
-            text = (f"The slacks come from the project's own timing session on ``{database}``, {stage} and "
-                    f"parasitics {wires}, not from a sign-off run.")
+            if parasitics == "estimated":
+                wires = "estimated from placement"
+            else:
+                wires = " and ".join(f"``{item[3]}`` at {item[1]}" for item in described)
+                wires = f"read from {wires}"
+            text = (f"The slacks come from the project's own timing session on ``{database}``, one corner at a time, "
+                    f"{stage} and parasitics {wires}.")
         found = exceptions(args.own[0], args.sdc)
         crossing = write_document(args.out, text, slacks, found, args.sdc)
     except (OSError, ValueError, TableError) as error:
