@@ -1,6 +1,6 @@
 # every flow stage, the repair stage and the sign-off run use this count, so
 # that a commit gives one layout
-THREADS := 8
+override THREADS := 8
 BUILD := build/nls
 SIGNOFF_OUT := build/signoff-full
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
