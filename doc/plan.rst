@@ -52,6 +52,22 @@ Clocks
 
 Hold uncertainty is 8 ps on every clock. Skew is at most 60 ps within each domain and across CORE, D2 and D4 at every register pair that crosses between them, SRAM clock pins included.
 
+.. figure:: images/nls_clock_core.png
+
+   The CLK_CORE tree of the final layout, from ``clk_core`` to the clock pins of CORE.
+
+.. figure:: images/nls_clock_d2.png
+
+   The CLK_D2 tree of the final layout, from the D2 divider gate.
+
+.. figure:: images/nls_clock_d4.png
+
+   The CLK_D4 tree of the final layout, from the D4 divider gate.
+
+.. figure:: images/nls_clock_hclk.png
+
+   The HCLK tree of the final layout, from ``hclk``, enlarged.
+
 Dividers
 ~~~~~~~~
 
@@ -324,10 +340,26 @@ The chip's PLL takes a keep-out in the northwest corner, a quarter of the width 
 
 A stream group is eight banks in two pair-columns of two rows. In a pair the left macro is mirrored so that both macros' pins face a shared vertical channel. One row of each group is flipped so that the read-data pins of the row nearest the band end at the band and the control and clock pins of both rows meet at the group's middle. The macro's read-data pins lie at the bottom of its pin edge, so the flipped row is the one nearest the band in the south groups and the one farthest from it in the north groups. Macros keep their pin edges vertical (R0, MY, MX, R180), lie on the manufacturing grid and keep 14 um or 0 of row beside them.
 
+.. figure:: images/nls_placement.png
+
+   Placement of the final layout, with the standard cells coloured by top-level unit.
+
+.. figure:: images/nls_routed.png
+
+   Routing of the final layout, each point in the colour of the layer with the most wire.
+
 Power grid
 ----------
 
 M1 and M2 carry the rails, M5 and M6 the lower straps, and M8 and M9 the block's mesh, with M8 horizontal and M9 vertical, joined by narrow M7 straps. The M8 and M9 straps are 2 um wide, the layers' largest width, on a 6 um pitch for each pair of supplies, so every 16 um bump footprint covers two or three straps of each supply. The block's power pins are its M9 straps. The two reference memories, the densest load in the block, straddle the first row of ground bumps 50 um from the south edge. Static IR drop is at most 2% of 0.63 V (12.6 mV) on each of VDD and VSS at SS, with 2.0 mW for each sample buffer at 675 MHz and 2.5 mW for each power or reference memory at 1.35 GHz (89 mW in all, an estimate from abstract models), added to what the memories' own timing views give. The chip feeds each rail through flip-chip bumps assumed on a 50 um pitch, each over a 16 x 16 um footprint of M9 straps, and the analysis places its feed points on the straps under every footprint.
+
+.. figure:: images/nls_ir_vdd.png
+
+   Static drop on VDD in the full sign-off run, with the worst point marked.
+
+.. figure:: images/nls_ir_vss.png
+
+   Static drop on VSS in the full sign-off run, with the worst point marked.
 
 Scan
 ----
