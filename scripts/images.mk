@@ -6,6 +6,7 @@ IMAGE_LAYOUT ?= final layout
 IMAGE_RUN ?= full sign-off run
 IMAGE_SUPPLY ?= 0.63
 IMAGE_BUILD = build/images
+IMAGE_LAYOUT_FILE = $(IMAGE_BUILD)/$(notdir $(basename $(IMAGE_DEF))).npz
 IMAGE_DOMAINS = CORE=clk_core D2=u_clkrst.u_d2_gate.u_icg D4=u_clkrst.u_d4_gate.u_icg HCLK=hclk
 IMAGE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS = $(IMAGE_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -26,33 +27,33 @@ images: $(IMAGES)
 
 # The DEF is named by its absolute path, so that a picture never starts the
 # layout flow that writes it.
-$(IMAGE_BUILD)/layout.npz: $(abspath $(IMAGE_DEF)) scripts/image_layout.py
+$(IMAGE_LAYOUT_FILE): $(abspath $(IMAGE_DEF)) scripts/image_layout.py
 	mkdir -p $(IMAGE_BUILD)
-	$(IMAGE_READ) --def $(IMAGE_DEF) --out $@ > $(IMAGE_BUILD)/layout.log 2>&1 || { tail -5 $(IMAGE_BUILD)/layout.log; exit 1; }
-	$(IMAGE_SUMMARY) $(IMAGE_BUILD)/layout.log
+	$(IMAGE_READ) --def $(IMAGE_DEF) --out $@ > $(IMAGE_LAYOUT_FILE:.npz=.log) 2>&1 || { tail -5 $(IMAGE_LAYOUT_FILE:.npz=.log); exit 1; }
+	$(IMAGE_SUMMARY) $(IMAGE_LAYOUT_FILE:.npz=.log)
 
-doc/images/nls_placement.png: $(IMAGE_BUILD)/layout.npz scripts/image_draw.py
+doc/images/nls_placement.png: $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=placement -rd layout_file=$< -rd out=$@
 
-doc/images/nls_routed.png: $(IMAGE_BUILD)/layout.npz scripts/image_draw.py
+doc/images/nls_routed.png: $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=routed -rd layout_file=$< -rd out=$@
 
-doc/images/nls_clock_%.png: $(IMAGE_BUILD)/layout.npz scripts/image_draw.py
+doc/images/nls_clock_%.png: $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=clock -rd domain=$(shell echo $* | tr a-z A-Z) -rd layout_file=$< -rd out=$@
 
-doc/images/nls_ir_vdd.png: $(IMAGE_IR)/VDD.voltage.csv $(IMAGE_BUILD)/layout.npz scripts/image_draw.py
+doc/images/nls_ir_vdd.png: $(IMAGE_IR)/VDD.voltage.csv $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=drop -rd rail=VDD -rd supply=$(IMAGE_SUPPLY) -rd "run=$(IMAGE_RUN)" \
-	  -rd voltages=$< -rd layout_file=$(IMAGE_BUILD)/layout.npz -rd out=$@
+	  -rd voltages=$< -rd layout_file=$(IMAGE_LAYOUT_FILE) -rd out=$@
 
-doc/images/nls_ir_vss.png: $(IMAGE_IR)/VSS.voltage.csv $(IMAGE_BUILD)/layout.npz scripts/image_draw.py
+doc/images/nls_ir_vss.png: $(IMAGE_IR)/VSS.voltage.csv $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=drop -rd rail=VSS -rd supply=$(IMAGE_SUPPLY) -rd "run=$(IMAGE_RUN)" \
-	  -rd voltages=$< -rd layout_file=$(IMAGE_BUILD)/layout.npz -rd out=$@
+	  -rd voltages=$< -rd layout_file=$(IMAGE_LAYOUT_FILE) -rd out=$@
 
 # Every picture must refuse a layout without wires, a voltage file without
 # points and a clock root that is not in the layout.
 IMAGE_BAD = $(IMAGE_BUILD)/bad
 
-images-fails: $(IMAGE_BUILD)/layout.npz
+images-fails: $(IMAGE_LAYOUT_FILE)
 	mkdir -p $(IMAGE_BAD)
 	sed -E '/^ +(\+ ROUTED|NEW) /{s/.*;$$/      ;/;t;d}' $(IMAGE_DEF) > $(IMAGE_BAD)/unrouted.def
 	$(IMAGE_READ) --def $(IMAGE_BAD)/unrouted.def --out $(IMAGE_BAD)/unrouted.npz > $(IMAGE_BAD)/unrouted.log 2>&1
@@ -63,7 +64,7 @@ images-fails: $(IMAGE_BUILD)/layout.npz
 	  then echo "a clock tree without wires passed"; exit 1; fi
 	head -1 $(IMAGE_IR)/VDD.voltage.csv > $(IMAGE_BAD)/VDD.voltage.csv
 	if $(IMAGE_DRAW) -rd picture=drop -rd rail=VDD -rd supply=$(IMAGE_SUPPLY) -rd run=empty -rd voltages=$(IMAGE_BAD)/VDD.voltage.csv \
-	  -rd layout_file=$(IMAGE_BUILD)/layout.npz -rd out=$(IMAGE_BAD)/drop.png; then echo "a drop map without points passed"; exit 1; fi
+	  -rd layout_file=$(IMAGE_LAYOUT_FILE) -rd out=$(IMAGE_BAD)/drop.png; then echo "a drop map without points passed"; exit 1; fi
 	if $(IMAGE_READ) --def $(IMAGE_DEF) --domain D8=u_clkrst.u_d8_gate.u_icg --out $(IMAGE_BAD)/d8.npz > $(IMAGE_BAD)/d8.log 2>&1; \
 	  then echo "a clock root that is not in the layout passed"; exit 1; fi
 	grep FAIL $(IMAGE_BAD)/d8.log
