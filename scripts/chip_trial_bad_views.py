@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Make the bad views that the chip trial must refuse, beside links to the good ones."""
+import argparse
+import re
+from pathlib import Path
+
+VIEWS = ["nls_top.gds", "nls_top.lef", "nls_top_ss.lib", "nls_top_ff.lib", "nls_top.v", "nls_top.spef",
+         "nls_func.sdc", "nls_shift.sdc"]
+
+
+def link_views(source, target, skip):
+    target.mkdir(parents=True, exist_ok=True)
+    for name in VIEWS:
+        if name != skip and (source / name).exists():
+            (target / name).symlink_to((source / name).resolve())
+
+
+def block_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    raise SystemExit("unbalanced braces")
+
+
+def drop_arc(text, pin, kind):
+    start = text.index(f'pin("{pin}")')
+    end = block_end(text, start)
+    for match in re.finditer(r"timing\(\) \{", text[start:end]):
+        arc_start = start + match.start()
+        arc_end = block_end(text, arc_start)
+        if f"timing_type : {kind};" in text[arc_start:arc_end]:
+            return text[:arc_start] + text[arc_end:]
+    raise SystemExit(f"no {kind} arc on {pin}")
+
+
+def drop_pin(text, pin):
+    match = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"no pin {pin} in the abstract")
+    return text[:match.start()] + text[match.end():]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--clock-report", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+
+    # the setup arc of one ingress pin dropped from the SS view
+    link_views(args.views, args.out / "arc", "nls_top_ss.lib")
+    text = (args.views / "nls_top_ss.lib").read_text()
+    (args.out / "arc" / "nls_top_ss.lib").write_text(drop_arc(text, "ing_valid[2]", "setup_rising"))
+
+    # one AHB pin taken out of the abstract
+    link_views(args.views, args.out / "pin", "nls_top.lef")
+    text = (args.views / "nls_top.lef").read_text()
+    (args.out / "pin" / "nls_top.lef").write_text(drop_pin(text, "ahb_hready"))
+
+    # the FF view missing
+    link_views(args.views, args.out / "view", "nls_top_ff.lib")
+
+    # a clock report line that no longer reads
+    text = args.clock_report.read_text()
+    bad = re.sub(r"^(  CLK_D4 .*?)(\d+\.\d)$", r"\1n/a", text, count=1, flags=re.M)
+    if bad == text:
+        raise SystemExit("no CLK_D4 row in the clock report")
+    (args.out / "report").mkdir(parents=True, exist_ok=True)
+    (args.out / "report" / f"clocks{args.clock_report.suffix}").write_text(bad)
+
+
+if __name__ == "__main__":
+    main()
