@@ -48,6 +48,17 @@ def stream_input(rng, count, embeds, noise, delay, quiet_samples=0, quiet_noise=
     return sample_i, sample_q
 
 
+def sparse_input(rng, count, density):
+    # held pulses of 2 and -1 leave decimated samples of 1, 0 and -1
+    grid_length = count // HOLD + 2
+    grid = np.zeros((grid_length, 2), dtype=np.int64)
+    pulse = rng.random((grid_length, 2)) < density
+    grid[pulse] = rng.choice([2, -1], size=int(pulse.sum()))
+    held = np.zeros((grid_length * HOLD, 2), dtype=np.int64)
+    held[7:] = np.repeat(grid, HOLD, axis=0)[:len(held) - 7]
+    return held[:count, 0], held[:count, 1]
+
+
 class Lines:
     def __init__(self, rng, count):
         self.valid = np.zeros((count, model.STREAMS), dtype=bool)
@@ -163,6 +174,51 @@ def require(condition, message):
 def reference_memories(rng):
     references = [[model.random_taps(rng) for _ in range(4)] for _ in range(2)]
     return references, [model.pack_references(memory) for memory in references]
+
+
+def small_taps(rng):
+    # taps of -1 and 2 rotate to -1 and 1 in bin 2
+    return [(int(rng.choice([-1, 2])), int(rng.choice([-1, 2]))) for _ in range(model.TAPS)]
+
+
+def carry_cover(passes, lanes):
+    """(lane, part, end) of the results whose accumulator ends at a carry of
+    its low byte: end 1 is a low byte of 0xFF after an even first product,
+    end 0 a low byte of 0 after an odd one"""
+    seen = set()
+    for capture, start, rotated, acc_i, acc_q, first_window in passes:
+        for lane in range(lanes):
+            if first_window + lane >= model.WINDOW:
+                continue
+            x_i, x_q = (int(value) for value in capture.samples[(start + lane) % model.BUFFER_SAMPLES])
+            r_i, r_q = int(rotated[0][0]), int(rotated[1][0])
+            firsts = (x_i * r_i + x_q * r_q, x_q * r_i - x_i * r_q)
+            for part, acc, first in zip("iq", (acc_i[lane], acc_q[lane]), firsts):
+                if acc & 0xFF == 0xFF and first % 2 == 0:
+                    seen.add((lane, part, 1))
+                elif acc & 0xFF == 0 and first % 2 == 1:
+                    seen.add((lane, part, 0))
+    return seen
+
+
+def tracking_words(block, lanes, rounds, passes=None):
+    words = []
+    notes = []
+    for _ in range(rounds):
+        observations, error_f, update = block.tracking_round(lanes, passes)
+        require(update is not None, "loop did not update")
+        results = [0] * 16
+        for observation in observations:
+            results[2 * observation.peak] = observation.position
+            results[2 * observation.peak + 1] = observation.power
+        loop = block.loop
+        words += results
+        words.append(model.unsigned(error_f, 16))
+        words += [loop.state_t, loop.state_f, loop.state_d]
+        words += [loop.correction >> 32, loop.correction & 0xFFFFFFFF]
+        words += loop.track_state_words()
+        notes.append((observations, error_f, update, loop.correction))
+    return words, block.power.result_words(), notes
 
 
 def search_is_lane_independent(block, lanes):
@@ -298,23 +354,7 @@ def track(out, lanes):
         block = model.Block(params, memories, captures, stamp_difference)
         block.power_clear()
         block.track_load()
-        words = []
-        notes = []
-        for _ in range(rounds):
-            observations, error_f, update = block.tracking_round(run_lanes)
-            require(update is not None, "loop did not update")
-            results = [0] * 16
-            for observation in observations:
-                results[2 * observation.peak] = observation.position
-                results[2 * observation.peak + 1] = observation.power
-            loop = block.loop
-            words += results
-            words.append(model.unsigned(error_f, 16))
-            words += [loop.state_t, loop.state_f, loop.state_d]
-            words += [loop.correction >> 32, loop.correction & 0xFFFFFFFF]
-            words += loop.track_state_words()
-            notes.append((observations, error_f, update, loop.correction))
-        return words, block.power.result_words(), notes
+        return tracking_words(block, run_lanes, rounds)
 
     round_words, power_words, notes = run(lanes)
     for other in (LANE_RANGE[0], 16, LANE_RANGE[1]):
@@ -435,7 +475,242 @@ the configured 4, because with AGC disabled the shift follows the configuration.
     return {"peak": peaks.entries[0]}
 
 
-CASES = {"workload": workload, "track": track, "wrap": wrap}
+# search over a count that is not a multiple of LANES
+
+def search_tail(out, lanes):
+    rng = np.random.default_rng(4004)
+    references, memories = reference_memories(rng)
+    roots = references[1]
+    samples = 300
+    count = samples * HOLD
+    bin_step = 0x010
+    first = 40
+    offsets = lanes + 3
+    tail = first + lanes + 9
+
+    antenna_embeds = [
+        [Embed(roots[2], tail, 1500, 0.6, -16), Embed(roots[0], first + 3, 700, -0.4, 0)],
+        [Embed(roots[2], tail, 1100, 2.1, -16), Embed(roots[0], first + 3, 600, 1.8, 0)],
+        [Embed(roots[1], first + 5, 2500, 0.0, 0)],
+        [Embed(roots[1], first + 5, 2500, 0.0, 0)],
+    ]
+    lines = Lines(rng, count)
+    for stream in range(model.STREAMS):
+        sample_i, sample_q = stream_input(rng, count, antenna_embeds[stream], 400, 7)
+        lines.drive(stream, valid_pattern(rng, count), sample_i, sample_q)
+
+    params = default_params()
+    params["capture"] = capture_word(0xF, 1, 3, 4)
+    params["search"] = first
+    params["search_count"] = offsets
+    params["bin_step"] = bin_step
+    params["ref"] = 1
+    captures = model.run_ingress(lines.valid, lines.data_i, lines.data_q, params["capture"])
+    block = model.Block(params, memories, captures)
+    peaks = block.search(lanes)
+
+    planted = strongest_offset(captures[0], memories[1], 2, bin_step, 1, tail - 6, tail + 6)
+    require(planted >= first + offsets, "tail peak %d lies inside the counted offsets" % planted)
+    require(peaks.entries[0][1:] == (planted, 11),
+            "tail peak %s is not root 2, bin 1, antenna 0 at %d" % (peaks.entries[0], planted))
+    offsets_inside = [entry for entry in peaks.entries if first <= entry[1] < first + offsets]
+    require(offsets_inside, "no peak inside the counted offsets")
+
+    folder = os.path.join(out, "search_tail")
+    readme = """
+Search tail: LTE search of %d offsets from n0 = %d with reference memory 1
+(search start only, CTRL 0x01). The count is LANES + 3, so the search runs two
+blocks and covers %d offsets. Root 2 is planted at sample %d of streams 0 and
+1, in the second block beyond the counted offsets, with a frequency offset of
+-16 (bin 1 at BIN_STEP 0x010). Root 0 is planted at sample %d, inside them.
+The NR streams carry root 1 and must not be searched. AGC is enabled from
+shift 3 with clip limit 4.
+
+Strongest peak: offset %d, hypothesis 11 (antenna 0, root 2, bin 1).
+Ideal search cycles (passes x 128): %d at %d lanes. The case holds for %d lanes
+only, because the blocks follow LANES.
+
+Peak list (expect_peaks.hex):
+%s
+
+expect_status.hex: STREAM_POINTER 0..3.
+""" % (offsets, first, model.ceil_divide(offsets, lanes) * lanes, tail, first + 3, planted,
+       model.search_cycles(offsets, lanes), lanes, lanes, peak_table(peaks))
+    write_case(folder, params, memories, lines, lanes, 0, 1, readme)
+    write_hex(folder, "expect_peaks.hex", peaks.result_words(), 8)
+    write_hex(folder, "expect_status.hex", status_words(captures), 8)
+    return {"peak": peaks.entries[0], "blocks": model.ceil_divide(offsets, lanes)}
+
+
+# tracking on quiet windows, where the accumulators' low bytes carry
+
+def track_carry(out, lanes):
+    samples = 1200
+    count = samples * HOLD
+    density = 0.2
+    rounds = 2
+    centres = [200, 330, 460, 590, 260, 390, 520, 650]
+    lanes_covered = set((lane, part, end) for lane in range(lanes) for part in "iq" for end in (0, 1))
+
+    # draw the stimulus until every lane meets both carries in both parts
+    for seed in range(5005, 5105):
+        rng = np.random.default_rng(seed)
+        memories = [model.pack_references([small_taps(rng) for _ in range(4)]) for _ in range(2)]
+        lines = Lines(rng, count)
+        for stream in range(model.STREAMS):
+            sample_i, sample_q = sparse_input(rng, count, density)
+            lines.drive(stream, valid_pattern(rng, count), sample_i, sample_q)
+
+        params = default_params()
+        params["capture"] = capture_word(0xF, 0, 0, 0)
+        params["bin_step"] = 6
+        params["track_enable"] = 0xFF
+        params["track_cfg"] = [model.track_word(centre, peak % 3, 2) for peak, centre in enumerate(centres)]
+        params["loop_ctrl"] = 1
+        params["gains"] = (1000, 300, 64, 500)
+        params["phase_ref"] = 0x0400
+        captures = model.run_ingress(lines.valid, lines.data_i, lines.data_q, params["capture"])
+
+        block = model.Block(params, memories, captures)
+        block.power_clear()
+        block.track_load()
+        passes = []
+        round_words, power_words, notes = tracking_words(block, lanes, rounds, passes)
+        if carry_cover(passes, lanes) == lanes_covered:
+            break
+    else:
+        require(False, "no stimulus carries in every lane")
+
+    summary = []
+    for index, (observations, error_f, update, correction) in enumerate(notes):
+        summary.append("Round %d: FREQ_ERR %d, e_t %d, e_d %d, correction %014x"
+                       % (index, error_f, update["error_t"], update["error_d"], correction))
+
+    folder = os.path.join(out, "track_carry")
+    readme = """
+Tracking carry: all eight peaks over %d rounds, on windows that hold small
+samples only (1, 0 and -1, from held input pulses of 2 and -1, %d%% of the
+decimated samples non-zero). AGC is disabled with shift 0. Both reference
+memories hold taps of -1 and 2, which bin 2 turns into -1 and 1, and every
+peak is tracked in bin 2, so the accumulators stay within a few counts of 0.
+
+The power drops the low byte of each accumulator, so an error of one count in
+a lane shows only where that byte carries. The stimulus (seed %d) is drawn so
+that, over the rounds, every lane of the %d has results in both parts whose
+accumulator ends at 0xFF in its low byte after an even first product and at
+0x00 after an odd one. The loop is enabled with gains T 1000, F 300, D 64,
+TF 500, so the windows move after round 0. Commands: CTRL 0x0C, then CTRL 0x02
+for each round. The case holds for %d lanes only.
+
+%s
+
+expect_rounds.hex: 30 words a round, as in the track case.
+expect_power.hex: RESULT words 0..2047 after the last round; every cell of
+every power memory is checked.
+expect_status.hex: STREAM_POINTER 0..3.
+""" % (rounds, round(100 * density), seed, lanes, lanes, "\n".join(summary))
+    write_case(folder, params, memories, lines, lanes, rounds, 2, readme)
+    write_hex(folder, "expect_rounds.hex", round_words, 8)
+    write_hex(folder, "expect_power.hex", power_words, 8)
+    write_hex(folder, "expect_status.hex", status_words(captures), 8)
+    return {"seed": seed, "centres": [entry[0] for entry in block.loop.tracked]}
+
+
+# tracking with the frequency estimator in the left half plane
+
+def track_left(out, lanes):
+    rng = np.random.default_rng(6006)
+    references, memories = reference_memories(rng)
+    roots = references[0]
+    count = 3200
+    bin_step = 6
+    pair_phase = 2.7
+    amplitude = 250
+    rounds = 2
+
+    def pair(root, position, amplitude, phase, frequency):
+        return [Embed(roots[root], position, amplitude, phase, frequency),
+                Embed(roots[3], position, amplitude, phase + pair_phase, frequency)]
+
+    antenna_embeds = [
+        pair(1, 140, amplitude, 0.4, -6),
+        pair(1, 140, 0.8 * amplitude, -1.3, -6),
+        pair(0, 170, 0.9 * amplitude, 2.0, 0),
+        pair(0, 170, 0.7 * amplitude, -0.2, 0),
+    ]
+    lines = Lines(rng, count)
+    for stream in range(model.STREAMS):
+        valid = valid_pattern(rng, count, 0, gap_probability=0.05)
+        sample_i, sample_q = stream_input(rng, int(valid.sum()), antenna_embeds[stream], 300, 3)
+        lines.drive(stream, valid, sample_i, sample_q)
+
+    params = default_params()
+    params["capture"] = capture_word(0xF, 0, 2, 0)
+    params["bin_step"] = bin_step
+    captures = model.run_ingress(lines.valid, lines.data_i, lines.data_q, params["capture"])
+    stamp_difference = captures[2].stamp - captures[0].stamp
+
+    true_0 = strongest_offset(captures[0], memories[0], 1, bin_step, 1, 120, 160)
+    true_4 = strongest_offset(captures[2], memories[0], 0, bin_step, 2, 150, 190)
+    params["track_enable"] = 0x11
+    params["track_cfg"] = [model.track_word(true_0 - 1, 1, 1), 0, 0, 0,
+                           model.track_word(true_4 + 2, 0, 2), 0, 0, 0]
+    params["loop_ctrl"] = 1
+    params["gains"] = (3000, 5000, 128, 2000)
+    params["phase_ref"] = 0x8000
+
+    block = model.Block(params, memories, captures, stamp_difference)
+    block.power_clear()
+    block.track_load()
+    vectors = []
+    round_words, power_words, notes = [], None, []
+    for _ in range(rounds):
+        words, power_words, round_notes = tracking_words(block, lanes, 1)
+        round_words += words
+        notes += round_notes
+        vectors.append(model.estimator_vector(round_notes[0][0]))
+
+    # one step of 32 in x or y must move the angle
+    for x, y in vectors:
+        require(x < 0, "estimator vector (%d, %d) is not in the left half plane" % (x, y))
+        angle = model.cordic_angle(x, y)
+        for moved in ((x + 32, y), (x - 32, y), (x, y + 32), (x, y - 32)):
+            require(model.cordic_angle(*moved) != angle, "estimator vector (%d, %d) too large" % (x, y))
+
+    summary = []
+    for index, ((observations, error_f, update, correction), (x, y)) in enumerate(zip(notes, vectors)):
+        summary.append("Round %d: start vector (%d, %d), FREQ_ERR %d, e_t %d, e_d %d, correction %014x"
+                       % (index, x, y, error_f, update["error_t"], update["error_d"], correction))
+
+    folder = os.path.join(out, "track_left")
+    readme = """
+Tracking left: peaks 0 (LTE, root 1, bin 1) and 4 (NR, root 0, bin 2) over %d
+rounds with reference memory 0. Each root is planted with reference 3 at the
+same offset, turned by %.1f rad, so the estimator's vector z lies in the left
+half plane and the CORDIC starts from the negated vector. The amplitudes keep
+the start vector small enough that a change of 32 in x or y moves the angle.
+AGC is disabled with shift 2, and the valid lines have random gaps. TRACK_CFG
+places the windows at -1 and +2 samples from the peaks at LTE offset %d and
+NR offset %d. The loop is enabled with gains T 3000, F 5000, D 128, TF 2000
+and phase reference 0x8000. Commands: CTRL 0x0C, then CTRL 0x02 for each
+round.
+
+%s
+
+expect_rounds.hex: 30 words a round, as in the track case.
+expect_power.hex: RESULT words 0..2047 after the last round. Only the memories
+of peaks 0 and 4 are defined. The others are given as 0.
+expect_status.hex: STREAM_POINTER 0..3.
+""" % (rounds, pair_phase, true_0, true_4, "\n".join(summary))
+    write_case(folder, params, memories, lines, lanes, rounds, 2, readme)
+    write_hex(folder, "expect_rounds.hex", round_words, 8)
+    write_hex(folder, "expect_power.hex", power_words, 8)
+    write_hex(folder, "expect_status.hex", status_words(captures), 8)
+    return {"vectors": vectors, "stamp_difference": stamp_difference}
+
+
+CASES = {"workload": workload, "track": track, "wrap": wrap, "search_tail": search_tail,
+         "track_carry": track_carry, "track_left": track_left}
 
 
 def main():

@@ -367,7 +367,7 @@ class PowerMemories:
         return [cell for peak in self.cells for cell in peak]
 
 
-def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, memories):
+def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, memories, passes_seen=None):
     references = RotatedReferences(memory_words, bin_step)
     passes = ceil_divide(WINDOW, lanes)
     clear = memories.clear_pending
@@ -386,6 +386,8 @@ def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, mem
             for index in range(passes):
                 start = (centre - 32 + index * lanes) % BUFFER_SAMPLES
                 acc_i, acc_q = correlate(captures[2 * rat + antenna], start, lanes, rotated)
+                if passes_seen is not None:
+                    passes_seen.append((captures[2 * rat + antenna], start, rotated, acc_i, acc_q, index * lanes))
                 for lane in range(lanes):
                     w = index * lanes + lane
                     if w >= WINDOW:
@@ -428,14 +430,19 @@ def cordic_angle(x, y):
     return angle % 65536
 
 
-def frequency_error(observations, phase_reference):
+def estimator_vector(observations):
+    """the CORDIC's start vector (x, y) after a round's observations"""
     z_i = 0
     z_q = 0
     for observation in observations:
         for (c0_i, c0_q), (c1_i, c1_q) in observation.coherent:
             z_i = signed(z_i + c1_i * c0_i + c1_q * c0_q, Z_BITS)
             z_q = signed(z_q + c1_q * c0_i - c1_i * c0_q, Z_BITS)
-    angle = cordic_angle(z_i >> 16, z_q >> 16)
+    return z_i >> 16, z_q >> 16
+
+
+def frequency_error(observations, phase_reference):
+    angle = cordic_angle(*estimator_vector(observations))
     return signed(angle - (phase_reference & 0xFFFF), 16)
 
 
@@ -517,10 +524,10 @@ class Block:
     def track_load(self):
         self.loop.load(self.params["track_cfg"])
 
-    def tracking_round(self, lanes):
+    def tracking_round(self, lanes, passes_seen=None):
         enable = self.params["track_enable"] & 0xFF
         observations = tracking_round(self.captures, self.active_words, self.loop.tracked,
-                                      enable, self.params["bin_step"], lanes, self.power)
+                                      enable, self.params["bin_step"], lanes, self.power, passes_seen)
         error_f = frequency_error(observations, self.params["phase_ref"])
         update = None
         if self.params["loop_ctrl"] & 1:

@@ -50,7 +50,6 @@ module nls_tb;
     32'h00000001, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF
   };
 
-  localparam int POWER_CELLS [7] = '{0, 1, 31, 32, 33, 62, 63};
   localparam logic [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd4};
   localparam logic [15:0] UNALIGNED [5] = '{16'h001, 16'h002, 16'h003, 16'h106, 16'h3001};
   localparam logic [15:0] UNMAPPED [13] = '{
@@ -893,7 +892,7 @@ module nls_tb;
     return longint'((count + lane_count - 1) / lane_count) * SEARCH_PASS_CYCLES;
   endfunction
 
-  task automatic case_search(input bit figures);
+  task automatic case_search(input string name, input bit figures);
     longint      start;
     longint      cycles;
     longint      least;
@@ -904,34 +903,30 @@ module nls_tb;
     ahb_write(IRQ_ENABLE, 32'h1);
     ahb_write(CTRL, 32'h1);
     start = accept_core;
-    wait_irq(2 * search_cycles(count, 12) + 20000, "search", seen);
+    wait_irq(2 * search_cycles(count, 12) + 20000, {name, " search"}, seen);
     cycles = core_count - start;
-    check_read(IRQ_CAUSE, 32'h1, "IRQ_CAUSE after the search");
+    check_read(IRQ_CAUSE, 32'h1, {name, ": IRQ_CAUSE after the search"});
     for (int i = 0; i < 16; i++) begin
-      check_read(RESULT + 16'(4 * (2048 + i)), exp_peaks[i], $sformatf("peak list word %0d", i));
+      check_read(RESULT + 16'(4 * (2048 + i)), exp_peaks[i], $sformatf("%s: peak list word %0d", name, i));
     end
     ahb_write(IRQ_CAUSE, 32'h1);
-    check_read(IRQ_CAUSE, 0, "IRQ_CAUSE after clearing");
+    check_read(IRQ_CAUSE, 0, {name, ": IRQ_CAUSE after clearing"});
 
     if (figures) begin
       $display("FIGURE search_block_cycles %0d", cycles);
       $display("FIGURE lanes %0d", lanes);
-      if (int'(params[21]) != lanes || int'(lanes_field >> 8) != lanes) begin
-        fail($sformatf("the case assumes %0d lanes, CORE_STATUS gives %0d, the bench %0d",
-                       params[21], lanes_field >> 8, lanes));
-      end
+    end
 
-      // no pass overhead at all is the floor; 20% over it is far more than the
-      // throughput goal allows, and what a different lane count would give
-      least = search_cycles(count, lanes);
-      if (!seen || cycles < least || cycles * 5 > least * 6) begin
-        fail($sformatf("search of %0d offsets took %0d CORE cycles, %0d without overhead at %0d lanes",
-                       count, cycles, least, lanes));
-      end
+    // no pass overhead at all is the floor; 20% over it is far more than the
+    // throughput goal allows, and what a different lane count would give
+    least = search_cycles(count, lanes);
+    if (!seen || cycles < least || cycles * 5 > least * 6) begin
+      fail($sformatf("%s: search of %0d offsets took %0d CORE cycles, %0d without overhead at %0d lanes",
+                     name, count, cycles, least, lanes));
     end
   endtask
 
-  task automatic case_tracking();
+  task automatic case_tracking(input string name);
     logic [31:0] data;
     logic [55:0] expected_word;
     int          rounds;
@@ -955,10 +950,10 @@ module nls_tb;
       base = r * ROUND_WORDS;
       updates = corr_updates;
       ahb_write(CTRL, 32'h2);
-      wait_irq(2 * longint'(peaks) * 4 * 6 * 128 + 20000, $sformatf("tracking round %0d", r), seen);
+      wait_irq(2 * longint'(peaks) * 4 * 6 * 128 + 20000, $sformatf("%s tracking round %0d", name, r), seen);
       ahb_read(IRQ_CAUSE, data);
       if (data[1] !== 1'b1) begin
-        fail($sformatf("round %0d: IRQ_CAUSE %h without round done", r, data));
+        fail($sformatf("%s round %0d: IRQ_CAUSE %h without round done", name, r, data));
       end
 
       // loop update
@@ -969,48 +964,46 @@ module nls_tb;
           limit--;
         end
         if (corr_updates != updates + 1) begin
-          fail($sformatf("round %0d: %0d loop updates on corr_valid", r, corr_updates - updates));
+          fail($sformatf("%s round %0d: %0d loop updates on corr_valid", name, r, corr_updates - updates));
         end
       end else begin
         wait_core_cycles(400);
         if (corr_updates != updates) begin
-          fail($sformatf("round %0d: corr_valid with the loop disabled", r));
+          fail($sformatf("%s round %0d: corr_valid with the loop disabled", name, r));
         end
       end
 
       // observations, loop states, correction word, tracked peaks
       for (int i = 0; i < 16; i++) begin
-        check_read(RESULT + 16'(4 * (3072 + i)), exp_rounds[base + i], $sformatf("round %0d observation word %0d", r, i));
+        check_read(RESULT + 16'(4 * (3072 + i)), exp_rounds[base + i], $sformatf("%s round %0d observation word %0d", name, r, i));
       end
-      check_read(FREQ_ERR, exp_rounds[base + 16], $sformatf("round %0d FREQ_ERR", r));
-      check_read(STATE_T, exp_rounds[base + 17], $sformatf("round %0d STATE_T", r));
-      check_read(STATE_F, exp_rounds[base + 18], $sformatf("round %0d STATE_F", r));
-      check_read(STATE_D, exp_rounds[base + 19], $sformatf("round %0d STATE_D", r));
+      check_read(FREQ_ERR, exp_rounds[base + 16], $sformatf("%s round %0d FREQ_ERR", name, r));
+      check_read(STATE_T, exp_rounds[base + 17], $sformatf("%s round %0d STATE_T", name, r));
+      check_read(STATE_F, exp_rounds[base + 18], $sformatf("%s round %0d STATE_F", name, r));
+      check_read(STATE_D, exp_rounds[base + 19], $sformatf("%s round %0d STATE_D", name, r));
       expected_word = {exp_rounds[base + 20][23:0], exp_rounds[base + 21]};
       if (loop_on) begin
-        check_value($sformatf("round %0d corr_word at corr_valid", r), 64'(corr_last), 64'(expected_word));
+        check_value($sformatf("%s round %0d corr_word at corr_valid", name, r), 64'(corr_last), 64'(expected_word));
       end else begin
-        check_value($sformatf("round %0d corr_word", r), 64'(corr_word), 64'(expected_word));
+        check_value($sformatf("%s round %0d corr_word", name, r), 64'(corr_word), 64'(expected_word));
       end
       for (int t = 0; t < 8; t++) begin
-        check_read(TRACK_STATE + 16'(4 * t), exp_rounds[base + 22 + t], $sformatf("round %0d TRACK_STATE %0d", r, t));
+        check_read(TRACK_STATE + 16'(4 * t), exp_rounds[base + 22 + t], $sformatf("%s round %0d TRACK_STATE %0d", name, r, t));
       end
-      check_read(IRQ_CAUSE, loop_on ? 32'h6 : 32'h2, $sformatf("round %0d IRQ_CAUSE", r));
+      check_read(IRQ_CAUSE, loop_on ? 32'h6 : 32'h2, $sformatf("%s round %0d IRQ_CAUSE", name, r));
       ahb_write(IRQ_CAUSE, 32'h7);
-      check_read(IRQ_CAUSE, 0, $sformatf("round %0d IRQ_CAUSE after clearing", r));
+      check_read(IRQ_CAUSE, 0, $sformatf("%s round %0d IRQ_CAUSE after clearing", name, r));
       if (corr_updates != updates + int'(loop_on)) begin
-        fail($sformatf("round %0d: corr_valid again after the update", r));
+        fail($sformatf("%s round %0d: corr_valid again after the update", name, r));
       end
     end
 
-    // power memories of the tracked peaks: window edges and centre of each slot
+    // every cell of the tracked peaks' power memories
     for (int t = 0; t < 8; t++) begin
       if (enabled[t]) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          for (int j = 0; j < 7; j++) begin
-            word_index = 256 * t + 64 * slot + POWER_CELLS[j];
-            check_read(RESULT + 16'(4 * word_index), exp_power[word_index], $sformatf("power memory %0d cell %0d", t, word_index % 256));
-          end
+        for (int word = 0; word < 256; word++) begin
+          word_index = 256 * t + word;
+          check_read(RESULT + 16'(4 * word_index), exp_power[word_index], $sformatf("%s: power memory %0d word %0d", name, t, word));
         end
       end
     end
@@ -1024,6 +1017,10 @@ module nls_tb;
       return;
     end
     bring_up(64, 4);
+    if (int'(params[21]) != lanes || int'(lanes_field >> 8) != lanes) begin
+      fail($sformatf("case %s assumes %0d lanes, CORE_STATUS gives %0d, the bench %0d",
+                     name, params[21], lanes_field >> 8, lanes));
+    end
     ahb_write(IRQ_ENABLE, 32'h7);
     write_config();
     write_references();
@@ -1033,10 +1030,10 @@ module nls_tb;
       fail("the case has no command");
     end
     if (params[23][0]) begin
-      case_search(figures);
+      case_search(name, figures);
     end
     if (params[23][1]) begin
-      case_tracking();
+      case_tracking(name);
     end
   endtask
 
@@ -1941,7 +1938,8 @@ module nls_tb;
     hclk_offset_ps = 113 + 100 * longint'(seed % 23);
     case (test)
       "workload": watchdog_ns = 3.0e5;
-      "wrap": watchdog_ns = 4.0e5;
+      "track": watchdog_ns = 8.0e5;
+      "wrap": watchdog_ns = 6.0e5;
       "clocks": watchdog_ns = 2.0e4;
       default: watchdog_ns = 2.0e5;
     endcase
@@ -1983,8 +1981,15 @@ module nls_tb;
 
     case (test)
       "workload": run_case("workload", 1);
-      "track": run_case("track", 0);
-      "wrap": run_case("wrap", 0);
+      "track": begin
+        run_case("track", 0);
+        run_case("track_carry", 0);
+        run_case("track_left", 0);
+      end
+      "wrap": begin
+        run_case("wrap", 0);
+        run_case("search_tail", 0);
+      end
       "clocks": test_clocks();
       "resets": test_resets();
       "handshake": test_handshake();
