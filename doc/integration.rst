@@ -304,7 +304,7 @@ The NLS interface specification gives the ports and the outcome of each reset (s
 
 Neither reset needs the other, and no order between them is required. Each domain sees the other's reset through a two-stage synchronizer, and the interface specification gives the outcome of each reset alone and of both for a transfer in flight. At power-up both are held low with both clocks running, each for at least its minimum length. A ``rst_n`` pulse shorter than 32 CORE cycles still resets every register of the CORE group, but the dividers then keep running and keep their phase. A reference word whose write ended with ERROR because of a CORE group reset must be written again before use.
 
-After both resets, software enables the captures, loads the two reference memories through REF_DATA_LO, REF_DATA_HI and REF_WRITE, selects the active memory and starts a search. It reads the peak list from the result words once IRQ_CAUSE bit 0 is set. For tracking it writes TRACK_CFG and TRACK_ENABLE, issues a track load together with a power clear, and starts rounds.
+After both resets, software enables the captures, loads the two reference memories through REF_DATA_LO, REF_DATA_HI and REF_WRITE, selects the active memory and starts a search. It reads the peak list from the result words once IRQ_CAUSE bit 0 is set. For tracking it writes TRACK_CFG and TRACK_ENABLE, sends a track load together with a power clear, and starts rounds.
 
 Power
 -----
