@@ -71,7 +71,8 @@ HANDOFF := build/handoff
 HANDOFF_PNR = $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 HANDOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/nls_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib \
+  nls_top_shift_ss.lib nls_top_shift_ff.lib nls_top.v \
   nls_top_ss.spef nls_top_ff.spef nls_crossings.rst) $(HANDOFF_SDC)
 
 .PHONY: handoff
@@ -90,18 +91,28 @@ $(HANDOFF)/nls_%_ff.sdc: constraints/nls_%.sdc $(BUILD)/final.def $(HANDOFF_SPEF
 	NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=FF NLS_SDC=$< NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_OUT=$@ \
 	  $(HANDOFF_PNR) flow/standalone_sdc.tcl > $(HANDOFF)/work/sdc_$*_ff.log 2>&1 || (tail -5 $(HANDOFF)/work/sdc_$*_ff.log; exit 1)
 
-$(HANDOFF)/work/nls_views_%.sdc: $(HANDOFF)/nls_func_%.sdc
+$(HANDOFF)/work/nls_views_%.sdc: $(HANDOFF)/nls_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/nls_top_ss.lib $(HANDOFF)/nls_top.lef &: $(BUILD)/final.def $(HANDOFF)/work/nls_views_ss.sdc $(HANDOFF_SPEF)/SS.spef flow/handoff.tcl
-	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/SS.spef NLS_SDC=$(HANDOFF)/work/nls_views_ss.sdc \
-	  NLS_CORNER=SS NLS_LIB=$(HANDOFF)/nls_top_ss.lib NLS_LEF=$(HANDOFF)/nls_top.lef \
+$(HANDOFF)/nls_top_ss.lib $(HANDOFF)/work/nls_top.lef &: $(BUILD)/final.def $(HANDOFF)/work/nls_views_func_ss.sdc $(HANDOFF_SPEF)/SS.spef flow/handoff.tcl
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/SS.spef NLS_SDC=$(HANDOFF)/work/nls_views_func_ss.sdc \
+	  NLS_CORNER=SS NLS_LIB=$(HANDOFF)/nls_top_ss.lib NLS_LIBRARY=nls_top_ss NLS_LEF=$(HANDOFF)/work/nls_top.lef \
 	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/ss.log 2>&1 || (tail -5 $(HANDOFF)/work/ss.log; exit 1)
 
-$(HANDOFF)/nls_top_ff.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views_ff.sdc $(HANDOFF_SPEF)/FF.spef flow/handoff.tcl
-	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_SDC=$(HANDOFF)/work/nls_views_ff.sdc \
-	  NLS_CORNER=FF NLS_LIB=$@ \
+$(HANDOFF)/nls_top_ff.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views_func_ff.sdc $(HANDOFF_SPEF)/FF.spef flow/handoff.tcl
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_SDC=$(HANDOFF)/work/nls_views_func_ff.sdc \
+	  NLS_CORNER=FF NLS_LIB=$@ NLS_LIBRARY=nls_top_ff \
 	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/ff.log 2>&1 || (tail -5 $(HANDOFF)/work/ff.log; exit 1)
+
+# the shift mode's views, for the chip's scan shift
+$(HANDOFF)/nls_top_shift_%.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views_shift_%.sdc $(HANDOFF_SPEF)/SS.spef $(HANDOFF_SPEF)/FF.spef flow/handoff.tcl
+	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/$(if $(filter ss,$*),SS,FF).spef NLS_SDC=$(HANDOFF)/work/nls_views_shift_$*.sdc \
+	  NLS_CORNER=$(if $(filter ss,$*),SS,FF) NLS_LIB=$@ NLS_LIBRARY=nls_top_shift_$* \
+	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/shift_$*.log 2>&1 || (tail -5 $(HANDOFF)/work/shift_$*.log; exit 1)
+
+# the abstract, opened over the keep-out below M6 and around its pins
+$(HANDOFF)/nls_top.lef: $(HANDOFF)/work/nls_top.lef $(BUILD)/final.def flow/abstract_openings.py
+	python3 flow/abstract_openings.py $< $(BUILD)/final.def $@
 
 $(HANDOFF)/nls_top_ss.spef: $(HANDOFF_SPEF)/SS.spef
 	mkdir -p $(HANDOFF)
