@@ -52,7 +52,7 @@ cts: $(BUILD)/cts.def
 $(BUILD)/cts.def: $(BUILD)/placed.def flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl
 	$(FLOW) do-cts
 	NLS_ODB=$(RESULTS)/4_cts.odb NLS_DEF=$@ $(PNR) flow/write_def.tcl
-	sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/4_1_cts.log | tail -20 > $(BUILD)/cts_clocks.txt
+	sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/4_1_cts.log | tail -18 > $(BUILD)/cts_clocks.txt
 	cat $(BUILD)/cts_clocks.txt
 
 # global route with repair, detailed route, antennas and filler cells
@@ -66,7 +66,7 @@ $(BUILD)/routed.def: $(BUILD)/cts.def
 final: $(BUILD)/final.def
 
 # the clock report of the final report, on extracted wires
-FINAL_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/6_report.log | tail -20 > $(BUILD)/final_clocks.txt
+FINAL_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(LOGS)/6_report.log | tail -18 > $(BUILD)/final_clocks.txt
 
 $(BUILD)/final.def: $(BUILD)/routed.def flow/final_report.tcl flow/final_clocks.tcl
 	$(FLOW) do-finish

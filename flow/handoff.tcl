@@ -1,4 +1,4 @@
-# NLS_ODB, NLS_CORNER (SS or FF), NLS_SDC, NLS_SPEF, NLS_LIB, and NLS_LEF where the abstract is wanted
+# NLS_ODB, NLS_CORNER (SS or FF), NLS_SDC, NLS_SPEF, NLS_LIB, NLS_LIBRARY, and NLS_LEF where the abstract is wanted
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(NLS_CORNER)
 
@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 # the model carries the tree's latency, not a source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name nls_top_[string tolower $corner] -cell_name nls_top $::env(NLS_LIB)
+write_timing_model -library_name $::env(NLS_LIBRARY) -cell_name nls_top $::env(NLS_LIB)
 
 # abstract with pins, obstructions and the M9 supply pins
 if {[info exists ::env(NLS_LEF)]} {

@@ -12,7 +12,8 @@ proc check {ok text} {
 }
 
 # every view is there
-set views {nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top.v nls_top_ss.spef nls_top_ff.spef
+set views {nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top_shift_ss.lib nls_top_shift_ff.lib
+  nls_top.v nls_top_ss.spef nls_top_ff.spef
   nls_func_ss.sdc nls_func_ff.sdc nls_shift_ss.sdc nls_shift_ff.sdc nls_crossings.rst}
 foreach file $views {
   check [expr {[file exists $dir/$file] && [file size $dir/$file] > 0}] "$file present"
@@ -54,7 +55,7 @@ if {$master ne "NULL"} {
 }
 
 # timing views, each with the abstract's signal pins
-foreach corner {ss ff} {
+foreach corner {ss ff shift_ss shift_ff} {
   set lib_ok [expr {![catch {read_liberty $dir/nls_top_$corner.lib} message]}]
   check $lib_ok "nls_top_$corner.lib read"
   set cell [expr {$lib_ok ? [get_lib_cells -quiet nls_top_$corner/nls_top] : {}}]
