@@ -113,7 +113,7 @@ The counts of clock pins are an own check, and their registers add up to the 13,
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the late arrival of a rising edge at the register and SRAM clock pins, counted from the block's clock pin, with the constraints' derates (1.05 on late delays) and extracted wires. The rows of single clocks come from the final report of run R08. The final report counts each SRAM clock pin twice in its mean, which raises the CLK_D2 mean by 0.2 ps at SS and 0.4 ps at FF (326.2 ps and 208.1 ps without). The rows marked own check count every pin once, and the ``tck`` row is timed in the shift mode with ``nls_shift.sdc``.
+The table gives the late arrival of a rising edge at the register and SRAM clock pins, counted from the block's clock pin, with the constraints' derates (1.05 on late delays) and extracted wires. The rows of single clocks come from the final report of run R08. The final report counts each SRAM clock pin twice in its mean, which raises the CLK_D2 mean by 0.2 ps at SS and 0.4 ps at FF (326.2 ps and 208.1 ps without). The rows marked own check count every pin once, and the ``tck`` row is timed with the shift-mode constraints.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ The drop has been analysed at this alignment only, so the chip's bump plan over 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final database and its SPEF, without running any layout stage again, and then reads the abstract and both Liberty views back in a session of their own. The R08 views passed that read-back.
+``make handoff`` writes the views into ``build/handoff`` from the final database and the extraction of the whole sign-off run, without running any layout stage again, and then reads the abstract and both Liberty views back in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +373,9 @@ Hand-off views
    * - File
      - Contents
      - How to read it
+   * - ``nls_top.odb``, ``nls_top.def``
+     - the routed database, in the layout tool's own format and as DEF
+     - for the chip's own checks of the block's layout
    * - ``nls_top.gds``
      - the final layout with the cell layouts merged
      - The 42 SRAMs are empty cells, because the kit has no SRAM layout.
@@ -381,38 +384,41 @@ Hand-off views
      - Signal pins are on M4 (west and east) and M5 (north and south). M1 to M9 are obstructed over the whole die, the keep-out included.
    * - ``nls_top_ss.lib``, ``nls_top_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
-     - Each was written in a session that loaded only its own corner, and each must be read only in that corner's analysis, one corner per session or scene. Both name the cell ``nls_top``. The caveats below apply.
+     - Each is written in a session that loads only its own corner, from that corner's functional constraints and extraction, and each must be read only in that corner's analysis, one corner per session or scene. Both name the cell ``nls_top``. The caveats below apply.
    * - ``nls_top.v``
      - the final netlist, without taps, fill and decap cells
      - for flat timing and gate-level simulation, which also needs models of the three SRAM macros
-   * - ``nls_top.spef``
-     - the flow's extraction of the final layout
-     - one set of RC values, used at both corners
-   * - ``nls_func.sdc``, ``nls_shift.sdc``
-     - the block's constraints of each mode, as signed off
-     - for flat timing with the netlist and SPEF. They name the block's internal pins and define the clocks on its ports, so a chip analysis reads them scoped to the instance. Both source the sign-off's ``at_mean_arrival`` procedure (``sdc.tcl`` of the sign-off installation), which the chip's timing session must also find.
+   * - ``nls_top_ss.spef``, ``nls_top_ff.spef``
+     - the sign-off run's extraction of each corner
+     - Run R08's corners check notes that one set of RC rules serves both corners (104.2 pF of wire at each).
+   * - ``nls_func_ss.sdc``, ``nls_func_ff.sdc``, ``nls_shift_ss.sdc``, ``nls_shift_ff.sdc``
+     - each mode's constraints for each corner, with the reference register of every port budget named in the file
+     - for flat timing with the netlist and the SPEF of the same corner. They read no other file. They name the block's internal pins and define the clocks on its ports, so a chip analysis reads them scoped to the instance.
+   * - ``nls_crossings.rst``
+     - the table of crossings between CORE, D2 and D4, with their slacks
+     - for reference
 
 Timing model caveats
 ~~~~~~~~~~~~~~~~~~~~
 
-- The models describe the functional mode only. ``tck``, ``scan_mode`` and ``scan_en`` have no arcs, so the shift mode can be timed only with the flat views and ``nls_shift.sdc``.
+- The models describe the functional mode only. ``tck``, ``scan_mode`` and ``scan_en`` have no arcs, so the shift mode can be timed only with the flat views and the shift-mode constraints.
 - The forwarded clocks are combinational arcs from ``clk_core`` to ``clk_d2_out`` and ``clk_d4_out``. The models carry no generated clocks, so the chip must define them on the instance pins with the edges of the block's constraints (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of the clock at ``clk_core``).
 - The D2 and D4 port registers appear as registers on ``clk_core``. Without the multicycle paths below, the ingress inputs are checked at the next CORE edge instead of the next D2 edge, and the correction outputs are taken as launched on every CORE edge.
 - Exceptions written with ``-to`` or ``-through`` are left out, and those paths appear as ordinary arcs, so the model is tighter than the flat timing there. A hold false path written with ``-from`` a port alone removes that port's hold arcs, so ``rst_n`` and ``scan_in`` have no hold arc.
-- The delay arcs (clock to output, ``clk_core`` to the forwarded clocks, and the clock-tree paths) carry no derate. The same layout modelled without the constraints' derate lines gives the same delay arcs, while its setup, hold, minimum-period and pulse-width arcs change (own check on the R08 layout). The chip's own derates are therefore what covers variation inside the block on the delay arcs.
+- The delay arcs (clock to output, ``clk_core`` to the forwarded clocks, and the clock-tree paths) carry no derate. The R08 layout modelled without the constraints' derate lines gives the same delay arcs, while its setup, hold, minimum-period and pulse-width arcs change (own check). The chip's own derates are therefore what covers variation inside the block on the delay arcs.
 - Every delay arc appears twice, with the early times in the group that has an ``sdf_cond`` and the late times in the other.
 - The SRAM arcs inside the block come from typical-only views with a 10% derate.
 
 Exceptions that the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table lists every ``set_max_delay``, ``set_false_path`` and ``set_multicycle_path`` of the two constraint files that uses ``-to`` or ``-through``, and what the chip top applies in its place. ``u_nls`` stands for the instance, and CLK_CORE and HCLK for the chip's names of the clocks at ``clk_core`` and ``hclk``. Neither file has a multicycle path.
+The table lists every ``set_max_delay``, ``set_false_path`` and ``set_multicycle_path`` of the two modes' constraints that uses ``-to`` or ``-through``, and what the chip top applies in its place. ``u_nls`` stands for the instance, and CLK_CORE and HCLK for the chip's names of the clocks at ``clk_core`` and ``hclk``. Neither mode has a multicycle path.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Constraint in the block's file
+     - Block constraint
      - Path
      - In the chip's place
    * - func
@@ -467,7 +473,7 @@ Two further groups are needed because the models place the D2 and D4 port regist
 
 In functional mode the scan inputs carry nothing, and the block bounds them by ``-from`` alone, which the model cannot hold either. The chip adds ``set_max_delay -ignore_clock_latency 10000 -through [get_pins u_nls/scan_in[*]]``.
 
-Each model was timed alone in a bare wrapper, with the interface specification's budgets at its ports (own check on the R08 views). With the stand-ins above, the ingress, correction, ``rst_n``, ``hresetn`` and ``ahb_hrdata`` paths met setup and hold at SS and FF. Without them, the ingress (-42.7 ps), correction, ``hresetn`` and ``ahb_hrdata`` paths failed setup at SS.
+Each model was timed alone in a bare wrapper, with the interface specification's budgets at its ports (own check on the views of the R08 layout). With the stand-ins above, the ingress, correction, ``rst_n``, ``hresetn`` and ``ahb_hrdata`` paths met setup and hold at SS and FF. Without them, the ingress (-42.7 ps), correction, ``hresetn`` and ``ahb_hrdata`` paths failed setup at SS.
 
 Scan
 ----
@@ -541,4 +547,4 @@ Shift-mode constraints
 Chip-level trial
 ----------------
 
-A trial of the hand-off views at a chip top runs in ``make signoff``. Its figures will be added here.
+A trial of the hand-off views at a chip top runs in ``make signoff``, as its ``chip-trial`` step. Its figures will be added here.
