@@ -75,7 +75,7 @@ PLL keep-out
 
 The keep-out holds no cells, no macros and no block wiring below M6. In the R08 layout the block's only wires there are its supply straps on M6, M7, M8 and M9 (own check on the final DEF), and no signal net crosses it. The chip's PLL may use M1 to M5 inside the keep-out. M6 to M9 above it carry the block's power grid and belong to the block.
 
-The abstract obstructs M1 to M9 over the whole die, the keep-out included. The keep-out must therefore be opened on M1 to M5 in the chip's copy of the abstract before the PLL is placed there.
+The abstract that ``make handoff`` writes leaves the keep-out open on every layer below M6 and obstructs M6 to M9 over it. Elsewhere it obstructs every layer over the whole die but for 0.1 um around each signal pin on the pin's layer. The abstract of the R08 views, written before that opening step was added, obstructed the keep-out as well.
 
 Clocks
 ------
@@ -381,10 +381,13 @@ Hand-off views
      - The 42 SRAMs are empty cells, because the kit has no SRAM layout.
    * - ``nls_top.lef``
      - the abstract, with size, pins, M9 supply pins and obstructions
-     - Signal pins are on M4 (west and east) and M5 (north and south). M1 to M9 are obstructed over the whole die, the keep-out included.
+     - Signal pins are on M4 (west and east) and M5 (north and south). The keep-out is open below M6, as given under PLL keep-out.
    * - ``nls_top_ss.lib``, ``nls_top_ff.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF
-     - Each is written in a session that loads only its own corner, from that corner's functional constraints and extraction, and each must be read only in that corner's analysis, one corner per session or scene. Both name the cell ``nls_top``. The caveats below apply.
+     - Each is written in a session that loads only its own corner, from that corner's functional constraints and extraction, and each must be read only in that corner's analysis, one corner per session or scene. All four models name the cell ``nls_top``. The caveats below apply.
+   * - ``nls_top_shift_ss.lib``, ``nls_top_shift_ff.lib``
+     - timing models of the shift mode at SS and FF, with every arc on ``tck``
+     - for the chip's shift mode, one corner per session or scene like the functional models
    * - ``nls_top.v``
      - the final netlist, without taps, fill and decap cells
      - for flat timing and gate-level simulation, which also needs models of the three SRAM macros
@@ -401,7 +404,8 @@ Hand-off views
 Timing model caveats
 ~~~~~~~~~~~~~~~~~~~~
 
-- The models describe the functional mode only. ``tck``, ``scan_mode`` and ``scan_en`` have no arcs, so the shift mode can be timed only with the flat views and the shift-mode constraints.
+- Each model describes one mode. In the functional models ``tck`` has no arcs, and in the shift models ``clk_core`` and ``hclk`` have none. ``scan_mode`` and ``scan_en`` have no arcs in either, because both modes hold them by case analysis.
+- The shift models count the ``scan_in`` setup and hold arcs from the ``tck`` pin, so their hold arcs carry the block's TCK insertion. The chip covers them by clocking its scan registers at the block's mean TCK arrival, as given under What the chip's clock tree balances.
 - The forwarded clocks are combinational arcs from ``clk_core`` to ``clk_d2_out`` and ``clk_d4_out``. The models carry no generated clocks, so the chip must define them on the instance pins with the edges of the block's constraints (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of the clock at ``clk_core``).
 - The D2 and D4 port registers appear as registers on ``clk_core``. Without the multicycle paths below, the ingress inputs are checked at the next CORE edge instead of the next D2 edge, and the correction outputs are taken as launched on every CORE edge.
 - Exceptions written with ``-to`` or ``-through`` are left out, and those paths appear as ordinary arcs, so the model is tighter than the flat timing there. A hold false path written with ``-from`` a port alone removes that port's hold arcs, so ``rst_n`` and ``scan_in`` have no hold arc.
@@ -452,11 +456,11 @@ The table lists every ``set_max_delay``, ``set_false_path`` and ``set_multicycle
    * - shift
      - ``set_max_delay -ignore_clock_latency 10000 -to`` the functional outputs, and ``set_false_path -hold -to`` them
      - ``corr_*``, ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp`` and ``ahb_irq``, which change at TCK edges while the chains shift
-     - No model covers the shift mode. The flat views apply these as written, and the chip bounds or false-paths its own receivers of these outputs in its shift mode.
+     - In the chip's shift mode, ``set_max_delay -ignore_clock_latency 10000 -through`` these pins of ``u_nls`` and ``set_false_path -hold -through`` them
    * - shift
      - ``set_max_delay -ignore_clock_latency 10000 -from rst_n -to`` ``u_clkrst.u_core_reset_sync.u_stage1/D``
      - ``rst_n`` into its synchronizer, which runs on TCK
-     - As above. ``scan_mode`` holds the resets inactive during the test.
+     - In the chip's shift mode, ``set_max_delay -ignore_clock_latency 10000 -to [get_pins u_nls/rst_n]``. ``scan_mode`` holds the resets inactive during the test.
 
 Two further groups are needed because the models place the D2 and D4 port registers on ``clk_core``. They give the flat relations (launch on a D2 edge, capture at the next D2 edge, and launch at a D4 edge, capture at the next D4 edge) and keep hold at the same edge.
 
@@ -471,9 +475,9 @@ Two further groups are needed because the models place the D2 and D4 port regist
    set_multicycle_path 4 -setup -start -from [get_clocks CLK_CORE] -through $correction -to [get_clocks clk_d4_out]
    set_multicycle_path 3 -hold -start -from [get_clocks CLK_CORE] -through $correction -to [get_clocks clk_d4_out]
 
-In functional mode the scan inputs carry nothing, and the block bounds them by ``-from`` alone, which the model cannot hold either. The chip adds ``set_max_delay -ignore_clock_latency 10000 -through [get_pins u_nls/scan_in[*]]``.
+Two bounds written with ``-from`` alone cannot be held by a model either. In the functional mode the scan inputs carry nothing, and the chip adds ``set_max_delay -ignore_clock_latency 10000 -through [get_pins u_nls/scan_in[*]]``. In the shift mode the tester holds ``ing_*``, ``hresetn`` and the ``ahb_*`` inputs still, and the chip adds the same bound through those pins of ``u_nls``.
 
-Each model was timed alone in a bare wrapper, with the interface specification's budgets at its ports (own check on the views of the R08 layout). With the stand-ins above, the ingress, correction, ``rst_n``, ``hresetn`` and ``ahb_hrdata`` paths met setup and hold at SS and FF. Without them, the ingress (-42.7 ps), correction, ``hresetn`` and ``ahb_hrdata`` paths failed setup at SS.
+Each functional model was timed alone in a bare wrapper, with the interface specification's budgets at its ports (own check on the views of the R08 layout). With the stand-ins above, the ingress, correction, ``rst_n``, ``hresetn`` and ``ahb_hrdata`` paths met setup and hold at SS and FF. Without them, the ingress (-42.7 ps), correction, ``hresetn`` and ``ahb_hrdata`` paths failed setup at SS.
 
 Scan
 ----
