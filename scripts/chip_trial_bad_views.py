@@ -4,8 +4,9 @@ import argparse
 import re
 from pathlib import Path
 
-VIEWS = ["nls_top.gds", "nls_top.lef", "nls_top_ss.lib", "nls_top_ff.lib", "nls_top.v", "nls_top.spef",
-         "nls_func.sdc", "nls_shift.sdc"]
+VIEWS = ["nls_top.gds", "nls_top.lef", "nls_top_ss.lib", "nls_top_ff.lib", "nls_top_shift_ss.lib",
+         "nls_top_shift_ff.lib", "nls_top.v", "nls_top_ss.spef", "nls_top_ff.spef", "nls_func_ss.sdc",
+         "nls_func_ff.sdc", "nls_shift_ss.sdc", "nls_shift_ff.sdc"]
 
 
 def link_views(source, target, skip):
@@ -42,6 +43,18 @@ def drop_pin(text, pin):
     return text[:match.start()] + text[match.end():]
 
 
+def drop_net(text, net):
+    """Drop the parasitics of one net, found through the name map."""
+    match = re.search(rf"^(\*\d+) {re.escape(net)}$", text, re.M)
+    if not match:
+        raise SystemExit(f"no net {net} in the SPEF name map")
+    start = text.find(f"\n*D_NET {match.group(1)} ")
+    if start < 0:
+        raise SystemExit(f"no parasitics of {net} in the SPEF")
+    end = text.index("*END\n", start) + len("*END\n")
+    return text[:start + 1] + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
@@ -53,6 +66,16 @@ def main():
     link_views(args.views, args.out / "arc", "nls_top_ss.lib")
     text = (args.views / "nls_top_ss.lib").read_text()
     (args.out / "arc" / "nls_top_ss.lib").write_text(drop_arc(text, "ing_valid[2]", "setup_rising"))
+
+    # the setup arc of one scan input dropped from the SS shift view
+    link_views(args.views, args.out / "shift", "nls_top_shift_ss.lib")
+    text = (args.views / "nls_top_shift_ss.lib").read_text()
+    (args.out / "shift" / "nls_top_shift_ss.lib").write_text(drop_arc(text, "scan_in[3]", "setup_rising"))
+
+    # the SS parasitics without the net of one ingress port
+    link_views(args.views, args.out / "spef", "nls_top_ss.spef")
+    text = (args.views / "nls_top_ss.spef").read_text()
+    (args.out / "spef" / "nls_top_ss.spef").write_text(drop_net(text, "ing_valid[2]"))
 
     # one AHB pin taken out of the abstract
     link_views(args.views, args.out / "pin", "nls_top.lef")

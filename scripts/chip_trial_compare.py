@@ -18,7 +18,9 @@ GROUPS = {
         "correction": ("out", 1480, "clk_d4_out"),
         "ahb_in": ("in", 1375, "HCLK"),
         "ahb_out": ("out", 1250, "HCLK"),
+        "ahb_out_core": ("out", 1250, None),
         "host_reset": ("in", 1375, "HCLK"),
+        "host_reset_core": ("in", 1375, None),
         "core_reset": ("in", 0, None),
         "scan_in": ("in", 0, None),
         "scan_out": ("out", 0, None),
@@ -29,9 +31,8 @@ GROUPS = {
     },
 }
 
-# the skew of the report's clocks that bounds each group's clock reconvergence credit
-SKEW_ROW = {"clk_d2_out": "CORE group", "clk_d4_out": "CORE group", "HCLK": "HCLK", None: "CORE group",
-            "TCK": "CORE group"}
+# the block pin whose clock the bounds without clock latency end or start at
+LATENCY_FREE_CLOCK = "clk_core"
 
 OPTIMISM = 5.0
 LATENCY_TOLERANCE = 5.0
@@ -92,11 +93,25 @@ def read_clock_report(path):
     return rows
 
 
+def read_derates(path):
+    """The block's global late and early derates, the same on cells and nets."""
+    derates = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^set_timing_derate -(late|early) ([0-9.]+) -(cell|net)_delay$", line.strip())
+        if match:
+            derates[(match.group(1), match.group(3))] = float(match.group(2))
+    for kind in ["late", "early"]:
+        if (kind, "cell") not in derates or derates.get((kind, "cell")) != derates.get((kind, "net")):
+            raise TrialError(f"{path}: no single {kind} derate for cells and nets")
+    return {kind: derates[(kind, "cell")] for kind in ["late", "early"]}
+
+
 def read_session(path):
     """Lines of one timing session: worst paths, untimed pins and clock arrivals."""
     if not path.exists():
         raise TrialError(f"{path}: no session log")
-    session = {"path": {}, "untimed": set(), "reference": {}, "forwarded": {}, "latency": {}, "end": False}
+    session = {"path": {}, "untimed": set(), "reference": {}, "forwarded": {}, "latency": {}, "insertion": {},
+               "drive": {}, "parasitics": [], "end": False}
     for line in path.read_text().splitlines():
         if not line.startswith("trial "):
             continue
@@ -111,7 +126,7 @@ def read_session(path):
             else:
                 slack, external, capture = (float(word) for word in words[3:6])
                 session["path"][(group, delay)] = {"slack": slack, "external": external, "capture": capture,
-                                                   "start": words[6], "end": words[7]}
+                                                   "start": words[6], "end": words[7], "crpr": float(words[8])}
         elif kind == "untimed":
             session["untimed"].add((words[1], words[2]))
         elif kind == "reference":
@@ -120,6 +135,13 @@ def read_session(path):
             session["forwarded"][words[1]] = None if words[2] == "none" else (float(words[2]), float(words[3]))
         elif kind == "latency":
             session["latency"][words[1]] = None if words[2] == "none" else float(words[2])
+        elif kind == "insertion":
+            session["insertion"][words[1]] = (float(words[2]), float(words[3]))
+        elif kind == "drive":
+            session["drive"][words[1]] = {delay: None if word == "none" else float(word)
+                                          for delay, word in zip(["max", "min"], words[2:4])}
+        elif kind == "parasitics":
+            session["parasitics"].append((words[1], words[2]))
         elif kind == "end":
             session["end"] = True
         else:
@@ -129,27 +151,31 @@ def read_session(path):
     return session
 
 
-def budget_slack(direction, delay, budget, reference, chip):
-    """The chip's slack with its external path replaced by exactly the block's budget."""
+def budget_slack(direction, delay, budget, reference, chip, drive):
+    """The chip's slack with its external path replaced by exactly the block's budget.
+
+    An input reaches the block's pin at the reference edge plus the budget plus
+    the load-dependent delay of the driving cell, as the block's input delay
+    counts. An output is taken at the reference edge less the budget.
+    """
     slack, external, capture = chip["slack"], chip["external"], chip["capture"]
     late, early = reference
     if direction == "in" and delay == "max":
-        return slack - (late + budget - external)
+        return slack - (late + budget + drive - external)
     if direction == "in":
-        return slack + (early - external)
+        return slack + (early + drive - external)
     if delay == "max":
         return slack - (budget - external) - (capture - early)
     return slack + (capture + external) - late
 
 
-def compare(results, report):
+def compare(results, report, derates):
     rows, failures, notes = [], [], []
     for mode in MODES:
         for corner in CORNERS:
             chip = read_session(results / f"chip_{mode}_{corner}.log")
             block = read_session(results / f"block_{mode}_{corner}.log")
             for group, (direction, budget, reference_name) in GROUPS[mode].items():
-                skew = report[corner][SKEW_ROW[reference_name]]["skew"]
                 for delay in ["max", "min"]:
                     label = f"{mode} {corner} {group} {'setup' if delay == 'max' else 'hold'}"
                     block_path = block["path"].get((group, delay))
@@ -161,11 +187,24 @@ def compare(results, report):
                         continue
                     if chip_path is None:
                         failures.append(f"{label}: no timed path in the chip (missing arc)")
-                        rows.append((mode, corner, group, delay, None, None, block_path["slack"], None, None))
+                        rows.append((mode, corner, group, delay, None, None, block_path["slack"], None, None, None))
                         continue
+                    drive = 0.0
+                    if direction == "in":
+                        pin = chip_path["end"].split("/", 1)[1]
+                        drive = block["drive"].get(pin, {}).get(delay)
+                        if drive is None:
+                            failures.append(f"{label}: the block gives no driving-cell delay at {pin}")
+                            continue
+                    allowed = block_path["crpr"]
                     if reference_name is None:
                         reference = (0.0, 0.0)
                         chip_path = dict(chip_path, capture=0.0)
+                        insertion = chip["insertion"].get(LATENCY_FREE_CLOCK)
+                        if insertion is None:
+                            failures.append(f"{label}: no clock insertion of the model at {LATENCY_FREE_CLOCK}")
+                            continue
+                        late_insertion, early_insertion = insertion
                     elif reference_name in chip["forwarded"]:
                         reference = chip["forwarded"][reference_name]
                     elif reference_name in block["reference"]:
@@ -176,19 +215,33 @@ def compare(results, report):
                     if reference is None:
                         failures.append(f"{label}: {reference_name} does not reach the block's pin")
                         continue
-                    at_budget = budget_slack(direction, delay, budget, reference, chip_path)
+                    at_budget = budget_slack(direction, delay, budget, reference, chip_path, drive)
+                    if reference_name is None and direction == "in":
+                        # The model turns the bound into a check on clk_core that
+                        # credits the capturing register's insertion, so the chip
+                        # tightens the bound by the model's largest insertion.
+                        at_budget -= late_insertion
+                        allowed = late_insertion - derates["early"] * early_insertion
+                    elif reference_name is None:
+                        # the model charges the launching register's insertion, derated by the chip
+                        allowed = derates["late"] * late_insertion
                     difference = at_budget - block_path["slack"]
-                    low, high = -(skew + OPTIMISM), OPTIMISM
+                    low, high = -(allowed + OPTIMISM), OPTIMISM
                     verdict = "ok"
-                    if at_budget < 0:
+                    if block_path["slack"] < 0:
+                        verdict = "block fails"
+                    elif at_budget < 0:
                         verdict = "negative"
                     elif not low <= difference <= high:
                         verdict = "disagrees"
-                    if verdict != "ok":
+                    if verdict == "block fails":
+                        failures.append(f"{label}: the block misses its own budget by {-block_path['slack']:.1f} ps "
+                                        f"({block_path['start']} to {block_path['end']})")
+                    elif verdict != "ok":
                         failures.append(f"{label}: chip {at_budget:.1f} ps against block {block_path['slack']:.1f} ps "
                                         f"({difference:+.1f}, allowed {low:.1f} to +{high:.1f})")
                     rows.append((mode, corner, group, delay, chip_path["slack"], at_budget, block_path["slack"],
-                                 difference, verdict))
+                                 difference, -low, verdict))
             missing = {}
             for group, pin in sorted(chip["untimed"]):
                 if (group, pin) in block["untimed"]:
@@ -201,14 +254,31 @@ def compare(results, report):
     return rows, failures, notes
 
 
-def compare_latency(results, report):
+def check_parasitics(results):
+    """Every driver with loads has parasitics in the SPEF of its corner."""
+    failures = []
+    for corner in CORNERS:
+        block = read_session(results / f"block_func_{corner}.log")
+        if block["parasitics"]:
+            without = [pin for section, pin in block["parasitics"] if section == "none"]
+            partly = [pin for section, pin in block["parasitics"] if section == "partly"]
+            failures.append(f"nls_top_{corner.lower()}.spef does not cover nls_top.v: {len(without)} drivers "
+                            f"without parasitics ({', '.join(without[:10]) or 'none'}) and {len(partly)} partly "
+                            f"without ({', '.join(partly[:3]) or 'none'})")
+    return failures
+
+
+def compare_latency(results, report, derates):
     rows, failures = [], []
     for corner in CORNERS:
         chip = read_session(results / f"chip_func_{corner}.log")
         clocks = report[corner]
+        # The model's clock-tree paths carry no derate, while the report's
+        # arrivals carry the block's late derate. The forwarded clocks are
+        # delay arcs that the chip derates itself.
         expected = {
-            "clk_core": max(clocks[name]["max"] for name in ["CLK_CORE", "CLK_D2", "CLK_D4"]),
-            "hclk": clocks["HCLK"]["max"],
+            "clk_core": max(clocks[name]["max"] for name in ["CLK_CORE", "CLK_D2", "CLK_D4"]) / derates["late"],
+            "hclk": clocks["HCLK"]["max"] / derates["late"],
             "clk_d2_out": clocks["clk_d2_out"]["pin"],
             "clk_d4_out": clocks["clk_d4_out"]["pin"],
         }
@@ -239,24 +309,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", type=Path, required=True, help="folder of the session logs")
     parser.add_argument("--clock-report", type=Path, required=True)
+    parser.add_argument("--views", type=Path, required=True, help="folder of the block's views")
     args = parser.parse_args()
     try:
         report = read_clock_report(args.clock_report)
-        rows, failures, notes = compare(args.results, report)
-        latency_rows, latency_failures = compare_latency(args.results, report)
+        derates = read_derates(args.views / "nls_func_ss.sdc")
+        if read_derates(args.views / "nls_func_ff.sdc") != derates:
+            raise TrialError("the SS and FF constraints give different derates")
+        rows, failures, notes = compare(args.results, report, derates)
+        latency_rows, latency_failures = compare_latency(args.results, report, derates)
+        failures = check_parasitics(args.results) + failures + latency_failures
     except (TrialError, OSError) as error:
         print(f"FAIL  {error}")
         return 1
-    failures += latency_failures
 
-    print("Port groups (ps): chip slack as built, at the block's budget, the block's own slack")
-    print(f"{'mode':6} {'corner':6} {'group':11} {'check':5} {'chip':>9} {'budget':>9} {'block':>9} {'diff':>8}  verdict")
-    for mode, corner, group, delay, chip, at_budget, block, difference, verdict in rows:
+    print("Port groups (ps): chip slack as built, at the block's budget, the block's own slack, and the")
+    print("pessimism the model may add (clock reconvergence credit, or the clock insertion of a bound without latency)")
+    print(f"{'mode':6} {'corner':6} {'group':15} {'check':5} {'chip':>9} {'budget':>9} {'block':>9} {'diff':>8} "
+          f"{'allowed':>8}  verdict")
+    for mode, corner, group, delay, chip, at_budget, block, difference, allowed, verdict in rows:
         check = "setup" if delay == "max" else "hold"
-        print(f"{mode:6} {corner:6} {group:11} {check:5} {number(chip):>9} {number(at_budget):>9} {number(block):>9} "
-              f"{number(difference):>8}  {verdict or 'missing'}")
+        print(f"{mode:6} {corner:6} {group:15} {check:5} {number(chip):>9} {number(at_budget):>9} {number(block):>9} "
+              f"{number(difference):>8} {number(allowed):>8}  {verdict or 'missing'}")
     print()
-    print("Clock latency, late (ps): chip with the block's model against the block's clock report")
+    print("Clock latency, late (ps): chip with the block's model against the block's clock report, the")
+    print("clock pins' insertion without the report's derate")
     print(f"{'corner':6} {'clock':11} {'chip':>9} {'report':>9} {'diff':>8}  verdict")
     for corner, name, value, block_value, difference, verdict in latency_rows:
         print(f"{corner:6} {name:11} {number(value):>9} {number(block_value):>9} {number(difference):>8}  {verdict}")

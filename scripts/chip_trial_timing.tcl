@@ -34,7 +34,12 @@ foreach vt {L R SL} {
 
 # the chip around the block view, or the block itself on its own constraints
 if {$design eq "chip"} {
-  read_liberty [need $views/nls_top_[string tolower $corner].lib]
+  # the shift mode has views of its own
+  set view nls_top_[string tolower $corner].lib
+  if {$mode eq "shift"} {
+    set view nls_top_shift_[string tolower $corner].lib
+  }
+  read_liberty [need $views/$view]
   read_lef [need $views/nls_top.lef]
   read_verilog $case/nls_chip.v
   link_design nls_chip
@@ -49,27 +54,30 @@ if {$design eq "chip"} {
   read_verilog [need $views/nls_top.v]
   link_design nls_top
   set ::clock_tree_built 1
-  read_sdc [need $views/nls_$mode.sdc]
+  read_sdc [need $views/nls_${mode}_[string tolower $corner].sdc]
   set_propagated_clock [all_clocks]
-  read_spef [need $views/nls_top.spef]
+  read_spef [need $views/nls_top_[string tolower $corner].spef]
   set prefix ""
 }
 
-# port groups: direction, clock that the budget counts on, pins
+# port groups: direction, clock that the budget counts on, pins, and the clock
+# at the other end of the path where a group keeps only some of its paths
 set groups [dict create \
   func {
-    ingress {in clk_d2_out {ing_data[*] ing_valid[*]}}
-    correction {out clk_d4_out {corr_word[*] corr_valid}}
-    ahb_in {in HCLK {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}}
-    ahb_out {out HCLK {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq}}
-    host_reset {in HCLK {hresetn}}
-    core_reset {in CLK_CORE {rst_n}}
-    scan_in {in TCK {scan_in[*]}}
-    scan_out {out TCK {scan_out[*]}}
+    ingress {in clk_d2_out {ing_data[*] ing_valid[*]} {}}
+    correction {out clk_d4_out {corr_word[*] corr_valid} {}}
+    ahb_in {in HCLK {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready} HCLK}
+    ahb_out {out HCLK {ahb_hreadyout ahb_hrdata[*] ahb_hresp ahb_irq} HCLK}
+    ahb_out_core {out HCLK {ahb_hrdata[*] ahb_hresp} CLK_CORE}
+    host_reset {in HCLK {hresetn} HCLK}
+    host_reset_core {in HCLK {hresetn} CLK_CORE}
+    core_reset {in CLK_CORE {rst_n} {}}
+    scan_in {in TCK {scan_in[*]} {}}
+    scan_out {out TCK {scan_out[*]} {}}
   } \
   shift {
-    scan_in {in TCK {scan_in[*]}}
-    scan_out {out TCK {scan_out[*]}}
+    scan_in {in TCK {scan_in[*]} {}}
+    scan_out {out TCK {scan_out[*]} {}}
   }]
 
 proc group_pins {pattern} {
@@ -98,9 +106,14 @@ proc point_arrival {path_end pin_name} {
   return ""
 }
 
+proc other_clock {path_end direction} {
+  set clock [expr {$direction eq "in" ? [get_property $path_end endpoint_clock] : [get_property $path_end startpoint_clock]}]
+  expr {$clock eq "" ? "" : [get_name $clock]}
+}
+
 # worst path of each group and check
 dict for {group spec} [dict get $groups $mode] {
-  lassign $spec direction clock pattern
+  lassign $spec direction clock pattern other
   set pins [group_pins $pattern]
   set side [expr {$direction eq "in" ? "-to" : "-through"}]
   if {$design eq "block"} {
@@ -108,14 +121,13 @@ dict for {group spec} [dict get $groups $mode] {
   }
   foreach delay {max min} {
     set worst ""
-    foreach path_end [find_timing_paths $side $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-      # the fabric groups keep their own HCLK paths, not the crossings into CORE
-      if {$clock eq "HCLK"} {
-        set other [expr {$direction eq "in" ? [get_property $path_end endpoint_clock] : [get_property $path_end startpoint_clock]}]
-        if {$other eq "" || [get_name $other] ne "HCLK"} {
-          continue
-        }
+    set crpr 0.0
+    foreach path_end [find_timing_paths $side $pins -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+      if {$other ne "" && [other_clock $path_end $direction] ne $other} {
+        continue
       }
+      # the block's largest clock reconvergence credit in the group, which the model cannot carry
+      set crpr [expr {max($crpr, abs([$path_end check_crpr]) * 1e12)}]
       set slack [get_property $path_end slack]
       if {$worst eq "" || $slack < [get_property $worst slack]} {
         set worst $path_end
@@ -131,22 +143,24 @@ dict for {group spec} [dict get $groups $mode] {
     set external 0
     set capture 0
     if {$design eq "chip" && $direction eq "in"} {
-      # arrival at the input of the port driver, from the launching register
-      regsub {_reg_(.*)/QN$} $start_pin {_drv_\1/A} driver
-      set external [point_arrival $worst $driver]
+      # arrival at the block's pin, through the chip's own port driver
+      set external [point_arrival $worst $end_pin]
     } elseif {$design eq "chip"} {
       # setup or hold time of the capturing register, and its clock
       set external [expr {[$worst margin] * 1e12}]
       set capture [late_early [regsub {/D$} $end_pin {/CLK}]]
       set capture [lindex $capture [expr {$delay eq "max" ? 1 : 0}]]
     }
-    puts [format "trial path %s %s %.2f %.2f %.2f %s %s" $group $delay $slack $external $capture $start_pin $end_pin]
+    puts [format "trial path %s %s %.2f %.2f %.2f %s %s %.2f" $group $delay $slack $external $capture $start_pin $end_pin $crpr]
   }
 }
 
 # every pin of a group carries a timed path, in the chip as in the block
 dict for {group spec} [dict get $groups $mode] {
-  lassign $spec direction clock pattern
+  lassign $spec direction clock pattern other
+  if {$other eq "CLK_CORE"} {
+    continue
+  }
   if {$design eq "chip"} {
     set side [expr {$direction eq "in" ? "-to" : "-through"}]
   } else {
@@ -168,6 +182,62 @@ if {$design eq "block"} {
       puts "trial reference $clock [join [late_early $pin]]"
     }
   }
+
+  # Each input delay holds the intrinsic delay of the driving cell, whose
+  # load-dependent part is added at the port. That part is taken here per
+  # port as the port's arrival on its worst path less its input delay.
+  set inputs {}
+  dict for {group spec} [dict get $groups $mode] {
+    lassign $spec direction clock pattern
+    if {$direction eq "in"} {
+      lappend inputs {*}[get_ports $pattern]
+    }
+  }
+  set inputs [lsort -unique $inputs]
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set early ---
+    set late ---
+    with_output_to_variable text {report_arrival -digits 3 $port}
+    regexp {\) r ([-0-9.]+|---):([-0-9.]+|---)} $text -> early late
+    set times {}
+    foreach delay {max min} start [list $late $early] {
+      set found [find_timing_paths -from $port -path_delay $delay]
+      if {[llength $found] && $start ne "---"} {
+        lappend times [format %.2f [expr {[point_arrival [lindex $found 0] $name] - $start}]]
+      } else {
+        lappend times none
+      }
+    }
+    puts "trial drive $name [join $times]"
+  }
+
+  # parasitics for every driver of the netlist
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> found]} {
+      set section [expr {$found eq "unannotated" ? "none" : "partly"}]
+      continue
+    }
+    set pin [string trim $line]
+    if {$pin eq "" || $section eq ""} {
+      continue
+    }
+    # a driver without loads needs no parasitics
+    if {$section eq "none"} {
+      set object [get_pins -quiet $pin]
+      if {![llength $object]} {
+        set object [get_ports -quiet $pin]
+      }
+      set net [expr {[llength $object] ? [get_nets -quiet -of_objects $object] : {}}]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        continue
+      }
+    }
+    puts "trial parasitics $section $pin"
+  }
 } else {
   foreach pin {clk_d2_out clk_d4_out} {
     set times [late_early [get_pins u_nls/$pin]]
@@ -176,15 +246,30 @@ if {$design eq "block"} {
   # The chip's own registers are cut off their clocks here, so that the
   # block's pins are the only sinks and their latency is the one printed.
   set_disable_timing [get_cells {*_tap_buf}]
-  with_output_to_variable text {report_clock_latency -include_internal_latency -digits 3}
-  foreach pin {clk_core hclk tck} {
-    set late none
-    foreach {section} [regexp -all -inline {Clock \S+\nrise -> rise\n.*?\n-+} $text] {
-      if {[regexp "(\[-0-9.\]+) network latency u_nls/$pin\n" $section -> time]} {
-        set late $time
-      }
+  foreach internal {1 0} {
+    if {$internal} {
+      with_output_to_variable text {report_clock_latency -include_internal_latency -digits 3}
+    } else {
+      with_output_to_variable text {report_clock_latency -digits 3}
     }
+    foreach pin {clk_core hclk tck} {
+      set late none
+      set early none
+      foreach {section} [regexp -all -inline {Clock \S+\nrise -> rise\n.*?\n-+} $text] {
+        regexp "(\[-0-9.\]+) +network latency u_nls/$pin\n" $section -> early
+        regexp " (\[-0-9.\]+) network latency u_nls/$pin\n" $section -> late
+      }
+      dict set latency $internal $pin [list $late $early]
+    }
+  }
+  foreach pin {clk_core hclk tck} {
+    lassign [dict get $latency 1 $pin] late early
     puts "trial latency $pin $late"
+    # the block's own insertion, the clock-tree paths of its model
+    lassign [dict get $latency 0 $pin] pin_late pin_early
+    if {$late ne "none" && $pin_late ne "none"} {
+      puts [format "trial insertion %s %.3f %.3f" $pin [expr {$late - $pin_late}] [expr {$early - $pin_early}]]
+    }
   }
 }
 puts "trial end"

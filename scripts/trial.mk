@@ -18,7 +18,7 @@ define chip_trial
 	  NLS_TRIAL_DESIGN=$$design NLS_TRIAL_MODE=$$mode NLS_TRIAL_CORNER=$$corner NLS_TRIAL_VIEWS=$(1) \
 	    NLS_TRIAL_CASE=$(TRIAL_CASE) $(TRIAL_PNR) scripts/chip_trial_timing.tcl > $(3)/$${design}_$${mode}_$${corner}.log 2>&1; \
 	done; done; done
-	python3 scripts/chip_trial_compare.py --results $(3) --clock-report $(2) > $(3)/timing.txt; timing=$$?; \
+	python3 scripts/chip_trial_compare.py --results $(3) --clock-report $(2) --views $(1) > $(3)/timing.txt; timing=$$?; \
 	  cat $(3)/timing.txt; \
 	  NLS_TRIAL_VIEWS=$(1) $(TRIAL_PNR) scripts/chip_trial_layout.tcl > $(3)/layout.log 2>&1; layout=$$?; \
 	  grep -E '^(FAIL|PASS)' $(3)/layout.log | grep -v 'not reachable' ; \
@@ -31,18 +31,21 @@ chip-trial:
 	$(call chip_trial,$(TRIAL_VIEWS),$(TRIAL_CLOCKS),$(TRIAL)/run)
 
 # Each bad input must fail the trial with its own line: an ingress pin without
-# its setup arc, a pin missing from the abstract, a missing FF view, and a
-# clock report line that does not read.
+# its setup arc, a scan input without its setup arc in the shift view, an
+# ingress net without parasitics, a pin missing from the abstract, a missing
+# FF view, and a clock report line that does not read.
 chip-trial-fails:
 	rm -rf $(TRIAL)/bad
 	python3 scripts/chip_trial_bad_views.py --views $(TRIAL_VIEWS) --clock-report $(TRIAL_CLOCKS) --out $(TRIAL)/bad
-	set -e; for case in arc pin view report; do \
+	set -e; for case in arc shift spef pin view report; do \
 	  views=$(TRIAL)/bad/$$case; clocks=$(TRIAL_CLOCKS); \
 	  if [ $$case = report ]; then views=$(TRIAL_VIEWS); clocks=$$(ls $(TRIAL)/bad/report/clocks.*); fi; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TRIAL_INCLUDE) TRIAL_VIEWS=$$views TRIAL_CLOCKS=$$clocks TRIAL=$(TRIAL)/bad/$$case chip-trial > $(TRIAL)/bad/$$case.log 2>&1; \
 	    then echo "the trial passed on the bad $$case"; exit 1; fi; \
 	done
 	grep -H 'no timed path in the chip at ing_valid\[2\]' $(TRIAL)/bad/arc.log
+	grep -H 'shift SS scan_in: no timed path in the chip at scan_in\[3\]' $(TRIAL)/bad/shift.log
+	grep -H 'nls_top_ss.spef does not cover nls_top.v: .*ing_valid\[2\]' $(TRIAL)/bad/spef.log
 	grep -H 'ahb_hready of nls_top_ss.lib has no pin in the abstract' $(TRIAL)/bad/pin.log
 	grep -H 'view nls_top_ff.lib is missing' $(TRIAL)/bad/view.log
 	grep -H 'unparsed clock report line' $(TRIAL)/bad/report.log
