@@ -80,6 +80,7 @@ foreach layer [$tech getLayers] {
 }
 
 # signal pins at the edge, on a routing layer, clear of the block's obstructions
+set clearance [expr {round(0.1 * $micron)}]
 set signal_pins {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
@@ -110,14 +111,23 @@ foreach mterm [$master getMTerms] {
       lappend reasons "shape on $layer away from the edge"
       continue
     }
+    # the abstract is opened 0.1 um around each signal pin on its layer
     set covered 0
+    set near 0
+    set opening [list [expr {$px0 - $clearance}] [expr {$py0 - $clearance}] [expr {$px1 + $clearance}] [expr {$py1 + $clearance}]]
     foreach obstruction [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
       if {[covers $obstruction $rect]} {
         set covered 1
+      } elseif {[overlap $obstruction $opening]} {
+        set near 1
       }
     }
     if {$covered} {
       lappend reasons "shape on $layer under an obstruction of $layer"
+      continue
+    }
+    if {$near} {
+      lappend reasons "shape on $layer within 0.1 um of an obstruction of $layer"
       continue
     }
     if {$layer in $low_layers && [overlap $rect $keepout]} {
