@@ -97,20 +97,29 @@ signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
 	python3 flow/bump_sources.py $(BUILD)/floorplan.def $@
 
 # static drop with the bumps moved by half a pitch in x, in y and in both,
-# each in a sign-off run of its own
+# each in a sign-off run of its own, side by side
 ALIGN := build/ir-align
 ALIGNMENTS := x:25:0 y:0:25 xy:25:25
 
-.PHONY: ir-alignments
+.PHONY: ir-alignments drc-draws
 
 ir-alignments: $(BUILD)/final.gds
 	for alignment in $(ALIGNMENTS); do \
 	  set -- $$(echo $$alignment | tr : ' '); mkdir -p $(ALIGN)/$$1; \
 	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 || exit 1; \
 	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" signoff/nls.toml > $(ALIGN)/$$1/nls.toml; \
-	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j $(THREADS) > $(ALIGN)/$$1.log 2>&1; \
-	  tail -3 $(ALIGN)/$$1.log; \
-	done
+	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j 4 > $(ALIGN)/$$1.log 2>&1 & \
+	done; wait
+	grep -h -E 'drop/V|ir  ' $(foreach alignment,$(ALIGNMENTS),$(ALIGN)/$(firstword $(subst :, ,$(alignment))).log)
+
+# the DRC deck on four more draws of the die's windows, each in a run of its own
+DRC_SEEDS := 1 2 3 4
+
+drc-draws: $(BUILD)/final.gds
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/nls.toml --only drc --seed $$seed --out build/drc-seed$$seed -j 3 > build/drc-seed$$seed.log 2>&1 & \
+	done; wait
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT) $(foreach seed,$(DRC_SEEDS),build/drc-seed$(seed))
 
 # sign-off: slack and electrical between layouts, the whole run at the end
 signoff-slack: $(BUILD)/final.gds
