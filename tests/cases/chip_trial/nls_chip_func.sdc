@@ -67,7 +67,10 @@ set_false_path -hold -from $scan_launch
 set_false_path -hold -to $scan_capture
 
 # core reset
-# rst_n needs no timing relation to clk_core, and gets the block's bound of one CORE period
+# rst_n needs no timing relation to clk_core, and gets the block's bound of one
+# CORE period. The model holds this bound as a setup check on clk_core that
+# credits the block's clock insertion at its synchronizer, so the comparison
+# tightens it by the model's largest insertion at clk_core.
 set_max_delay -ignore_clock_latency 740.741 -from [get_cells core_reset_reg_*]
 set_false_path -hold -from [get_cells core_reset_reg_*]
 
