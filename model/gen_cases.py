@@ -201,12 +201,14 @@ def carry_cover(passes, lanes):
     return seen
 
 
-def tracking_words(block, lanes, rounds, passes=None):
+def tracking_words(block, lanes, rounds, passes=None, snapshots=None):
     words = []
     notes = []
     for _ in range(rounds):
         observations, error_f, update = block.tracking_round(lanes, passes)
-        require(update is not None, "loop did not update")
+        require(update is not None or not block.params["loop_ctrl"] & 1, "loop did not update")
+        if snapshots is not None:
+            snapshots.append(block.power.result_words())
         results = [0] * 16
         for observation in observations:
             results[2 * observation.peak] = observation.position
@@ -663,9 +665,10 @@ def track_left(out, lanes):
     block.power_clear()
     block.track_load()
     vectors = []
+    snapshots = []
     round_words, power_words, notes = [], None, []
     for _ in range(rounds):
-        words, power_words, round_notes = tracking_words(block, lanes, 1)
+        words, power_words, round_notes = tracking_words(block, lanes, 1, snapshots=snapshots)
         round_words += words
         notes += round_notes
         vectors.append(model.estimator_vector(round_notes[0][0]))
@@ -698,19 +701,232 @@ round.
 %s
 
 expect_rounds.hex: 30 words a round, as in the track case.
-expect_power.hex: RESULT words 0..2047 after the last round. Only the memories
-of peaks 0 and 4 are defined. The others are given as 0.
+expect_power.hex: RESULT words 0..2047 after the last round, and
+expect_power_previous.hex after the round before it. Only the memories of
+peaks 0 and 4 are defined. The others are given as 0. During the last round
+the testbench reads these two memories, and each word must hold the old or
+the new sum.
 expect_status.hex: STREAM_POINTER 0..3.
 """ % (rounds, pair_phase, true_0, true_4, "\n".join(summary))
     write_case(folder, params, memories, lines, lanes, rounds, 2, readme)
     write_hex(folder, "expect_rounds.hex", round_words, 8)
     write_hex(folder, "expect_power.hex", power_words, 8)
+    write_hex(folder, "expect_power_previous.hex", snapshots[-2], 8)
     write_hex(folder, "expect_status.hex", status_words(captures), 8)
     return {"vectors": vectors, "stamp_difference": stamp_difference}
 
 
+# flat stretches: equal results in every lane, and estimator sums just below zero
+
+def flat_coherent(sums, level):
+    # coherent value of a lane over constant samples, from the lane equations
+    (sum_i, sum_q), (level_i, level_q) = sums, level
+    return (level_i * sum_i + level_q * sum_q) >> 8, (level_q * sum_i - level_i * sum_q) >> 8
+
+
+def flat_levels(root_sums, pair_sums):
+    """constant sample levels of antennas 0 and 1 that leave z_i and z_q at -1
+    or -2 and take the running sum of z_i, in the order of the estimator's
+    equations, through values of 0 to 511 after each c1_i c0_i term"""
+    span = range(-30, 31)
+    levels = sorted(((level_i, level_q) for level_i in span for level_q in span),
+                    key=lambda level: (abs(level[0]) + abs(level[1]), level))
+    terms = []
+    for level in levels:
+        c0 = flat_coherent(root_sums, level)
+        c1 = flat_coherent(pair_sums, level)
+        if c0 == (0, 0):
+            continue
+        terms.append((level, c0, c1, c1[0] * c0[0], c1[0] * c0[0] + c1[1] * c0[1],
+                      c1[1] * c0[0] - c1[0] * c0[1]))
+    by_sum = {}
+    for term in terms:
+        by_sum.setdefault(term[4], []).append(term)
+    for first in terms:
+        if not 0 <= first[3] < 512:
+            continue
+        for z_i in (-1, -2):
+            for second in by_sum.get(z_i - first[4], []):
+                if 0 <= first[4] + second[3] < 512 and first[5] + second[5] in (-1, -2):
+                    return first, second
+    return None
+
+
+def flat(out, lanes):
+    rng = np.random.default_rng(7007)
+    memories = [model.pack_references([small_taps(rng) for _ in range(4)]) for _ in range(2)]
+    samples = 500
+    count = samples * HOLD
+    first = 100
+    offsets = 2 * lanes
+    centre = 150
+    root = 1
+    rounds = 2
+
+    rotated = model.RotatedReferences(memories[0], 0)
+    reference_sums = [tuple(int(part.sum()) for part in rotated.get(reference, 2)) for reference in range(4)]
+    chosen = flat_levels(reference_sums[root], reference_sums[3])
+    require(chosen is not None, "no flat levels reach the estimator's corner")
+    levels = [chosen[0][0], chosen[1][0]]
+
+    lines = Lines(rng, count)
+    for stream in range(model.STREAMS):
+        level_i, level_q = levels[stream % 2]
+        lines.drive(stream, valid_pattern(rng, count, 0, gap_probability=0.2),
+                    np.full(count, level_i), np.full(count, level_q))
+
+    params = default_params()
+    params["capture"] = capture_word(0x3, 0, 0, 0)
+    params["search"] = first
+    params["search_count"] = offsets
+    params["bin_step"] = 0x020
+    params["track_enable"] = 0x01
+    params["track_cfg"] = [model.track_word(centre, root, 2)] + [0] * 7
+    params["phase_ref"] = 0x2000
+    captures = model.run_ingress(lines.valid, lines.data_i, lines.data_q, params["capture"])
+
+    block = model.Block(params, memories, captures)
+    peaks = block.search(lanes)
+    ties = sum(1 for entry in range(1, 8) if peaks.entries[entry][0] == peaks.entries[entry - 1][0])
+    require(ties >= 4, "flat search gives %d ties" % ties)
+
+    block.power_clear()
+    block.track_load()
+    round_words, power_words, notes = tracking_words(block, lanes, rounds)
+    for observations, error_f, update, correction in notes:
+        vector = model.estimator_vector(observations)
+        require(vector[0] in (-1, -2) and vector[1] in (-1, -2), "flat start vector %s" % (vector,))
+
+    summary = []
+    for antenna, (level, c0, c1, _, z_i, z_q) in enumerate(chosen):
+        summary.append("  antenna %d: level (%d, %d), c0 (%d, %d), c1 (%d, %d), z (%d, %d)"
+                       % (antenna, level[0], level[1], c0[0], c0[1], c1[0], c1[1], z_i, z_q))
+    for index, (observations, error_f, update, correction) in enumerate(notes):
+        summary.append("Round %d: start vector %s, FREQ_ERR %d"
+                       % (index, model.estimator_vector(observations), error_f))
+
+    folder = os.path.join(out, "flat")
+    readme = """
+Flat: streams 0 and 1 hold constant samples (AGC disabled, shift 0) and the
+NR streams are disabled. Both reference memories hold taps of -1 and 2.
+
+Every lane of a pass sees the same samples, so all lanes give equal powers.
+The LTE search of %d offsets from n0 = %d (BIN_STEP 0x020) therefore fills
+the peak list with ties, which must stay in the order the results arrive.
+
+Peak 0 (root %d, bin 2, centre %d) is then tracked over %d rounds with the
+loop disabled and phase reference 0x2000 (CTRL 0x0C, then CTRL 0x02 a round).
+The levels are chosen so that the estimator's z_i and z_q end at -1 or -2,
+just below a carry into the bits the CORDIC takes, while the running sum of
+z_i in the order of the estimator's equations passes through small
+non-negative values. The centre values and sums are:
+%s
+
+Peak list (expect_peaks.hex):
+%s
+
+expect_rounds.hex: 30 words a round, as in the track case.
+expect_power.hex: RESULT words 0..2047 after the last round. Only the memory
+of peak 0 is defined. The others are given as 0.
+expect_status.hex: STREAM_POINTER 0..3.
+""" % (offsets, first, root, centre, rounds, "\n".join(summary), peak_table(peaks))
+    write_case(folder, params, memories, lines, lanes, rounds, 3, readme)
+    write_hex(folder, "expect_peaks.hex", peaks.result_words(), 8)
+    write_hex(folder, "expect_rounds.hex", round_words, 8)
+    write_hex(folder, "expect_power.hex", power_words, 8)
+    write_hex(folder, "expect_status.hex", status_words(captures), 8)
+    return {"levels": levels, "ties": ties}
+
+
+# captures disabled and enabled again without a reset
+
+def restart(out, lanes):
+    rng = np.random.default_rng(8008)
+    references, memories = reference_memories(rng)
+    roots = references[0]
+    first_lines = 800
+    count = first_lines + 3600
+    nr_delay = 300
+    bin_step = 6
+
+    # the first run leaves large integrator sums behind
+    lines = Lines(rng, count)
+    for stream in range(model.STREAMS):
+        valid = np.zeros(count, dtype=bool)
+        valid[:first_lines] = True
+        sample_i, sample_q = stream_input(rng, first_lines, [], 9000, 7)
+        lines.drive(stream, valid, sample_i, sample_q)
+
+    def pair(root, position, amplitude, phase):
+        return [Embed(roots[root], position, amplitude, phase, 0),
+                Embed(roots[3], position, amplitude, phase + 0.9, 0)]
+
+    antenna_embeds = [pair(2, 30, 1200, 0.3), pair(2, 30, 900, -2.0),
+                      pair(1, 34, 1000, 1.2), pair(1, 34, 1300, 2.6)]
+    for stream in range(model.STREAMS):
+        start = first_lines + (nr_delay if stream >= 2 else 0)
+        valid = valid_pattern(rng, count, start, gap_probability=0.1)
+        valid[:first_lines] = lines.valid[:first_lines, stream]
+        later = valid.copy()
+        later[:first_lines] = False
+        sample_i, sample_q = stream_input(rng, int(later.sum()), antenna_embeds[stream], 500, 7)
+        lines.valid[:, stream] = valid
+        taken = np.nonzero(later)[0]
+        lines.data_i[taken, stream] = sample_i
+        lines.data_q[taken, stream] = sample_q
+
+    params = default_params()
+    params["capture"] = capture_word(0xF, 1, 4, 1)
+    params["bin_step"] = bin_step
+    params["track_enable"] = 0x11
+    params["track_cfg"] = [model.track_word(32, 2, 2), 0, 0, 0, model.track_word(32, 1, 2), 0, 0, 0]
+    params["loop_ctrl"] = 1
+    params["gains"] = (2000, 1000, 256, 1000)
+    captures = model.run_ingress(lines.valid, lines.data_i, lines.data_q, params["capture"], restart=first_lines)
+    stamp_difference = captures[2].stamp - captures[0].stamp
+    require(stamp_difference == nr_delay, "NR stamp difference %d after the restart" % stamp_difference)
+    for capture in captures:
+        require(capture.written[:capture.pointer & ~3].all(), "restarted stream not written from 0")
+
+    block = model.Block(params, memories, captures, stamp_difference)
+    block.power_clear()
+    block.track_load()
+    round_words, power_words, notes = tracking_words(block, lanes, 1)
+
+    folder = os.path.join(out, "restart")
+    readme = """
+Restart: every stream is valid in each of the first %d lines with noise of
+9,000, which leaves large sums in the decimators. The testbench then disables
+all captures (CAPTURE 0x%x with bits 3:0 clear), checks that no stream runs,
+enables them again and drives the remaining lines from line %d. Each stream
+starts anew at its first valid line from there: its decimator and AGC are
+cleared, its write pointer starts at 0 and its stamp is taken again. The NR
+streams start %d lines after the LTE streams. AGC is enabled from shift 4
+with clip limit 1.
+
+Root 2 is planted at sample 30 of the LTE streams and root 1 at sample 34 of
+the NR streams, each with reference 3 at the same offset. Peaks 0 and 4 are
+tracked over one round with windows from sample 0, so the first decimated
+samples after the restart reach the power memories. Commands: CTRL 0x0C, then
+CTRL 0x02. The loop is enabled with gains T 2000, F 1000, D 256, TF 1000.
+
+restart.hex: the line before which the captures are disabled and enabled.
+expect_rounds.hex: 30 words, as in the track case.
+expect_power.hex: RESULT words 0..2047 after the round. Only the memories of
+peaks 0 and 4 are defined. The others are given as 0.
+expect_status.hex: STREAM_POINTER 0..3 after the restart.
+""" % (first_lines, params["capture"], first_lines, nr_delay)
+    write_case(folder, params, memories, lines, lanes, 1, 2, readme)
+    write_hex(folder, "restart.hex", [first_lines], 8)
+    write_hex(folder, "expect_rounds.hex", round_words, 8)
+    write_hex(folder, "expect_power.hex", power_words, 8)
+    write_hex(folder, "expect_status.hex", status_words(captures), 8)
+    return {"stamp_difference": stamp_difference, "shifts": [capture.shift for capture in captures]}
+
+
 CASES = {"workload": workload, "track": track, "wrap": wrap, "search_tail": search_tail,
-         "track_carry": track_carry, "track_left": track_left}
+         "track_carry": track_carry, "track_left": track_left, "flat": flat,
+         "restart": restart}
 
 
 def main():

@@ -151,9 +151,11 @@ class StreamCapture:
         return (self.pointer & 0x1FFF) | ((self.shift & 0xF) << 16)
 
 
-def run_ingress(valid, data_i, data_q, capture_word, hold=False):
+def run_ingress(valid, data_i, data_q, capture_word, hold=False, restart=None):
     """valid, data_i and data_q are (lines, STREAMS) arrays, one row a D2 cycle.
-    Stamps are given as the line index of the first sample of each stream."""
+    Stamps are given as the line index of the first sample of each stream.
+    With restart, every capture is disabled and enabled again before that line,
+    so each stream starts anew at its first valid line from there."""
     config = capture_fields(capture_word)
     captures = []
     for stream in range(STREAMS):
@@ -162,15 +164,18 @@ def run_ingress(valid, data_i, data_q, capture_word, hold=False):
             captures.append(capture)
             continue
 
-        decimator_i = Decimator()
-        decimator_q = Decimator()
-        agc = Agc(config["shift"])
-        pending = []
         lines = np.nonzero(valid[:, stream])[0]
-        if len(lines):
-            capture.stamp = int(lines[0])
-
+        start = None
         for line in lines:
+            if start is None or (restart is not None and start < restart <= line):
+                start = line
+                decimator_i = Decimator()
+                decimator_q = Decimator()
+                agc = Agc(config["shift"])
+                pending = []
+                capture.pointer = 0
+                capture.stamp = int(line)
+
             y_i = decimator_i.push(int(data_i[line, stream]))
             y_q = decimator_q.push(int(data_q[line, stream]))
             if y_i is None:
@@ -189,7 +194,8 @@ def run_ingress(valid, data_i, data_q, capture_word, hold=False):
                 capture.written[first:first + 4] = True
                 pending = []
 
-        capture.shift = agc.shift if config["agc_enable"] else config["shift"]
+        if start is not None:
+            capture.shift = agc.shift if config["agc_enable"] else config["shift"]
         captures.append(capture)
     return captures
 

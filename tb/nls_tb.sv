@@ -695,6 +695,10 @@ module nls_tb;
   logic [31:0] exp_peaks [16];
   logic [31:0] exp_rounds [MAX_ROUNDS * ROUND_WORDS];
   logic [31:0] exp_power [2048];
+  logic [31:0] exp_power_previous [2048];
+  bit          has_previous;
+  int          restart_line;
+  logic [31:0] restart_word [1];
   logic [31:0] exp_status [4];
   bit          has_status;
   int          first_valid [4];
@@ -761,6 +765,15 @@ module nls_tb;
         $readmemh({dir, "expect_power.hex"}, exp_power);
       end
     end
+    has_previous = file_exists({dir, "expect_power_previous.hex"});
+    if (has_previous) begin
+      $readmemh({dir, "expect_power_previous.hex"}, exp_power_previous);
+    end
+    restart_line = 0;
+    if (file_exists({dir, "restart.hex"})) begin
+      $readmemh({dir, "restart.hex"}, restart_word);
+      restart_line = int'(restart_word[0]);
+    end
     has_status = file_exists({dir, "expect_status.hex"});
     if (has_status) begin
       $readmemh({dir, "expect_status.hex"}, exp_status);
@@ -781,11 +794,16 @@ module nls_tb;
       fail($sformatf("ing.hex does not hold the %0d lines that params.hex gives", ing_lines));
       ok = 0;
     end
+    if (restart_line < 0 || restart_line >= ing_lines) begin
+      fail($sformatf("restart.hex gives line %0d of %0d", restart_line, ing_lines));
+      ok = 0;
+    end
     for (int s = 0; s < 4; s++) begin
       first_valid[s] = -1;
       valid_count[s] = 0;
     end
-    for (int i = 0; i < ing_lines; i++) begin
+    // a restart starts the streams anew
+    for (int i = restart_line; i < ing_lines; i++) begin
       for (int s = 0; s < 4; s++) begin
         if (ing_mem[i][128 + s]) begin
           if (first_valid[s] < 0) begin
@@ -831,12 +849,13 @@ module nls_tb;
     end
   endtask
 
-  task automatic drive_ingress();
+  task automatic drive_lines(input int first, input int last);
     int limit;
-    ing_line = 0;
+    ing_line = first;
+    ing_lines = last;
     ing_done = 0;
     ing_mode = 1;
-    limit = ing_lines + 64;
+    limit = last - first + 64;
     while (!ing_done && limit > 0) begin
       @(posedge clk_d2_out);
       limit--;
@@ -845,6 +864,18 @@ module nls_tb;
       fail("ingress lines not all driven");
     end
     wait_d2_cycles(32);
+  endtask
+
+  task automatic drive_ingress();
+    int last;
+    last = ing_lines;
+    if (restart_line > 0) begin
+      drive_lines(0, restart_line);
+      ahb_write(CAPTURE, params[0] & ~32'hF);
+      check_read(STREAM_STATUS, 0, "STREAM_STATUS with the captures disabled");
+      ahb_write(CAPTURE, params[0]);
+    end
+    drive_lines(restart_line, last);
   endtask
 
   // stream state after the ingress lines
@@ -926,6 +957,34 @@ module nls_tb;
     end
   endtask
 
+  // power memory words read while the last round sums into them must hold
+  // the old or the new sum
+  task automatic read_during_round(input string name, input logic [7:0] enabled);
+    logic [31:0] data;
+    int          reads;
+    int          word_index;
+    int          peak;
+    reads = 0;
+    peak = 0;
+    while (ahb_irq !== 1'b1 && reads < 2000) begin
+      while (!enabled[peak]) begin
+        peak = (peak + 1) % 8;
+      end
+      word_index = 256 * peak + 64 * (reads % 4) + (reads * 7) % 64;
+      ahb_read(RESULT + 16'(4 * word_index), data);
+      if (data !== exp_power_previous[word_index] && data !== exp_power[word_index]) begin
+        fail($sformatf("%s: power memory %0d word %0d reads %h during the round, expected %h or %h", name, peak,
+                       word_index % 256, data, exp_power_previous[word_index], exp_power[word_index]));
+      end
+      reads++;
+      peak = (peak + 1) % 8;
+    end
+    $display("%s: %0d power memory reads during the last round", name, reads);
+    if (reads < 16) begin
+      fail($sformatf("%s: only %0d power memory reads during the round", name, reads));
+    end
+  endtask
+
   task automatic case_tracking(input string name);
     logic [31:0] data;
     logic [55:0] expected_word;
@@ -950,6 +1009,9 @@ module nls_tb;
       base = r * ROUND_WORDS;
       updates = corr_updates;
       ahb_write(CTRL, 32'h2);
+      if (has_previous && r == rounds - 1) begin
+        read_during_round(name, enabled);
+      end
       wait_irq(2 * longint'(peaks) * 4 * 6 * 128 + 20000, $sformatf("%s tracking round %0d", name, r), seen);
       ahb_read(IRQ_CAUSE, data);
       if (data[1] !== 1'b1) begin
@@ -1650,6 +1712,7 @@ module nls_tb;
     int          updates;
     logic [31:0] time_first;
     logic [31:0] time_second;
+    logic [31:0] power_words [4];
     bring_up(64, 4);
 
     // the time base counts D2 cycles
@@ -1891,6 +1954,42 @@ module nls_tb;
     check_read(STATE_F, 0, "STATE_F after loop reset");
     check_read(STATE_D, 0, "STATE_D after loop reset");
     check_read(CORE_STATUS, lanes_field, "CORE_STATUS after loop reset");
+
+    // a round without peaks and a search without offsets issue no pass
+    for (int i = 0; i < 4; i++) begin
+      ahb_read(RESULT + 16'(4 * (64 * i + 32)), power_words[i]);
+    end
+    ahb_write(TRACK_ENABLE, 32'h0);
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(IRQ_ENABLE, 32'h2);
+    updates = corr_updates;
+    ahb_write(CTRL, 32'h2);
+    start = accept_core;
+    wait_irq(2000, "round without peaks", seen);
+    if (core_count - start > 100) begin
+      fail($sformatf("round without peaks took %0d CORE cycles", core_count - start));
+    end
+    check_read(IRQ_CAUSE, 32'h2, "IRQ_CAUSE after a round without peaks");
+    for (int i = 0; i < 4; i++) begin
+      check_read(RESULT + 16'(4 * (64 * i + 32)), power_words[i], $sformatf("power memory 0 word %0d after a round without peaks", 64 * i + 32));
+    end
+    if (corr_updates != updates) begin
+      fail("corr_valid after a round without peaks");
+    end
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(SEARCH_COUNT, 32'h0);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    ahb_write(CTRL, 32'h1);
+    start = accept_core;
+    wait_irq(2000, "search without offsets", seen);
+    if (core_count - start > 100) begin
+      fail($sformatf("search without offsets took %0d CORE cycles", core_count - start));
+    end
+    check_read(IRQ_CAUSE, 32'h1, "IRQ_CAUSE after a search without offsets");
+    for (int i = 0; i < 16; i++) begin
+      check_read(RESULT + 16'(4 * (2048 + i)), 0, $sformatf("peak list word %0d after a search without offsets", i));
+    end
+    ahb_write(IRQ_CAUSE, 32'h7);
   endtask
 
 
@@ -1914,6 +2013,7 @@ module nls_tb;
     address_waits = 0;
     transfer_cycles = 0;
     has_status = 0;
+    has_previous = 0;
     lanes_field = '0;
 
     if (!$value$plusargs("test=%s", test)) begin
@@ -1989,6 +2089,8 @@ module nls_tb;
       "wrap": begin
         run_case("wrap", 0);
         run_case("search_tail", 0);
+        run_case("flat", 0);
+        run_case("restart", 0);
       end
       "clocks": test_clocks();
       "resets": test_resets();
