@@ -351,7 +351,7 @@ A stream group is eight banks in two pair-columns of two rows. In a pair the lef
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 and M6 the lower straps, and M8 and M9 the block's mesh, with M8 horizontal and M9 vertical, joined by narrow M7 straps. The M8 and M9 straps are 2 um wide, the layers' largest width, on a 6 um pitch for each pair of supplies, so every 16 um bump footprint covers two or three straps of each supply. The block's power pins are its M9 straps. The two reference memories, the densest load in the block, straddle the first row of ground bumps 50 um from the south edge. Static IR drop is at most 2% of 0.63 V (12.6 mV) on each of VDD and VSS at SS, with 2.0 mW for each sample buffer at 675 MHz and 2.5 mW for each power or reference memory at 1.35 GHz (89 mW in all, an estimate from abstract models), added to what the memories' own timing views give. The chip feeds each rail through flip-chip bumps assumed on a 50 um pitch, each over a 16 x 16 um footprint of M9 straps, and the analysis places its feed points on the straps under every footprint.
+M1 and M2 carry the rails, M5 and M6 the lower straps, and M8 and M9 the block's mesh, with M8 horizontal and M9 vertical, joined by narrow M7 straps. The M8 and M9 straps are 2 um wide, the layers' largest width, on a 6 um pitch for each pair of supplies, so every 16 um bump footprint covers two or three straps of each supply. The block's power pins are its M9 straps. The power memories draw 2.5 mW each on 8.4 um of width in the north-east corner, farther from a bump column than any other load whenever the chip's bumps fall at another alignment, so they carry M7 straps at a quarter of the core's pitch, which take their current from M6 straight up to M8. The two reference memories, the densest load in the block, straddle the first row of ground bumps 50 um from the south edge. Static IR drop is at most 2% of 0.63 V (12.6 mV) on each of VDD and VSS at SS, with 2.0 mW for each sample buffer at 675 MHz and 2.5 mW for each power or reference memory at 1.35 GHz (89 mW in all, an estimate from abstract models), added to what the memories' own timing views give. The chip feeds each rail through flip-chip bumps assumed on a 50 um pitch, each over a 16 x 16 um footprint of M9 straps, and the analysis places its feed points on the straps under every footprint.
 
 .. figure:: images/nls_ir_vdd.png
 

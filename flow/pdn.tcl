@@ -27,9 +27,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs
+# sample buffers and reference memories
 # M5 straps across the M4 supply pins, kept clear of the macro edges
-define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# power memories
+# These draw 2.5 mW each on 8.4 um of width, where the core's M7 straps, one
+# pair every 10.8 um, give a macro one M7 strap of each supply or none. M7
+# straps at a quarter of that pitch carry the current from M6 up to M8 over
+# the macro itself.
+define_pdn_grid -name sram_dense -macro -cells {fakeram7_256x32} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid sram_dense -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram_dense -layer M7 -width 0.544 -pitch 2.7 -offset 0.4
+add_pdn_connect -grid sram_dense -layers {M4 M5}
+add_pdn_connect -grid sram_dense -layers {M5 M6}
+add_pdn_connect -grid sram_dense -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_dense -layers {M7 M8} -cut_pitch 0.078
