@@ -151,13 +151,13 @@ $(HANDOFF)/nls_crossings.rst: doc/crossings.rst
 
 # the list of the hand-off views with their sizes, checksums and commit
 handoff-list:
-	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS))
+	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) --written doc/crossings.rst runs/signoff.csv 'doc/images/*'
 
 # The whole rebuild from the RTL: layout to GDS with the repair stage, the
 # sign-off run, the own checks with the crossing table on the sign-off's
-# extraction, the hand-off views and their trial at a chip top. Every step
-# after the layout runs even where one before it failed.
-SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial
+# extraction, the hand-off views and their trial at a chip top, and the
+# pictures. Every step after the layout runs even where one before it failed.
+SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images
 
 signoff:
 	$(MAKE) --no-print-directory gds

@@ -2,8 +2,14 @@
 """Write the list of the hand-off views with their sizes, SHA-256 sums and the
 commit they were built from, and fail if a view is missing or empty.
 
-usage: handoff_list.py FOLDER VIEW...
+usage: handoff_list.py FOLDER VIEW... [--written PATTERN...]
+
+Files that the rebuild itself writes into the checkout (the generated crossing
+table, the recorded figures, the pictures) are named with --written and do
+not count as changes.
 """
+
+import fnmatch
 
 import hashlib
 import subprocess
@@ -21,11 +27,12 @@ def digest(path):
     return sha.hexdigest()
 
 
-def commit():
+def commit(written):
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True, check=True).stdout.strip()
-    return head, changed
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                            capture_output=True, text=True, check=True).stdout.splitlines()
+    changed = [line for line in status if not any(fnmatch.fnmatch(line[3:], pattern) for pattern in written)]
+    return head, "\n".join(changed)
 
 
 def main():
@@ -33,12 +40,16 @@ def main():
         raise SystemExit(__doc__)
     folder = Path(sys.argv[1])
     views = sys.argv[2:]
+    written = []
+    if "--written" in views:
+        at = views.index("--written")
+        views, written = views[:at], views[at + 1:]
     missing = [name for name in views if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     if missing:
         for name in missing:
             print(f"FAIL  hand-off view {name} is missing or empty in {folder}")
         return 1
-    head, changed = commit()
+    head, changed = commit(written)
     lines = [f"# hand-off views of nls_top, written by scripts/handoff_list.py",
              f"commit {head}" + (" with uncommitted changes to tracked files" if changed else ""),
              ""]
