@@ -97,18 +97,19 @@ signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
 	python3 flow/bump_sources.py $(BUILD)/floorplan.def $@
 
 # static drop with the bumps moved by half a pitch in x, in y and in both,
-# each in a sign-off run of its own, side by side
+# and without the bumps over the keep-out, each in a sign-off run of its own,
+# side by side
 ALIGN := build/ir-align
-ALIGNMENTS := x:25:0 y:0:25 xy:25:25
+ALIGNMENTS := x:25:0 y:0:25 xy:25:25 keepout:0:0:--skip-keepout
 
 .PHONY: ir-alignments drc-draws
 
 ir-alignments: $(BUILD)/final.gds
 	for alignment in $(ALIGNMENTS); do \
 	  set -- $$(echo $$alignment | tr : ' '); mkdir -p $(ALIGN)/$$1; \
-	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 || exit 1; \
+	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 $$4 || exit 1; \
 	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" signoff/nls.toml > $(ALIGN)/$$1/nls.toml; \
-	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j 4 > $(ALIGN)/$$1.log 2>&1 & \
+	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j 3 > $(ALIGN)/$$1.log 2>&1 & \
 	done; wait
 	grep -h -E 'drop/V|ir  ' $(foreach alignment,$(ALIGNMENTS),$(ALIGN)/$(firstword $(subst :, ,$(alignment))).log)
 
