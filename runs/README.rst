@@ -102,3 +102,19 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,085
+   * - R09, mutant draws with seeds 0, 1 and 2
+     - sign-off function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R10, static drop at other bump alignments, power-memory M7 straps
+     - repair stage, drop analysis
+     - +43.2 (flow's final report, adopted grid)
+     - 0
+     - +14.2 (flow's final report, adopted grid)
+     - 0
+     - 0
+     - -
