@@ -254,6 +254,104 @@ foreach item $chosen {
   puts [format "cts: %s on %s as %s, %.1f ps from its leaf" [$inst getName] [$net getName] $size $gap]
 }
 
+# root balance
+# The D2 tree carries the eight sample-buffer channels on its first net, and
+# with them its mean arrival comes some 30 ps after CORE's and D4's, so the
+# crossing pairs between D2 and CORE take that difference on top of each
+# tree's own spread. Delay buffers ahead of the CORE and D4 trees bring their
+# mean arrivals to D2's. The divider gates keep their place on the CORE root.
+proc nls_domain_mean {clock} {
+  set scene [[lindex [sta::scenes] 0] name]
+  set times {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set time [nls_clock_arrival $pin $clock $scene]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "cts: no register on $clock"
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# tree buffer inputs on a net, the hung buffers left out
+proc nls_tree_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+        && ![string match *_buffer_* [$inst getName]]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# The divider gates are sinks of the CORE tree. CORE is delayed on the net of
+# the D2 gate, on every branch but the one that leads to the D4 gate, and D4
+# below its gate.
+set gates {}
+foreach inst [$block getInsts] {
+  foreach pattern {u_d2_gate u_d4_gate} {
+    if {[regexp "^u_clkrst\\.$pattern\\." [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict set gates $pattern $inst
+    }
+  }
+}
+if {[dict size $gates] != 2} {
+  error "cts: the divider gates were not both found"
+}
+set core_net [[[dict get $gates u_d2_gate] findITerm CLK] getNet]
+set d4_branch ""
+set net [[[dict get $gates u_d4_gate] findITerm CLK] getNet]
+while {$net ne $core_net} {
+  set driver [[nls_output_iterm_of_net $net] getInst]
+  if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+    error "cts: the D4 gate does not hang below the D2 gate's clock net"
+  }
+  set d4_branch [get_pins [$driver getName]/A]
+  set net [[$driver findITerm A] getNet]
+}
+set core_loads [lmap pin [nls_tree_inputs $core_net] {
+  if {$pin eq $d4_branch} continue
+  set pin
+}]
+set roots [dict create CLK_CORE $core_loads CLK_D4 [nls_tree_inputs [[nls_output_iterm [dict get $gates u_d4_gate]] getNet]]]
+set target [nls_domain_mean CLK_D2]
+set delay_sizes $::env(NLS_ROOT_DELAY_SIZES)
+foreach domain {CLK_CORE CLK_D4} {
+  set loads [dict get $roots $domain]
+  if {[llength $loads] == 0} {
+    error "cts: no tree buffer on the $domain root"
+  }
+  set before [nls_domain_mean $domain]
+  set gap [expr {$target - $before}]
+  set added 0
+  while {$gap > 5.0 && $added < 3} {
+    set probe [lindex $loads 0]
+    set start [nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]]
+    set delay [insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins $loads -load_pins_on_diff_nets \
+      -buffer_name [string tolower $domain]_root_delay -net_name [string tolower $domain]_root_delay]
+    set best ""
+    foreach size $delay_sizes {
+      $delay swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set step [expr {[nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]] - $start}]
+      if {$best eq "" || abs($gap - $step) < abs($gap - [lindex $best 1])} {
+        set best [list $size $step]
+      }
+    }
+    $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set gap [expr {$gap - [lindex $best 1]}]
+    set loads [list [get_pins [$delay getName]/A]]
+    incr added
+    puts [format "cts: %s root delayed by %s, %.1f ps, %.1f ps left to D2's mean" $domain [lindex $best 0] [lindex $best 1] $gap]
+  }
+  puts [format "cts: %s mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $domain $before [nls_domain_mean $domain] $target]
+}
+
 detailed_placement
 estimate_parasitics -placement
 nls_clock_report
