@@ -18,7 +18,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 PNR := $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
 .PHONY: all signoff synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
-  signoff-slack signoff-full handoff-list bumps image clean
+  signoff-slack signoff-full handoff-list bumps clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -190,12 +190,6 @@ check-floorplan-fails: $(BUILD)/placed.def
 
 early: $(BUILD)/placed.def
 	signoff run -j $(THREADS) signoff/nls.toml --early $(BUILD)/placed.def --out build/signoff-early
-
-image: doc/images/nls_final.png
-
-doc/images/nls_final.png: $(BUILD)/final.def flow/image.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen NLS_DEF=$(BUILD)/final.def NLS_PNG=$@ openroad -no_splash -exit flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -2,7 +2,7 @@
 
 `nls` is the network-listen synchronizer of an EN-DC small-cell baseband SoC. It decimates four antenna streams from the digital front end (LTE and NR, two antennas each) to 3.84 Msps, scales them to 8-bit I/Q and keeps 2 ms circular captures in 32 sample buffers. A lane array of 17 complex correlators searches the captures for PSS, SSS and CRS references in five frequency bins, a power and peak unit accumulates correlation power around tracked peaks and interpolates them, a frequency estimator measures the phase step between symbol pairs, and a joint loop turns both into a 56-bit correction word for the chip's timing controller. It is one flat hardened level in ASAP7, top module `nls_top`, with CLK_CORE at 1.35 GHz, on-block divided clocks D2 (675 MHz) and D4 (337.5 MHz), the 400 MHz fabric clock for its AHB-Lite slave, and 42 SRAMs.
 
-![Routed layout of nls](doc/images/nls_final.png)
+![Placement of nls by unit, with the SRAMs and the PLL keep-out](doc/images/nls_placement.png)
 
 The block is signed off. The whole sign-off run R08 on the layout of R07b, rebuilt from this repository's RTL, ended with SIGNOFF PASS (28 checks passed, 6 not applicable), and the project's own checks pass on the same layout.
 
