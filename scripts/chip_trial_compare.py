@@ -31,8 +31,8 @@ GROUPS = {
     },
 }
 
-# the block pin whose clock the bounds without clock latency end or start at
-LATENCY_FREE_CLOCK = "clk_core"
+# the block pin of each chip clock that the bounds without clock latency end or start at
+LATENCY_FREE_PINS = {"CLK_CORE": "clk_core", "HCLK": "hclk"}
 
 OPTIMISM = 5.0
 LATENCY_TOLERANCE = 5.0
@@ -125,8 +125,9 @@ def read_session(path):
                 session["path"][(group, delay)] = None
             else:
                 slack, external, capture = (float(word) for word in words[3:6])
-                session["path"][(group, delay)] = {"slack": slack, "external": external, "capture": capture,
-                                                   "start": words[6], "end": words[7], "crpr": float(words[8])}
+                session["path"].setdefault((group, delay), []).append(
+                    {"slack": slack, "external": external, "capture": capture, "start": words[6], "end": words[7],
+                     "crpr": float(words[8]), "clock": words[9]})
         elif kind == "untimed":
             session["untimed"].add((words[1], words[2]))
         elif kind == "reference":
@@ -169,6 +170,36 @@ def budget_slack(direction, delay, budget, reference, chip, drive):
     return slack + (capture + external) - late
 
 
+def chip_at_budget(label, direction, delay, budget, reference_name, reference, chip_path, chip, block,
+                   block_path, derates):
+    """One chip path at the block's budget, and the pessimism its model may add, or why it has none."""
+    drive = 0.0
+    if direction == "in":
+        pin = chip_path["end"].split("/", 1)[1]
+        drive = block["drive"].get(pin, {}).get(delay)
+        if drive is None:
+            return f"{label}: the block gives no driving-cell delay at {pin}"
+    allowed = block_path["crpr"]
+    if reference_name is None:
+        chip_path = dict(chip_path, capture=0.0)
+        clock_pin = LATENCY_FREE_PINS.get(chip_path["clock"])
+        insertion = chip["insertion"].get(clock_pin)
+        if insertion is None:
+            return f"{label}: no clock insertion of the model at the pin of {chip_path['clock']}"
+        late_insertion, early_insertion = insertion
+    at_budget = budget_slack(direction, delay, budget, reference, chip_path, drive)
+    if reference_name is None and direction == "in":
+        # The model turns the bound into a check on the clock pin of the
+        # capturing register that credits its insertion, so the chip tightens
+        # the bound by the model's largest insertion at that pin.
+        at_budget -= late_insertion
+        allowed = late_insertion - derates["early"] * early_insertion
+    elif reference_name is None:
+        # the model charges the launching register's insertion, derated by the chip
+        allowed = derates["late"] * late_insertion
+    return at_budget, allowed
+
+
 def compare(results, report, derates):
     rows, failures, notes = [], [], []
     for mode in MODES:
@@ -178,33 +209,20 @@ def compare(results, report, derates):
             for group, (direction, budget, reference_name) in GROUPS[mode].items():
                 for delay in ["max", "min"]:
                     label = f"{mode} {corner} {group} {'setup' if delay == 'max' else 'hold'}"
-                    block_path = block["path"].get((group, delay))
-                    chip_path = chip["path"].get((group, delay))
-                    if block_path is None and chip_path is None:
+                    block_paths = block["path"].get((group, delay))
+                    chip_paths = chip["path"].get((group, delay))
+                    if block_paths is None and chip_paths is None:
                         continue
-                    if block_path is None:
+                    if block_paths is None:
                         failures.append(f"{label}: timed in the chip, not in the block")
                         continue
-                    if chip_path is None:
+                    block_path = min(block_paths, key=lambda path: path["slack"])
+                    if chip_paths is None:
                         failures.append(f"{label}: no timed path in the chip (missing arc)")
                         rows.append((mode, corner, group, delay, None, None, block_path["slack"], None, None, None))
                         continue
-                    drive = 0.0
-                    if direction == "in":
-                        pin = chip_path["end"].split("/", 1)[1]
-                        drive = block["drive"].get(pin, {}).get(delay)
-                        if drive is None:
-                            failures.append(f"{label}: the block gives no driving-cell delay at {pin}")
-                            continue
-                    allowed = block_path["crpr"]
                     if reference_name is None:
                         reference = (0.0, 0.0)
-                        chip_path = dict(chip_path, capture=0.0)
-                        insertion = chip["insertion"].get(LATENCY_FREE_CLOCK)
-                        if insertion is None:
-                            failures.append(f"{label}: no clock insertion of the model at {LATENCY_FREE_CLOCK}")
-                            continue
-                        late_insertion, early_insertion = insertion
                     elif reference_name in chip["forwarded"]:
                         reference = chip["forwarded"][reference_name]
                     elif reference_name in block["reference"]:
@@ -215,16 +233,20 @@ def compare(results, report, derates):
                     if reference is None:
                         failures.append(f"{label}: {reference_name} does not reach the block's pin")
                         continue
-                    at_budget = budget_slack(direction, delay, budget, reference, chip_path, drive)
-                    if reference_name is None and direction == "in":
-                        # The model turns the bound into a check on clk_core that
-                        # credits the capturing register's insertion, so the chip
-                        # tightens the bound by the model's largest insertion.
-                        at_budget -= late_insertion
-                        allowed = late_insertion - derates["early"] * early_insertion
-                    elif reference_name is None:
-                        # the model charges the launching register's insertion, derated by the chip
-                        allowed = derates["late"] * late_insertion
+                    # the chip's worst path at the budget, over the clocks of the group
+                    worst, problem = None, None
+                    for chip_path in chip_paths:
+                        result = chip_at_budget(label, direction, delay, budget, reference_name, reference,
+                                                chip_path, chip, block, block_path, derates)
+                        if isinstance(result, str):
+                            problem = result
+                            break
+                        if worst is None or result[0] < worst[0]:
+                            worst = result + (chip_path,)
+                    if problem:
+                        failures.append(problem)
+                        continue
+                    at_budget, allowed, chip_path = worst
                     difference = at_budget - block_path["slack"]
                     low, high = -(allowed + OPTIMISM), OPTIMISM
                     verdict = "ok"

@@ -111,7 +111,9 @@ proc other_clock {path_end direction} {
   expr {$clock eq "" ? "" : [get_name $clock]}
 }
 
-# worst path of each group and check
+# worst path of each group, check and clock at the other end
+# A bound without clock latency is checked in the model against the clock of
+# the register behind each pin, so every clock of a group keeps its own worst path.
 dict for {group spec} [dict get $groups $mode] {
   lassign $spec direction clock pattern other
   set pins [group_pins $pattern]
@@ -120,38 +122,45 @@ dict for {group spec} [dict get $groups $mode] {
     set side [expr {$direction eq "in" ? "-from" : "-to"}]
   }
   foreach delay {max min} {
-    set worst ""
+    set worst [dict create]
     set crpr 0.0
     foreach path_end [find_timing_paths $side $pins -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
-      if {$other ne "" && [other_clock $path_end $direction] ne $other} {
+      set path_clock [other_clock $path_end $direction]
+      if {$other ne "" && $path_clock ne $other} {
         continue
+      }
+      if {$path_clock eq ""} {
+        set path_clock -
       }
       # the block's largest clock reconvergence credit in the group, which the model cannot carry
       set crpr [expr {max($crpr, abs([$path_end check_crpr]) * 1e12)}]
       set slack [get_property $path_end slack]
-      if {$worst eq "" || $slack < [get_property $worst slack]} {
-        set worst $path_end
+      if {![dict exists $worst $path_clock] || $slack < [get_property [dict get $worst $path_clock] slack]} {
+        dict set worst $path_clock $path_end
       }
     }
-    if {$worst eq ""} {
+    if {[dict size $worst] == 0} {
       puts "trial path $group $delay none"
       continue
     }
-    set slack [get_property $worst slack]
-    set start_pin [get_full_name [get_property $worst startpoint]]
-    set end_pin [get_full_name [get_property $worst endpoint]]
-    set external 0
-    set capture 0
-    if {$design eq "chip" && $direction eq "in"} {
-      # arrival at the block's pin, through the chip's own port driver
-      set external [point_arrival $worst $end_pin]
-    } elseif {$design eq "chip"} {
-      # setup or hold time of the capturing register, and its clock
-      set external [expr {[$worst margin] * 1e12}]
-      set capture [late_early [regsub {/D$} $end_pin {/CLK}]]
-      set capture [lindex $capture [expr {$delay eq "max" ? 1 : 0}]]
+    dict for {path_clock path_end} $worst {
+      set slack [get_property $path_end slack]
+      set start_pin [get_full_name [get_property $path_end startpoint]]
+      set end_pin [get_full_name [get_property $path_end endpoint]]
+      set external 0
+      set capture 0
+      if {$design eq "chip" && $direction eq "in"} {
+        # arrival at the block's pin, through the chip's own port driver
+        set external [point_arrival $path_end $end_pin]
+      } elseif {$design eq "chip"} {
+        # setup or hold time of the capturing register, and its clock
+        set external [expr {[$path_end margin] * 1e12}]
+        set capture [late_early [regsub {/D$} $end_pin {/CLK}]]
+        set capture [lindex $capture [expr {$delay eq "max" ? 1 : 0}]]
+      }
+      puts [format "trial path %s %s %.2f %.2f %.2f %s %s %.2f %s" $group $delay $slack $external $capture \
+        $start_pin $end_pin $crpr $path_clock]
     }
-    puts [format "trial path %s %s %.2f %.2f %.2f %s %s %.2f" $group $delay $slack $external $capture $start_pin $end_pin $crpr]
   }
 }
 
