@@ -55,6 +55,24 @@ def drop_net(text, net):
     return text[:start + 1] + text[end:]
 
 
+def drop_wire(text, prefix):
+    """Set the capacitance of the output pins named prefix[*] to nothing, as if the model had left out their wire."""
+    count = 0
+    for match in reversed(list(re.finditer(rf'pin\("{re.escape(prefix)}\[\d+\]"\)', text))):
+        start = match.start()
+        end = block_end(text, start)
+        head = text[start:end].split("timing()", 1)[0]
+        if "direction : output;" not in head:
+            continue
+        bare = re.sub(r"^(\s*(rise_|fall_)?capacitance : )[0-9.]+;", r"\g<1>0;", head, flags=re.M)
+        bare = re.sub(r"(capacitance_range \()[0-9.]+, [0-9.]+\)", r"\g<1>0, 0)", bare)
+        text = text[:start] + bare + text[start + len(head):]
+        count += 1
+    if not count:
+        raise SystemExit(f"no output pins {prefix}[*]")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True)
@@ -76,6 +94,11 @@ def main():
     link_views(args.views, args.out / "spef", "nls_top_ss.spef")
     text = (args.views / "nls_top_ss.spef").read_text()
     (args.out / "spef" / "nls_top_ss.spef").write_text(drop_net(text, "ing_valid[2]"))
+
+    # the SS view without the wire capacitance of the correction outputs
+    link_views(args.views, args.out / "wire", "nls_top_ss.lib")
+    text = (args.views / "nls_top_ss.lib").read_text()
+    (args.out / "wire" / "nls_top_ss.lib").write_text(drop_wire(text, "corr_word"))
 
     # one AHB pin taken out of the abstract
     link_views(args.views, args.out / "pin", "nls_top.lef")

@@ -42,9 +42,19 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # block outputs
-# Each carries the 5 fF that the block's budget and clock report assume, pins
-# included, and the forwarded clocks reach the chip's registers through a buffer.
-set_load -subtract_pin_load 5 [get_nets {from_* clk_d2 clk_d4}]
+# Each net carries the 5 fF outside the block's pin that the block's budget and
+# clock report assume, the chip's own input pin included, and the forwarded
+# clocks reach the chip's registers through a buffer. The model's output pin
+# capacitance is the block's wire from its output buffer to the pin and must
+# stay on the net, so only the chip's pins are taken off the 5 fF.
+foreach net [get_nets {from_* clk_d2 clk_d4}] {
+  set outside 5.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set outside [expr {$outside - [get_property [get_lib_pins */$cell/[get_property $pin lib_pin_name]] capacitance]}]
+  }
+  set_load $outside $net
+}
 
 # ingress and correction
 # The model relates the ingress checks and the correction launch to clk_core,

@@ -8,8 +8,16 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
+# as in the functional mode, the model's output pins keep their capacitance
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load -subtract_pin_load 5 [get_nets {from_* clk_d2 clk_d4}]
+foreach net [get_nets {from_* clk_d2 clk_d4}] {
+  set outside 5.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set outside [expr {$outside - [get_property [get_lib_pins */$cell/[get_property $pin lib_pin_name]] capacitance]}]
+  }
+  set_load $outside $net
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
