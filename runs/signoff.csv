@@ -1,18 +1,18 @@
 name,figure,value
 nls,bench_lanes,17
 nls,bench_search_block_cycles,88408
-nls,cell_area_um2,13082.7
+nls,cell_area_um2,13117.4
 nls,core_area_um2,69334.5
 nls,die_area_um2,71693.5
 nls,excepted_endpoints,1614
 nls,exceptions,26
 nls,full_search_cycles,1.76816e+07
 nls,full_search_cycles_12_lanes,2.50489e+07
-nls,hold_slack_ns,0.013199
+nls,hold_slack_ns,0.013405
 nls,max_delays_ns,14.7222
 nls,period_ns,0.740741
-nls,power_mw,223.274
-nls,setup_slack_ns,0.074526
+nls,power_mw,224.123
+nls,setup_slack_ns,0.046411
 nls,synth_cells,80353
 nls,timed_endpoints,59340
-nls,wire_length_um,668409
+nls,wire_length_um,673368
