@@ -9,25 +9,27 @@ MODES = ["func", "shift"]
 CORNERS = ["SS", "FF"]
 REPORT_CORNERS = {"slow": "SS", "fast": "FF"}
 
-# budget (ps) and reference of each group: a forwarded clock at its pin, the
-# block's mean arrival of a clock, or none where the block's bound ignores
-# clock latency
+# budget (ps) and reference of each group, and whether the block bounds it
+# without clock latency. The reference is a forwarded clock at its pin, the
+# block's mean arrival of a clock, or none. An input delay counts from its
+# reference register even under a bound without clock latency, as on hresetn
+# into the CORE synchronizer.
 GROUPS = {
     "func": {
-        "ingress": ("in", 590, "clk_d2_out"),
-        "correction": ("out", 1480, "clk_d4_out"),
-        "ahb_in": ("in", 1375, "HCLK"),
-        "ahb_out": ("out", 1250, "HCLK"),
-        "ahb_out_core": ("out", 1250, None),
-        "host_reset": ("in", 1375, "HCLK"),
-        "host_reset_core": ("in", 1375, None),
-        "core_reset": ("in", 0, None),
-        "scan_in": ("in", 0, None),
-        "scan_out": ("out", 0, None),
+        "ingress": ("in", 590, "clk_d2_out", False),
+        "correction": ("out", 1480, "clk_d4_out", False),
+        "ahb_in": ("in", 1375, "HCLK", False),
+        "ahb_out": ("out", 1250, "HCLK", False),
+        "ahb_out_core": ("out", 1250, None, True),
+        "host_reset": ("in", 1375, "HCLK", False),
+        "host_reset_core": ("in", 1375, "HCLK", True),
+        "core_reset": ("in", 0, None, True),
+        "scan_in": ("in", 0, None, True),
+        "scan_out": ("out", 0, None, True),
     },
     "shift": {
-        "scan_in": ("in", 4000, "TCK"),
-        "scan_out": ("out", 4000, "TCK"),
+        "scan_in": ("in", 4000, "TCK", False),
+        "scan_out": ("out", 4000, "TCK", False),
     },
 }
 
@@ -170,7 +172,7 @@ def budget_slack(direction, delay, budget, reference, chip, drive):
     return slack + (capture + external) - late
 
 
-def chip_at_budget(label, direction, delay, budget, reference_name, reference, chip_path, chip, block,
+def chip_at_budget(label, direction, delay, budget, latency_free, reference, chip_path, chip, block,
                    block_path, derates):
     """One chip path at the block's budget, and the pessimism its model may add, or why it has none."""
     drive = 0.0
@@ -180,7 +182,7 @@ def chip_at_budget(label, direction, delay, budget, reference_name, reference, c
         if drive is None:
             return f"{label}: the block gives no driving-cell delay at {pin}"
     allowed = block_path["crpr"]
-    if reference_name is None:
+    if latency_free:
         chip_path = dict(chip_path, capture=0.0)
         clock_pin = LATENCY_FREE_PINS.get(chip_path["clock"])
         insertion = chip["insertion"].get(clock_pin)
@@ -188,13 +190,13 @@ def chip_at_budget(label, direction, delay, budget, reference_name, reference, c
             return f"{label}: no clock insertion of the model at the pin of {chip_path['clock']}"
         late_insertion, early_insertion = insertion
     at_budget = budget_slack(direction, delay, budget, reference, chip_path, drive)
-    if reference_name is None and direction == "in":
+    if latency_free and direction == "in":
         # The model turns the bound into a check on the clock pin of the
         # capturing register that credits its insertion, so the chip tightens
         # the bound by the model's largest insertion at that pin.
         at_budget -= late_insertion
         allowed = late_insertion - derates["early"] * early_insertion
-    elif reference_name is None:
+    elif latency_free:
         # the model charges the launching register's insertion, derated by the chip
         allowed = derates["late"] * late_insertion
     return at_budget, allowed
@@ -206,7 +208,7 @@ def compare(results, report, derates):
         for corner in CORNERS:
             chip = read_session(results / f"chip_{mode}_{corner}.log")
             block = read_session(results / f"block_{mode}_{corner}.log")
-            for group, (direction, budget, reference_name) in GROUPS[mode].items():
+            for group, (direction, budget, reference_name, latency_free) in GROUPS[mode].items():
                 for delay in ["max", "min"]:
                     label = f"{mode} {corner} {group} {'setup' if delay == 'max' else 'hold'}"
                     block_paths = block["path"].get((group, delay))
@@ -236,7 +238,7 @@ def compare(results, report, derates):
                     # the chip's worst path at the budget, over the clocks of the group
                     worst, problem = None, None
                     for chip_path in chip_paths:
-                        result = chip_at_budget(label, direction, delay, budget, reference_name, reference,
+                        result = chip_at_budget(label, direction, delay, budget, latency_free, reference,
                                                 chip_path, chip, block, block_path, derates)
                         if isinstance(result, str):
                             problem = result
