@@ -73,7 +73,7 @@ HANDOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/nls_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib \
   nls_top_shift_ss.lib nls_top_shift_ff.lib nls_top.v \
-  nls_top_ss.spef nls_top_ff.spef nls_crossings.rst) $(HANDOFF_SDC)
+  nls_top_ss.spef nls_top_ff.spef nls_crossings.rst nls_clocks.txt) $(HANDOFF_SDC)
 
 .PHONY: handoff
 
@@ -109,6 +109,20 @@ $(HANDOFF)/nls_top_shift_%.lib: $(BUILD)/final.def $(HANDOFF)/work/nls_views_shi
 	NLS_ODB=$(RESULTS)/6_final.odb NLS_SPEF=$(HANDOFF_SPEF)/$(if $(filter ss,$*),SS,FF).spef NLS_SDC=$(HANDOFF)/work/nls_views_shift_$*.sdc \
 	  NLS_CORNER=$(if $(filter ss,$*),SS,FF) NLS_LIB=$@ NLS_LIBRARY=nls_top_shift_$* \
 	  $(HANDOFF_PNR) flow/handoff.tcl > $(HANDOFF)/work/shift_$*.log 2>&1 || (tail -5 $(HANDOFF)/work/shift_$*.log; exit 1)
+
+# the clock report on the sign-off run's extraction, one session per corner
+$(HANDOFF)/nls_clocks.txt: $(BUILD)/final.def $(HANDOFF)/nls_func_ss.sdc $(HANDOFF)/nls_func_ff.sdc $(HANDOFF_SPEF)/SS.spef \
+  $(HANDOFF_SPEF)/FF.spef flow/handoff_clocks.tcl flow/clock_report.tcl
+	rm -f $@.part
+	for corner in ss ff; do \
+	  NLS_FLOW=flow/ NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=$$(echo $$corner | tr a-z A-Z) \
+	    NLS_SDC=$(HANDOFF)/nls_func_$$corner.sdc NLS_SPEF=$(HANDOFF_SPEF)/$$(echo $$corner | tr a-z A-Z).spef \
+	    $(HANDOFF_PNR) flow/handoff_clocks.tcl > $(HANDOFF)/work/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/work/clocks_$$corner.log; exit 1; }; \
+	  sed -n '/^clock report/,/clk_d4_out/p' $(HANDOFF)/work/clocks_$$corner.log >> $@.part; \
+	done
+	test $$(grep -c '^clock report' $@.part) -eq 2
+	mv $@.part $@
 
 # the abstract, opened over the keep-out below M6 and around its pins
 $(HANDOFF)/nls_top.lef: $(HANDOFF)/work/nls_top.lef $(BUILD)/final.def flow/abstract_openings.py
