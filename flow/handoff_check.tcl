@@ -13,7 +13,7 @@ proc check {ok text} {
 
 # every view is there
 set views {nls_top.odb nls_top.def nls_top.gds nls_top.lef nls_top_ss.lib nls_top_ff.lib nls_top_shift_ss.lib nls_top_shift_ff.lib
-  nls_top.v nls_top_ss.spef nls_top_ff.spef
+  nls_top.v nls_top_ss.spef nls_top_ff.spef nls_clocks.txt
   nls_func_ss.sdc nls_func_ff.sdc nls_shift_ss.sdc nls_shift_ff.sdc nls_crossings.rst}
 foreach file $views {
   check [expr {[file exists $dir/$file] && [file size $dir/$file] > 0}] "$file present"

@@ -1,6 +1,7 @@
 # chip trial of the hand-off views
 TRIAL_VIEWS ?= build/handoff
-TRIAL_CLOCKS ?= $(firstword $(wildcard build/nls/final_clocks.txt) build/nls/orfs/logs/asap7/nls/base/6_report.log)
+# the clock report of the views, on the same extraction
+TRIAL_CLOCKS ?= $(TRIAL_VIEWS)/nls_clocks.txt
 TRIAL := build/trial
 TRIAL_CASE := tests/cases/chip_trial
 TRIAL_PNR = $(PNR_EXE) -no_splash -exit -threads 2
