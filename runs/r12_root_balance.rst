@@ -89,3 +89,19 @@ Chip-level trial
 ----------------
 
 The trial failed on six rows in the run itself. Three were errors of the trial's own arithmetic or chip constraints (the scan inputs took ``clk_core``'s insertion where their check relates to ``hclk``, ``hresetn`` into the CORE synchronizer was counted from 0 rather than from the HCLK reference register, and the chip's 5 fF output load took off the model's own pin capacitance, which is the block's wire to the pin). The last, ``clk_core``'s latency 6.1 ps over the clock report at SS, came from comparing views written on the sign-off run's extraction with the flow's clock report on the flow's own extraction. The hand-off now carries a clock report on the sign-off's extraction, and the trial on R12's views, rerun with those changes, passed, as did its bad inputs.
+
+DRC deck on more windows
+------------------------
+
+The sign-off's DRC deck judges 150 of the die's 748 windows in a run. ``make drc-draws`` ran it with seeds 1 to 4 on the R12 layout, each run with its own output folder, and ``scripts/drc_windows.py`` counted the windows:
+
+.. code-block:: text
+
+   build/signoff-full: pass, 150 windows (150 distinct), 0 judged violations, 152342 stock markers
+   build/drc-seed1: pass, 150 windows (149 distinct), 0 judged violations, 153949 stock markers
+   build/drc-seed2: pass, 150 windows (148 distinct), 0 judged violations, 152481 stock markers
+   build/drc-seed3: pass, 150 windows (148 distinct), 0 judged violations, 154950 stock markers
+   build/drc-seed4: pass, 150 windows (146 distinct), 0 judged violations, 152315 stock markers
+   280 distinct windows over 5 draws
+
+No draw found a judged marker. The stock markers lie in the 14 rules that stock blocks break too, which the deck does not judge. A window is told apart by the centre of its clipped shapes to 2 um, and within single draws one to four pairs of the 150 clips fell together, so 280 is a lower bound of the windows checked, about 37% of the die. The other windows were not checked by the deck. The draws took 29 minutes side by side.
