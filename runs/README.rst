@@ -118,3 +118,19 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - -
+   * - R11, whole rebuild from a fresh clone
+     - make signoff, SIGNOFF PASS, own crossing-skew check failed
+     - +48.7 (sign-off, all modes and corners)
+     - 0
+     - +13.1 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,108
+   * - R12, trees balanced at their roots
+     - make signoff, SIGNOFF PASS, own checks passed
+     - +46.4 (sign-off, all modes and corners)
+     - 0
+     - +13.4 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,120
