@@ -15,7 +15,7 @@ CHECK_REPORT = awk '/^check: /{shown=1} shown || /^FAIL/'
 
 OWN_CHECKS = check-clock-tree check-slvt check-utilization check-clock-slew scan-shift crossings
 
-.PHONY: signoff-own signoff-own-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS)) so-slack
+.PHONY: signoff-own signoff-own-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
 
 # every own check runs, and the target fails if any of them does
 signoff-own:
@@ -140,7 +140,3 @@ crossings-fails:
 	cp $(CHECKS)/so-broken/timing/func/SS/sta.tsv $(CHECKS)/so-broken/timing/func/FF/sta.tsv
 	if python3 scripts/crossings_table.py --own $(CHECKS)/crossings_multicycle_SS.tsv $(CHECKS)/crossings_multicycle_FF.tsv \
 	  --signoff $(CHECKS)/so-broken --out $(CHECKS)/crossings_broken.rst; then echo "an unread sign-off table passed"; exit 1; fi
-
-# sign-off slack run for the crossing table, once the layout is routed
-so-slack:
-	signoff run -j $(CHECK_THREADS) signoff/nls.toml --only slack --out $(CHECKS)/so-slack
