@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries one instance of ``nls``, top module ``nls_top``, a flat ASAP7 block of 338.688 x 211.680 um with one supply (VDD, 0.63 V at SS, and VSS). It runs on ``clk_core`` from the chip PLL at 1,350 MHz and on the fabric clock ``hclk`` at 400 MHz, and forwards two divided clocks to the front end and to the timing controller. These notes give what the chip top must provide and what it can rely on. Ports, registers, port budgets and the outcome of every access are in the NLS interface specification.
 
-Every figure names its source. "Run R08" is the whole sign-off of the final layout (the layout of run R07b), including the flow's final report and the hand-off views of that layout. "Own check" is a measurement on that same layout outside the flow and the sign-off, and is not part of the runs record. SRAM figures rest on the kit's abstract, typical-only SRAM views and are estimates.
+Every figure names its source. "Run R12" is the rebuild of the release layout from a fresh clone at commit b88901f (run record R12): the flow's final report, the whole sign-off run, the block's own checks, the hand-off views and the chip-level trial. The hand-off step and the trial were run again in the same clone at commit b7e2b5e, which changes no layout stage, and the hand-off then added its clock report to the views. "Own check on the R12 layout" is a measurement on that layout and its hand-off views outside the flow and the sign-off, and is not part of the runs record. Each clock figure states whether it is on the sign-off run's extraction, which the hand-off's SPEF carries, or on the layout flow's own. SRAM figures rest on the kit's abstract, typical-only SRAM views and are estimates.
 
 Outline and pins
 ----------------
@@ -22,7 +22,7 @@ Outline and pins
    * - Power
      - M8 and M9 mesh, supply pins on the M9 straps
 
-The abstract ``nls_top.lef`` of run R08 places the pins as follows. Positions are pin centres in um from the south-west corner, and every signal pin is 0.024 x 0.084 um.
+The abstract ``nls_top.lef`` of run R12 places the pins as follows. Positions are pin centres in um from the south-west corner, and every signal pin is 0.024 x 0.084 um.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +73,9 @@ The abstract ``nls_top.lef`` of run R08 places the pins as follows. Positions ar
 PLL keep-out
 ~~~~~~~~~~~~
 
-The keep-out holds no cells, no macros and no block wiring below M6. In the R08 layout the block's only wires there are its supply straps on M6, M7, M8 and M9 (own check on the final DEF), and no signal net crosses it. The chip's PLL may use M1 to M5 inside the keep-out. M6 to M9 above it carry the block's power grid and belong to the block.
+The keep-out holds no cells, no macros and no block wiring below M6. In the R12 layout the block's wires there are its supply straps on M6, M7, M8 and M9 and three signal nets on M6 and M7, which reach at most 6.4 um into it from its south boundary (own check on the R12 layout, hand-off DEF). The chip's PLL may use M1 to M5 inside the keep-out. M6 to M9 above it carry the block's power grid and signal wiring and belong to the block.
 
-The abstract that ``make handoff`` writes leaves the keep-out open on every layer below M6 and obstructs M6 to M9 over it. Elsewhere it obstructs every layer over the whole die but for 0.1 um around each signal pin on the pin's layer. The abstract of the R08 views, written before that opening step was added, obstructed the keep-out as well.
+The abstract that ``make handoff`` writes leaves the keep-out open on every layer below M6 and obstructs M6 to M9 over it. Elsewhere it obstructs every layer over the whole die but for 0.1 um around each signal pin on the pin's layer. The chip trial's layout step checks both on the abstract of run R12, and it passed.
 
 Clocks
 ------
@@ -108,12 +108,12 @@ Clocks
      - 337.5 MHz
      -
 
-The counts of clock pins are an own check, and their registers add up to the 13,369 of run R08's sign-off.
+The counts of clock pins are an own check on the R12 layout, and their registers add up to the 13,369 of run R12's sign-off.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the late arrival of a rising edge at the register and SRAM clock pins, counted from the block's clock pin, with the constraints' derates (1.05 on late delays) and extracted wires. The rows of single clocks come from the final report of run R08. The final report counts each SRAM clock pin twice in its mean, which raises the CLK_D2 mean by 0.2 ps at SS and 0.4 ps at FF (326.2 ps and 208.1 ps without). The rows marked own check count every pin once, and the ``tck`` row is timed with the shift-mode constraints.
+The table gives the late arrival of a rising edge at the register and SRAM clock pins, counted from the block's clock pin, with the constraints' derates (1.05 on late delays) and the sign-off run's extraction. The rows of single clocks are the hand-off's clock report ``nls_clocks.txt`` of run R12, which the chip trial also reads. That report counts each SRAM clock pin twice in its mean, which raises the CLK_CORE and CLK_D2 means at FF by 0.1 ps and 0.2 ps (205.5 ps and 221.0 ps with each pin once) and leaves those at SS unchanged. The rows marked own check count every pin once on the same extraction, and the ``tck`` row is timed with the shift-mode constraints.
 
 .. list-table::
    :header-rows: 1
@@ -128,54 +128,56 @@ The table gives the late arrival of a rising edge at the register and SRAM clock
      - FF max
    * - ``clk_core``, CLK_CORE
      - 9,795
-     - 298.8
-     - 305.0
-     - 313.9
-     - 188.2
-     - 194.6
-     - 223.2
+     - 302.9
+     - 324.5
+     - 350.8
+     - 194.2
+     - 205.6
+     - 227.1
    * - ``clk_core``, CLK_D2
      - 2,279
-     - 307.9
-     - 326.4
-     - 355.0
-     - 201.6
-     - 208.5
-     - 252.0
+     - 314.2
+     - 335.0
+     - 356.0
+     - 198.0
+     - 221.2
+     - 254.7
    * - ``clk_core``, CLK_D4
      - 1,248
-     - 306.0
-     - 310.8
-     - 317.7
-     - 191.3
-     - 195.0
-     - 199.4
+     - 336.4
+     - 340.8
+     - 347.9
+     - 210.0
+     - 214.1
+     - 218.5
    * - ``clk_core``, all three (own check)
      - 13,322
-     - 298.8
-     - 309.2
-     - 355.0
-     - 188.2
-     - 196.9
-     - 252.0
+     - 302.9
+     - 327.8
+     - 356.0
+     - 194.2
+     - 209.0
+     - 254.7
    * - ``hclk``, HCLK
      - 89
-     - 76.8
-     - 77.5
-     - 78.2
-     - 45.6
-     - 46.3
-     - 47.1
+     - 73.5
+     - 73.9
+     - 74.4
+     - 44.0
+     - 44.6
+     - 45.2
    * - ``tck``, every register and SRAM (own check)
      - 13,411
-     - 443.9
-     - 454.4
-     - 500.2
-     - 291.7
-     - 300.5
-     - 355.6
+     - 448.0
+     - 472.8
+     - 501.1
+     - 295.1
+     - 312.4
+     - 358.2
 
-All values are in ps. The early arrivals (0.95 derate) of the ``clk_core`` sinks are 259.1 to 311.1 ps at SS and 164.4 to 221.7 ps at FF, and those of ``hclk`` 64.9 to 65.7 ps and 38.9 to 39.9 ps (own check). The port budgets count from the mean clock arrival at the block's registers, midway between early and late. Run R08's sign-off gives that mean as follows.
+All values are in ps. The layout delays the CORE and D4 trees at their roots to bring their mean arrivals to D2's (Layout flow, section Clock trees), so the three clocks behind ``clk_core`` reach their registers within 17 ps of each other on average. The flow's own final report times the same layout on the layout flow's extraction and differs from these rows by up to 4.8 ps (CLK_D2 maximum 351.2 ps at SS), so a chip analysis that reads the hand-off's SPEF takes its figures from ``nls_clocks.txt``.
+
+The early arrivals (0.95 derate) of the ``clk_core`` sinks are 261.4 to 311.5 ps at SS and 169.0 to 223.8 ps at FF, and those of ``hclk`` 61.7 to 62.3 ps and 37.4 to 38.4 ps (own check on the R12 layout, sign-off extraction). The port budgets count from the mean clock arrival at the block's registers, midway between early and late. Run R12's sign-off gives that mean as follows.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +186,27 @@ All values are in ps. The early arrivals (0.95 derate) of the ``clk_core`` sinks
      - Mean arrival, SS (ps)
      - Mean arrival, FF (ps)
    * - CLK_CORE
-     - 286.3
-     - 183.6
+     - 303.6
+     - 192.6
    * - CLK_D2
-     - 305.8
-     - 196.1
+     - 311.8
+     - 205.9
    * - CLK_D4
-     - 292.3
-     - 184.3
+     - 319.1
+     - 200.9
    * - HCLK
-     - 70.6
-     - 42.5
+     - 68.0
+     - 41.3
    * - TCK (shift mode)
-     - 428.7
-     - 286.2
+     - 441.0
+     - 290.8
 
-The sign-off takes the mean over all registers of the clock. At SS the port registers lie within 3.4 ps (CLK_CORE), 5.9 ps (CLK_D2), 6.9 ps (CLK_D4), 0.7 ps (HCLK) and 9.2 ps (TCK) of it (run R08, clocks check).
+The sign-off takes the mean over all registers of the clock. At SS the port registers lie within 18.3 ps (CLK_CORE), 5.5 ps (CLK_D2), 6.8 ps (CLK_D4), 0.4 ps (HCLK) and 23.8 ps (TCK) of it (run R12, clocks check).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
-The front end must launch ``ing_data`` and ``ing_valid`` on the rising edge of ``clk_d2_out``, and the timing controller must capture ``corr_word`` and ``corr_valid`` on the rising edge of ``clk_d4_out``. The block's budgets for these ports count from the rising edge at the block's pin, and the block balances each forwarded pin to the mean clock arrival at its port registers.
+The front end must launch ``ing_data`` and ``ing_valid`` on the rising edge of ``clk_d2_out``, and the timing controller must capture ``corr_word`` and ``corr_valid`` on the rising edge of ``clk_d4_out``. The block's budgets for these ports count from the rising edge at the block's pin, and the block balances each forwarded pin to the mean clock arrival at its port registers. All figures of the table are on the sign-off run's extraction of the R12 layout.
 
 .. list-table::
    :header-rows: 1
@@ -216,43 +218,43 @@ The front end must launch ``ing_data`` and ``ing_valid`` on the rising edge of `
      - ``clk_d4_out``, FF
      - Source
    * - Latency from the ``clk_core`` pin, rising edge, late (ps)
-     - 315.1
-     - 201.6
-     - 315.3
-     - 198.3
-     - run R08, final report
+     - 330.3
+     - 219.4
+     - 345.6
+     - 217.1
+     - run R12, hand-off clock report
    * - The same, early (ps)
-     - 274.0
-     - 176.2
-     - 276.1
-     - 174.2
+     - 285.8
+     - 190.5
+     - 302.7
+     - 190.9
      - own check
    * - Pin minus the mean of its port registers, late (ps)
-     - -10.0
-     - -6.0
-     - +3.4
-     - +2.1
-     - run R08, final report (132 ingress and 57 correction registers)
+     - -8.0
+     - -5.1
+     - +0.5
+     - +0.4
+     - run R12, hand-off clock report (132 ingress and 57 correction registers)
    * - High time, late edges (ps)
-     - 388.8
-     - 381.4
-     - 388.1
-     - 380.8
+     - 390.5
+     - 387.1
+     - 390.1
+     - 382.3
      - own check
    * - Duty cycle, late edges
-     - 26.2%
-     - 25.7%
-     - 13.1%
+     - 26.4%
+     - 26.1%
+     - 13.2%
      - 12.9%
      - own check
    * - Duty cycle, early edges
+     - 25.9%
      - 25.8%
-     - 25.5%
-     - 12.9%
-     - 12.7%
+     - 13.0%
+     - 12.8%
      - own check
 
-Each forwarded clock is high for one CORE high phase, 370.4 ps at a 50% ``clk_core``, so its nominal duty is 25% or 12.5%. The figures above assume a 50% duty at the ``clk_core`` pin. The falling edge takes 7 to 18 ps longer through the block than the rising one, which lengthens the high phase, and any duty error of ``clk_core`` passes into it unchanged. Both forwarded clocks stop low while the CORE group is held in reset, 24 CORE cycles after the reset synchronizer asserts, and never run faster than 675 MHz and 337.5 MHz. In the shift mode they follow ``tck``.
+Each forwarded clock is high for one CORE high phase, 370.4 ps at a 50% ``clk_core``, so its nominal duty is 25% or 12.5%. The figures above assume a 50% duty at the ``clk_core`` pin. The falling edge takes 8 to 20 ps longer through the block than the rising one, which lengthens the high phase, and any duty error of ``clk_core`` passes into it unchanged. Both forwarded clocks stop low while the CORE group is held in reset, 24 CORE cycles after the reset synchronizer asserts, and never run faster than 675 MHz and 337.5 MHz. In the shift mode they follow ``tck``.
 
 What the chip's clock tree balances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,10 +267,10 @@ What the chip's clock tree balances
      - Block's share (SS, FF)
    * - Fabric registers that drive ``ahb_*`` inputs and ``hresetn`` or take ``ahb_*`` outputs
      - the ``hclk`` pin
-     - mean HCLK arrival 70.6 ps, 42.5 ps
+     - mean HCLK arrival 68.0 ps, 41.3 ps (run R12)
    * - Test registers or pads on ``scan_in`` and ``scan_out``, shift mode
      - the ``tck`` pin
-     - mean TCK arrival 428.7 ps, 286.2 ps
+     - mean TCK arrival 441.0 ps, 290.8 ps (run R12)
    * - Front-end registers that launch ``ing_*``
      - the ``clk_d2_out`` pin
      - none, the budget starts at the pin
@@ -309,28 +311,28 @@ After both resets, software enables the captures, loads the two reference memori
 Power
 -----
 
-The block has one supply. Its power pins are the M9 straps of VDD and VSS, 2 um wide on a 6 um pitch for each pair of supplies. Run R08's power check ran at SS, because the sign-off configuration sets the power corner to SS, and its report reads "223.3 mW on the run test=workload,lanes=17, mode func, corner SS". It used the SS cell libraries, the sign-off's own SS extraction, and the activity of the 17-lane workload (90.0 us with ``clk_core`` at 0.74 ns, ``hclk`` at 2.5 ns and ``tck`` at 10 ns, 20,102 nJ in all).
+The block has one supply. Its power pins are the M9 straps of VDD and VSS, 2 um wide on a 6 um pitch for each pair of supplies. Run R12's power check ran at SS, because the sign-off configuration sets the power corner to SS, and its report reads "224.1 mW on the run test=workload,lanes=17, mode func, corner SS". It used the SS cell libraries, the sign-off's own SS extraction, and the activity of the 17-lane workload (90.0 us with ``clk_core`` at 0.74 ns, ``hclk`` at 2.5 ns and ``tck`` at 10 ns, 20,178 nJ in all).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Voltage
-     - Workload power, SS (run R08)
+     - Workload power, SS (run R12)
      - Current
-     - Static drop, worst point (run R08)
+     - Static drop, worst point (run R12)
    * - VDD
      - 0.63 V
-     - 223.3 mW
-     - 354 mA
-     - 1.29% (8.1 mV), at power memory 3 (292.97, 188.33 um)
+     - 224.1 mW
+     - 356 mA
+     - 1.27% (8.0 mV), at reference memory 0 (177.88, 39.17 um)
    * - VSS
      - 0 V
      - returns the same current
-     - 354 mA
-     - 1.94% (12.2 mV), at power memory 7 (332.35, 188.71 um)
+     - 356 mA
+     - 1.64% (10.4 mV), at sample buffer 0 of stream group 0 (10.52, 22.94 um)
 
-The drop limit is 2% of 0.63 V (12.6 mV) on each rail. The power splits as follows (run R08, sign-off power report and its instance table).
+The drop limit is 2% of 0.63 V (12.6 mV) on each rail. The power splits as follows (run R12, sign-off power report and its instance table).
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +341,7 @@ The drop limit is 2% of 0.63 V (12.6 mV) on each rail. The power splits as follo
      - Power at SS (mW)
      - Basis
    * - Standard cells
-     - 34.3 (internal 23.1, switching 10.0, leakage 1.3)
+     - 35.2 (internal 23.8, switching 10.0, leakage 1.3)
      - SS cell libraries, extracted wires, workload activity
    * - SRAMs, their own views
      - 99.9 (32 sample buffers 62.3, 8 power memories 30.1, 2 reference memories 7.5)
@@ -348,24 +350,58 @@ The drop limit is 2% of 0.63 V (12.6 mV) on each rail. The power splits as follo
      - 89.0 (2.0 mW for each 256x64 at 675 MHz, 2.5 mW for each 256x32 and 128x64 at 1.35 GHz)
      - estimate, added by the analysis
    * - Total
-     - 223.3
+     - 224.1
      -
 
-The SRAM parts, 188.9 mW or 85% of the total, are estimates from abstract models, and so are the drop figures that rest on them. The SRAM views have no SS corner, so that part is the typical figure even in the SS run.
+The SRAM parts, 188.9 mW or 84% of the total, are estimates from abstract models, and so are the drop figures that rest on them. The SRAM views have no SS corner, so that part is the typical figure even in the SS run. The power memories have a grid of their own with M7 straps every 2.7 um (Layout flow, section Power grid), which carries their current from M6 to the M8 mesh.
 
 The drop analysis feeds each rail at flip-chip bumps assumed on a 50 um pitch for each rail, each over a 16 x 16 um footprint of M9 straps, with a feed point every 2 um along every M9 strap of the rail under a footprint.
 
 Bump alignment
 ~~~~~~~~~~~~~~
 
-This subsection states the alignment that run R08 analysed. Counted from the block's south-west corner, the VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um, which gives 28 VDD bumps (684 feed points) and 24 VSS bumps (576 feed points). Two VDD bumps and one VSS bump of this map lie over the PLL keep-out, and one more VSS bump straddles its south boundary. The two reference memories straddle the first VSS bump row, 50 um from the south edge. The worst drop, 1.94% on VSS, is at the power memories in the north-east corner and leaves 0.4 mV to the limit.
+At the plan's alignment, counted from the block's south-west corner, the VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um, which gives 28 VDD bumps (684 feed points) and 24 VSS bumps (576 feed points). Two VDD bumps and one VSS bump of this map lie over the PLL keep-out, and one more VSS bump straddles its south boundary. Because the chip's bump plan over the block is not fixed, the same map was also analysed moved by half a pitch and without the bumps over the keep-out, each in a sign-off run of its own with the power and drop checks alone on the R12 layout (``make ir-alignments``).
 
-The drop has been analysed at this alignment only, so the chip's bump plan over the block must give at least this density at this alignment. Bump maps shifted by half a pitch have not been analysed yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - VDD, VSS bumps
+     - VDD drop
+     - VSS drop
+     - Worst point
+   * - the plan's alignment (run R12, whole sign-off run)
+     - 28, 24
+     - 1.27% (8.0 mV)
+     - 1.64% (10.4 mV)
+     - reference memory 0 (VDD), sample buffer 0 of stream group 0 (VSS)
+   * - moved 25 um in x
+     - 24, 28
+     - 1.77% (11.2 mV)
+     - 1.20% (7.6 mV)
+     - power memory 7 (VDD)
+   * - moved 25 um in y
+     - 28, 24
+     - 1.36% (8.6 mV)
+     - 1.79% (11.3 mV)
+     - power memory 7 (VSS)
+   * - moved 25 um in x and y
+     - 24, 28
+     - 1.65% (10.4 mV)
+     - 1.41% (8.9 mV)
+     - reference memory 0 (VDD)
+   * - the plan's alignment without the bumps over the keep-out
+     - 26, 22
+     - 1.27% (8.0 mV)
+     - 1.65% (10.4 mV)
+     - as at the plan's alignment
+
+Every alignment studied meets the 2% limit on both rails, with 1.3 mV left at the worst (VSS, map moved in y). The bumps over the keep-out carry almost none of the block's current, so the chip may give them to the PLL. Other bump pitches and bumps off the 50 um grid of these alignments have not been analysed. The chip's bump plan over the block must therefore place the bumps of each rail on a 50 um pitch at one of these alignments, each over a 16 x 16 um footprint of M9 straps.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final database and the extraction of the whole sign-off run, without running any layout stage again, and then reads the abstract and both Liberty views back in a session of its own.
+``make handoff`` writes the views into ``build/handoff`` from the final database and the extraction of the whole sign-off run, without running any layout stage again, and then reads the abstract and both Liberty views back in a session of its own. ``make signoff`` then lists the views in ``nls_views.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -392,14 +428,20 @@ Hand-off views
      - the final netlist, without taps, fill and decap cells
      - for flat timing and gate-level simulation, which also needs models of the three SRAM macros
    * - ``nls_top_ss.spef``, ``nls_top_ff.spef``
-     - the sign-off run's extraction of each corner
-     - Run R08's corners check notes that one set of RC rules serves both corners (104.2 pF of wire at each).
+     - the sign-off run's extraction, one file for each corner
+     - The sign-off extracts once for all corners with one set of RC rules, so the two files are the same extraction and byte-identical (the same SHA-256 in run R12's list, and 106.0 pF of wire at each corner in its corners check). Each is read with the netlist in its own corner's analysis.
    * - ``nls_func_ss.sdc``, ``nls_func_ff.sdc``, ``nls_shift_ss.sdc``, ``nls_shift_ff.sdc``
      - each mode's constraints for each corner, with the reference register of every port budget named in the file
      - for flat timing with the netlist and the SPEF of the same corner. They read no other file. They name the block's internal pins and define the clocks on its ports, so a chip analysis reads them scoped to the instance.
    * - ``nls_crossings.rst``
      - the table of crossings between CORE, D2 and D4, with their slacks
      - for reference
+   * - ``nls_clocks.txt``
+     - the clock report of the final layout on the sign-off run's extraction, SS and then FF: arrival and skew of each clock at its register and SRAM clock pins, the spread across CORE, D2 and D4, and each forwarded pin against the mean of its port registers
+     - for the chip's clock tree and latency checks, on the same extraction as the timing views (see Insertion delay). The chip trial compares its latencies with it.
+   * - ``nls_views.txt``
+     - the list of the views with their sizes in bytes, their SHA-256 sums and the commit they were built from, marked if tracked files had changed
+     - for checking a delivery. Run R12's list was written at commit b88901f, before the clock report joined the hand-off, so it names the other 16 views. ``nls_clocks.txt`` was added at commit b7e2b5e from the same database and extraction, and the list that ``make signoff`` now writes names it as well.
 
 Timing model caveats
 ~~~~~~~~~~~~~~~~~~~~
@@ -409,8 +451,9 @@ Timing model caveats
 - The forwarded clocks are combinational arcs from ``clk_core`` to ``clk_d2_out`` and ``clk_d4_out``. The models carry no generated clocks, so the chip must define them on the instance pins with the edges of the block's constraints (``-edges {1 2 5}`` and ``-edges {1 2 9}`` of the clock at ``clk_core``).
 - The D2 and D4 port registers appear as registers on ``clk_core``. Without the multicycle paths below, the ingress inputs are checked at the next CORE edge instead of the next D2 edge, and the correction outputs are taken as launched on every CORE edge.
 - Exceptions written with ``-to`` or ``-through`` are left out, and those paths appear as ordinary arcs, so the model is tighter than the flat timing there. A hold false path written with ``-from`` a port alone removes that port's hold arcs, so ``rst_n`` and ``scan_in`` have no hold arc.
-- The delay arcs (clock to output, ``clk_core`` to the forwarded clocks, and the clock-tree paths) carry no derate. The R08 layout modelled without the constraints' derate lines gives the same delay arcs, while its setup, hold, minimum-period and pulse-width arcs change (own check). The chip's own derates are therefore what covers variation inside the block on the delay arcs.
+- The delay arcs (clock to output, ``clk_core`` to the forwarded clocks, and the clock-tree paths) carry no derate, while the setup and hold arcs carry the block's own. The chip's own derates are therefore what covers variation inside the block on the delay arcs. With the block's derates (0.95 and 1.05) on the whole chip, the chip trial of run R12 reproduced the clock report's forwarded-clock latencies within 1.6 ps.
 - Every delay arc appears twice, with the early times in the group that has an ``sdf_cond`` and the late times in the other.
+- Each output pin, the forwarded clocks included, carries the capacitance of the block's wire from its output buffer to the pin, and the output tables start at that load. The block's budgets and clock report assume 5 fF outside the pin, the chip's own input pins included, so the chip's wire and pins on each block output must stay within 5 fF. A chip analysis keeps the model's pin capacitance on the net and does not take it off those 5 fF.
 - The SRAM arcs inside the block come from typical-only views with a 10% derate.
 
 Exceptions that the models leave out
@@ -432,11 +475,11 @@ The table lists every ``set_max_delay``, ``set_false_path`` and ``set_multicycle
    * - func
      - ``set_max_delay -ignore_clock_latency 740.741 -from rst_n -to`` ``u_clkrst.u_core_reset_sync.u_stage1/D``
      - ``rst_n`` into its synchronizer
-     - ``set_max_delay -ignore_clock_latency 740.741 -to [get_pins u_nls/rst_n]``. The model has no hold arc on ``rst_n``.
+     - ``set_max_delay -ignore_clock_latency [expr {740.741 - 337.2}] -to [get_pins u_nls/rst_n]`` at SS, with ``241.6`` in place of ``337.2`` at FF (tightened as given below). The model has no hold arc on ``rst_n``.
    * - func
      - ``set_max_delay -ignore_clock_latency 2500 -from hresetn -to`` ``u_ahb.u_regs.u_host_reset_sync.u_stage1/D``, and ``set_false_path -hold`` on the same path
      - ``hresetn`` into the CORE side's synchronizer
-     - ``set_max_delay -ignore_clock_latency 2500 -through [get_pins u_nls/hresetn] -to [get_clocks CLK_CORE]`` and ``set_false_path -hold -through [get_pins u_nls/hresetn] -to [get_clocks CLK_CORE]``. The HCLK arcs of ``hresetn`` stay as they are.
+     - ``set_max_delay -ignore_clock_latency [expr {2500 - 337.2}] -through [get_pins u_nls/hresetn] -to [get_clocks CLK_CORE]`` at SS, with ``241.6`` at FF (tightened as given below), and ``set_false_path -hold -through [get_pins u_nls/hresetn] -to [get_clocks CLK_CORE]``. The HCLK arcs of ``hresetn`` stay as they are.
    * - func
      - ``set_max_delay -ignore_clock_latency 2500 -from`` the held read data and error ``-to [get_clocks HCLK]``, and ``set_false_path -hold`` on the same paths
      - read data held through the handshake to ``ahb_hrdata``
@@ -475,14 +518,47 @@ Two further groups are needed because the models place the D2 and D4 port regist
    set_multicycle_path 4 -setup -start -from [get_clocks CLK_CORE] -through $correction -to [get_clocks clk_d4_out]
    set_multicycle_path 3 -hold -start -from [get_clocks CLK_CORE] -through $correction -to [get_clocks clk_d4_out]
 
-Two bounds written with ``-from`` alone cannot be held by a model either. In the functional mode the scan inputs carry nothing, and the chip adds ``set_max_delay -ignore_clock_latency 10000 -through [get_pins u_nls/scan_in[*]]``. In the shift mode the tester holds ``ing_*``, ``hresetn`` and the ``ahb_*`` inputs still, and the chip adds the same bound through those pins of ``u_nls``.
+Two bounds written with ``-from`` alone are not held as written by a model either. In the functional mode the scan inputs carry nothing, and the chip adds a bound of one TCK period through them, tightened as given below: ``set_max_delay -ignore_clock_latency [expr {10000 - 337.2}] -through [get_pins u_nls/scan_in[*]] -to [get_clocks CLK_CORE]`` for ``scan_in[0]`` to ``scan_in[14]``, and ``[expr {10000 - 69.5}]`` ``-to [get_clocks HCLK]`` for ``scan_in[15]``, at SS. In the shift mode the tester holds ``ing_*``, ``hresetn`` and the ``ahb_*`` inputs still, and the chip adds ``set_max_delay -ignore_clock_latency 10000`` through those pins of ``u_nls``.
 
-Each functional model was timed alone in a bare wrapper, with the interface specification's budgets at its ports (own check on the views of the R08 layout). With the stand-ins above, the ingress, correction, ``rst_n``, ``hresetn`` and ``ahb_hrdata`` paths met setup and hold at SS and FF. Without them, the ingress (-42.7 ps), correction, ``hresetn`` and ``ahb_hrdata`` paths failed setup at SS.
+A model turns each input bound without clock latency into a setup arc on the clock pin that its check relates to, and that arc credits the clock insertion of the capturing register inside the block. The chip's bound at the pin is therefore optimistic by that insertion, and the chip must tighten each such bound by the model's largest insertion at that clock pin, the maximum clock-tree path arc of the pin. This applies to ``rst_n``, to ``hresetn`` into the CORE synchronizer and to the functional ``scan_in``. The checks of ``rst_n``, of ``hresetn`` into the CORE synchronizer and of ``scan_in[0]`` to ``scan_in[14]`` relate to ``clk_core``, and that of ``scan_in[15]``, whose chain starts at a fabric register, relates to ``hclk``. The arc depends on the clock's slew at the pin, and on the views of run R12 at the chip trial's slew it reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Block's bound (ps)
+     - Clock pin of the check
+     - Model's largest insertion, SS, FF (ps)
+     - Chip's bound, SS, FF (ps)
+   * - ``rst_n`` into its synchronizer
+     - 740.741
+     - ``clk_core``
+     - 337.2, 241.6
+     - 403.5, 499.1
+   * - ``hresetn`` into the CORE synchronizer
+     - 2,500
+     - ``clk_core``
+     - 337.2, 241.6
+     - 2,162.8, 2,258.4
+   * - ``scan_in[0]`` to ``scan_in[14]``, functional mode
+     - 10,000
+     - ``clk_core``
+     - 337.2, 241.6
+     - 9,662.8, 9,758.4
+   * - ``scan_in[15]``, functional mode
+     - 10,000
+     - ``hclk``
+     - 69.5, 42.4
+     - 9,930.5, 9,957.6
+
+A chip whose clock reaches these pins with another slew reads the arc at that slew. The output bounds without clock latency (the functional ``scan_out`` and the held ``ahb_hrdata`` and ``ahb_hresp``) become clock-to-output arcs that include the launching register's insertion, which makes the chip pessimistic by up to that insertion and needs no correction. The shift mode's bounds on ``rst_n`` and on the held inputs are of the same kind as the functional input bounds and relate to ``tck``, but the chip trial leaves those ports untimed in the shift mode, so no tightened figure is given for them.
+
+The chip-level trial below times the models with these stand-ins against the block's own timing.
 
 Scan
 ----
 
-Sixteen chains of mux-D scan flops run from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so no lock-up latch is needed. The synchronizer stages are in no chain. The table is from the own scan check on the R08 final netlist, which shifted a pseudo-random stream through every chain and got it back after exactly its length.
+Sixteen chains of mux-D scan flops run from ``scan_in[i]`` to ``scan_out[i]``, each inside one clock domain, so no lock-up latch is needed. The synchronizer stages are in no chain. The table is from run R12's own scan check on the final netlist, which shifted a pseudo-random stream through every chain and got it back after exactly its length.
 
 .. list-table::
    :header-rows: 1
@@ -537,18 +613,157 @@ Shift-mode constraints
      - 0 to 4,000 ps from the mean TCK arrival at the block's registers
    * - ``scan_out`` output delay
      - 0 to 4,000 ps from the same reference
-   * - Mean TCK arrival (run R08)
-     - 428.7 ps at SS, 286.2 ps at FF after the ``tck`` pin
+   * - Mean TCK arrival (run R12)
+     - 441.0 ps at SS, 290.8 ps at FF after the ``tck`` pin
    * - Functional inputs
      - held still by the tester, so bounded to one TCK period without a hold check
    * - Functional outputs
      - change at TCK edges, bounded to one TCK period without a hold check
    * - Forwarded clocks
-     - follow TCK, high for 50.2% to 50.3% of the period at a 50% TCK (own check)
-   * - Slack (run R08)
-     - setup +5,092.5 ps at SS, hold +30.7 ps at SS and +13.2 ps at FF
+     - follow TCK, high for 50.2% to 50.4% of the period at a 50% TCK (own check on the R12 layout, sign-off extraction)
+   * - Slack (run R12)
+     - setup +5,146.0 ps at SS, hold +31.3 ps at SS and +13.4 ps at FF
 
 Chip-level trial
 ----------------
 
-A trial of the hand-off views at a chip top runs in ``make signoff``, as its ``chip-trial`` step. Its figures will be added here.
+``make chip-trial``, a step of ``make signoff``, places the hand-off views in a small chip of the project's own and checks that they tell the chip what the block assumes (Own checks, section Chip trial of the hand-off views). The chip holds ``nls_top`` as a black box and one ASAP7 register for every port bit, clocked by ``clk_d2_out``, ``clk_d4_out``, ``hclk``, ``tck`` or ``clk_core`` as the port's budget requires, with every input driven through a BUFx4. Its constraints carry stand-ins for what the models leave out, like those above. A layout step reads the technology LEF and the abstract and checks the pins, the supply pins and the obstructions. The timing step runs the chip with the Liberty views, and the block with its netlist, SPEF and stand-alone constraints, at SS and FF in both modes, and compares the worst setup and hold path of each port group at the block's budget. It also compares the clock latencies at the block's clock pins with ``nls_clocks.txt``.
+
+A port group passes when the chip's slack at the budget and the block's own slack are both at least 0, and the chip is at most 5 ps more optimistic than the block. The chip may be more pessimistic by the pessimism the model adds plus 5 ps. That pessimism is the block's largest clock reconvergence credit on the group's paths for ports with a reference edge, the model's largest insertion less its smallest early insertion times the early derate for the tightened input bounds, and the model's largest insertion times the late derate for the output bounds without clock latency. Latencies must agree within 5 ps.
+
+In run R12 itself the trial failed on six rows. Three came from the trial's own arithmetic and chip constraints, and the ``clk_core`` latency at SS came from comparing the views with a clock report on the layout flow's extraction. With those corrected and the hand-off's clock report on the sign-off's extraction (run record R12), the trial on the views of run R12 passed every row at both modes and both corners, and each of its bad inputs failed with its own line. The table gives the difference of each port group, the chip's slack at the budget less the block's slack, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, port group
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+     - Pessimism allowed, SS, FF
+   * - func, ingress
+     - -27.9
+     - -36.8
+     - -16.4
+     - -26.0
+     - 44.9, 30.8
+   * - func, correction
+     - -34.0
+     - -39.4
+     - -20.7
+     - -23.7
+     - 43.2, 27.9
+   * - func, AHB inputs
+     - +0.8
+     - -1.3
+     - +0.4
+     - -0.6
+     - 5.0, 5.0
+   * - func, AHB outputs
+     - -9.0
+     - -7.0
+     - -7.3
+     - -6.3
+     - 12.6, 11.6
+   * - func, AHB outputs from CORE
+     - -326.1
+     - none
+     - -206.6
+     - none
+     - 359.1, 258.7
+   * - func, ``hresetn``
+     - +0.6
+     - -1.2
+     - +0.3
+     - -0.5
+     - 5.0, 5.0
+   * - func, ``hresetn`` into CORE
+     - -51.4
+     - none
+     - -60.5
+     - none
+     - 82.6, 78.5
+   * - func, ``rst_n``
+     - -44.8
+     - none
+     - -61.7
+     - none
+     - 82.6, 78.5
+   * - func, ``scan_in``
+     - -34.7
+     - none
+     - -52.7
+     - none
+     - 82.6, 78.5
+   * - func, ``scan_out``
+     - -323.1
+     - none
+     - -220.4
+     - none
+     - 359.1, 258.7
+   * - shift, ``scan_in``
+     - +1.0
+     - +1.2
+     - +0.5
+     - -0.7
+     - 5.0, 5.0
+   * - shift, ``scan_out``
+     - -19.0
+     - -12.6
+     - -16.8
+     - -9.3
+     - 47.3, 40.8
+
+A negative difference means the chip is more pessimistic than the block, and the last column includes the 5 ps. The groups marked none have no hold check. The slacks of the chip as built, with its own registers and wires, are not judged. ``ahb_htrans[0]`` has no timed path in the block either and is only noted.
+
+The latencies are late arrivals. At ``clk_core`` and ``hclk`` the chip's latency includes the model's clock-tree path, which carries no derate, so the report's figure is its largest insertion behind that pin divided by the late derate of 1.05 (CLK_D2's 356.0 ps at SS gives 339.0 ps). At the forwarded pins the chip derates the model's arcs and the report's pin arrival is taken as given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pin
+     - Chip (ps)
+     - Clock report (ps)
+     - Difference (ps)
+   * - SS
+     - ``clk_core``
+     - 340.5
+     - 339.0
+     - +1.5
+   * - SS
+     - ``hclk``
+     - 72.2
+     - 70.9
+     - +1.4
+   * - SS
+     - ``clk_d2_out``
+     - 331.9
+     - 330.3
+     - +1.6
+   * - SS
+     - ``clk_d4_out``
+     - 347.2
+     - 345.6
+     - +1.6
+   * - FF
+     - ``clk_core``
+     - 243.2
+     - 242.6
+     - +0.7
+   * - FF
+     - ``hclk``
+     - 43.7
+     - 43.0
+     - +0.7
+   * - FF
+     - ``clk_d2_out``
+     - 220.2
+     - 219.4
+     - +0.8
+   * - FF
+     - ``clk_d4_out``
+     - 217.9
+     - 217.1
+     - +0.8
