@@ -134,3 +134,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120
+   * - R13, release 1.0 rebuild of commit 5c67886
+     - make signoff, SIGNOFF PASS, own checks, trial and list passed
+     - +46.4 (sign-off, all modes and corners)
+     - 0
+     - +13.4 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,120

@@ -4,37 +4,51 @@
 
 ![Placement of nls by unit, with the SRAMs and the PLL keep-out](doc/images/nls_placement.png)
 
-The block is signed off. The whole sign-off run R08 on the layout of R07b, rebuilt from this repository's RTL, ended with SIGNOFF PASS (28 checks passed, 6 not applicable), and the project's own checks pass on the same layout.
+Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of that commit, with an empty `build/` and nothing run by hand (run R13), rebuilt the block from its RTL to GDS with the repair stage, ended the whole sign-off with SIGNOFF PASS (28 checks passed, 6 not applicable), passed the project's own checks, wrote and read back every hand-off view, passed the chip-level trial of the views and listed the views with their checksums. RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+All figures are from run R13 unless the row says otherwise. Own checks read the flow's extraction at SS.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, both modes, SS, TT and FF, 5% OCV | >= 0 | +74.5 ps worst (func, SS); shift +5,093 ps | R08 sign-off |
-| Hold, both modes, SS, TT and FF | >= 0 | +13.2 ps worst (func and shift, FF) | R08 sign-off |
-| Insertion delay CORE / HCLK | <= 380 ps | 313.9 / 78.2 ps | R07b, own check, SS |
-| Insertion delay D2 / D4 | <= 450 ps | 355.0 / 317.7 ps | R07b, own check, SS |
-| Skew within CORE / D2 / D4 / HCLK | <= 60 ps | 15.1 / 47.1 / 11.7 / 1.4 ps | R07b, own check, SS |
-| Skew across CORE, D2 and D4 at crossing register pairs, SRAM pins included | <= 60 ps | 50.5 ps | R07b, own check, SS |
-| Ingress, AHB, correction and scan port budgets | as specified | in the constraints, met | R08 sign-off (sdc, slack) |
-| SLVT share of cells | <= 28% | 15.5% | R07b, own check |
-| Utilization outside the PLL keep-out | 62% at the floorplan | 61.0% after routing (56.6% of the whole core) | R07b, own check; R08 sign-off |
-| Static IR drop per rail | <= 2% | VSS 1.94%, VDD 1.29% | R07b sign-off (power, ir) |
-| Full search of one 20 ms period | <= 27.0 M CORE cycles | 17.68 M (200 x 88,408) | R08 sign-off goals |
-| The same scaled to 12 lanes | <= 27.0 M CORE cycles | 25.05 M | R08 sign-off goals |
-| The search run at 12 lanes | fits 27.0 M | 24.59 M (200 x 122,961) | `make lanes12` |
-| Synthesized cells | about 80,000 | 79,922 | R08 sign-off (size) |
-| Die area, outline frozen at RTL freeze | <= 71,694 um2 | 71,693 um2 (338.688 x 211.680 um) | R08 layout (DEF die area) |
+| Setup, both modes, SS, TT and FF, 5% OCV | >= 0 | +46.4 ps worst (func, SS); shift +5,146 ps | sign-off |
+| Hold, both modes, SS, TT and FF | >= 0 | +13.4 ps worst (func and shift, FF) | sign-off |
+| Insertion delay CORE / HCLK | <= 380 ps | 349.3 / 75.5 ps | own check |
+| Insertion delay D2 / D4 | <= 450 ps | 351.2 / 346.5 ps | own check |
+| Skew within CORE / D2 / D4 / HCLK | <= 60 ps | 48.2 / 40.3 / 11.5 / 1.0 ps | own check |
+| Skew across CORE, D2 and D4 at crossing register pairs, SRAM pins included | <= 60 ps | 43.1 ps | own check |
+| Skew of TCK in the shift mode | <= 60 ps | 50.1 ps | own check |
+| Ingress, AHB, correction and scan port budgets | as specified | in the constraints, met | sign-off (sdc, slack) |
+| SLVT share of cells | <= 28% | 16.9% | own check |
+| Utilization outside the PLL keep-out | 62% at the floorplan | 61.0% after routing (56.6% of the whole core) | own check; sign-off |
+| Static IR drop per rail, the plan's bump alignment | <= 2% | VDD 1.27%, VSS 1.64% | sign-off (power, ir) |
+| The same with the bumps moved by half a pitch | <= 2% | 1.79% worst (VSS, moved in y) | run R12, `make ir-alignments` |
+| Full search of one 20 ms period | <= 27.0 M CORE cycles | 17.68 M (200 x 88,408) | sign-off goals |
+| The same scaled to 12 lanes | <= 27.0 M CORE cycles | 25.05 M | sign-off goals |
+| The search run at 12 lanes | fits 27.0 M | 24.59 M (200 x 122,963) | `make lanes12`, on the release commit's RTL and bench |
+| Synthesized cells | about 80,000 | 79,922 logic cells | sign-off (size) |
+| Die area, outline frozen at RTL freeze | <= 71,694 um2 | 71,693 um2 (338.688 x 211.680 um) | sign-off goals |
 
-Runs are named after their records in `runs/`, which also hold the table of every run. Figures of the SRAMs rest on abstract, typical-only models and are estimates.
+Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
 
-## Status
+## Closed and open
 
-RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`. From here on an RTL change needs a reason from a report, a review or a failing test.
+Closed in this release: one layout for one commit (8 threads pinned for every stage, a repair stage with one input, and run R12's layout rebuilt byte for byte by R13), hand-off views from the same rebuild (routed database and DEF, GDS, LEF abstract opened over the keep-out and at its pins, Liberty of both modes at SS and FF, netlist, SPEF, stand-alone constraints of each mode and corner, clock report, crossing table, and their list), a chip-level trial of those views, the crossing table on the sign-off's own extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees.
 
-The die is 338.688 x 211.680 um (71,693 um2), set by the macro rows along the north edge; the core outside the PLL keep-out is 61.0% full after routing.
+Known weaknesses and what was not run:
 
-Nothing is pending. Weaknesses that remain known: three mutants of the all-modules draw and one of the control draw survive (listed in run record R05; the function checks after R08 catch 90% and 95%); the static drop on VSS has 0.4 mV of margin at the power memories in the north-east corner and rests on the bump alignment given in the integration notes; the SRAM figures rest on abstract, typical-only views; the sign-off DRC deck checks 150 of the die's windows by default, and the rest of the die was not checked by it. The hand-off views (`make handoff`: GDS, LEF abstract, Liberty models at SS and FF, netlist, SPEF and both modes' constraints) are read back once by their own check; no chip-top run has used them yet, and the timing models leave out the constraints' exceptions written with `-through` or `-to`.
+- Six mutants survive the three mutant draws of run R09, one in each draw's all-modules set and three in the control sets (seed 0: 29 of 30 and 20 of 20; seed 1: 29 of 30 and 18 of 20; seed 2: 29 of 30 and 19 of 20). Run record R09 gives the reason no port or register shows each of them.
+- Power and drop are upper estimates from abstract models. The analysis adds the specification's macro powers (89 mW in all) to each memory's own Liberty power, so 188.9 mW of the 224.1 mW workload power lies in the SRAMs. The SRAM timing views are typical only and carry a 10% derate.
+- The drop was analysed on a 50 um bump pitch at the plan's alignment, moved by half a pitch in x, in y and in both, and without the bumps over the keep-out (run R12). Other pitches and bump maps were not analysed; the integration notes give the assumption that the chip's bump plan must meet.
+- The DRC deck judges 150 of the die's 748 windows a run. Five draws on the release layout covered at least 280 windows with no judged marker (run R12); the other windows were not checked by it.
+- The timing models leave out the constraints' exceptions written with `-to` or `-through`, and a model credits the capturing register's insertion against a bound without clock latency. The integration notes give the constraints the chip top applies instead, which the chip-level trial uses. The trial is a small chip of the project's own; no real chip top has read the views.
+- CORE's own skew rose to 48.2 ps with the root balance, because a few CORE registers hang on the branch that leads to the D4 gate and are not delayed.
+- The own clock checks read the flow's extraction; the hand-off's clock report reads the sign-off's (CLK_D2's latest SRAM pin 356.0 ps there against 351.2 ps).
+- The testbench's single AHB driver would mix two transfers posted at once; no test does.
+- Not run: gate-level simulation of the 12-lane workload, and the static drop of the 12-lane configuration.
+
+Nothing is pending in `signoff/pending`.
 
 ## Using the repository
 
@@ -42,11 +56,14 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 
 | Target | Result |
 |---|---|
+| `make signoff` | the whole rebuild: layout to GDS with the repair stage, the sign-off run (figures recorded in `runs/signoff.csv`), the own checks and the crossing table, the hand-off views, the chip-level trial, the pictures, and the list of views |
 | `make synth` | synthesized netlist at SS |
 | `make place`, `cts`, `route`, `final`, `gds`, `eco` | the layout flow, stage by stage, in `build/nls` |
-| `make signoff` | the whole rebuild to GDS with the repair stage, the sign-off run and the project's own checks |
 | `make signoff-own` | the own checks: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
-| `make handoff` | the hand-off views for the chip top in `build/handoff` |
+| `make handoff`, `make handoff-list` | the hand-off views in `build/handoff`, and their list `build/handoff/nls_views.txt` |
+| `make chip-trial`, `make chip-trial-fails` | the chip-level trial of the views, and its bad views |
+| `make ir-alignments`, `make drc-draws` | the drop at other bump alignments, and the DRC deck on four more draws |
+| `make images` | the pictures in `doc/images` |
 | `make eqcheck` | equivalence of the newest netlist with the RTL |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make xprop`, `make lanes12` | four-state reset check; the workload at 12 lanes |
@@ -59,7 +76,7 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 |---|---|
 | `doc/plan.rst` | the specification: function, clocks, resets, crossings, memories, size, floorplan, power grid |
 | `doc/interface.rst` | ports, port timing, registers and the outcome of every access |
-| `doc/integration.rst` | what the chip top must provide, the bump assumption |
+| `doc/integration.rst` | the reference for chip integration: clocks, resets, scan, power and bumps, keep-out, pins, hand-off views and what the chip must constrain |
 | `doc/design_review.rst` | the plan's review findings and their fixes |
 | `doc/crossings.rst` | slacks and exceptions between CORE, D2 and D4 (generated) |
 | `flow/README.rst`, `scripts/README.rst` | the layout flow and the own checks |
