@@ -1,6 +1,6 @@
 # NLS_ODB, NLS_CORNER (SS or FF), NLS_SDC, NLS_SPEF, NLS_OUT
 # The port budgets of the constraints count from a reference register chosen
-# on the layout by a helper of the sign-off installation. The hand-off copy
+# on the layout by a procedure of the sign-off installation. The hand-off copy
 # names that register itself, so that it reads nothing outside its own file.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(NLS_CORNER)
