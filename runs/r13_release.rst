@@ -68,4 +68,4 @@ The layout is that of run R12 (commit b88901f): the database, DEF, netlist, abst
 
 Run times of the sign-off checks, from the start of the run: mutants 1,471 s, drc 1,457 s, ir 1,092 s, gatesim 974 s, power 923 s, slack 306 s. The layout from synthesis through the repair stage and the GDS merge took about 4 minutes (3.4 minutes to GDS and 0.8 for the repair stage, as timed by hand on the layouts laid out for R10).
 
-Not run in this rebuild: the drop at other alignments and the extra DRC draws (run on the identical layout of R12), the test command (run separately on the release commit's descendants, which change documents only), and anything at 12 lanes beyond ``make lanes12``.
+Not run in this rebuild: the drop at other alignments and the extra DRC draws (run on the identical layout of R12), the test command (run separately on the release commit's descendants, which change documents and one script comment only), and anything at 12 lanes beyond ``make lanes12``.
