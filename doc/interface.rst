@@ -155,7 +155,30 @@ A sample is taken in each D2 cycle in which its stream's valid is 1. There is no
 Correction
 ----------
 
-``corr_word`` changes only at a D4 edge at which ``corr_valid`` rises, and holds until the next update. ``corr_valid`` is high for exactly one D4 cycle an update. While the CORE group is in reset ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0.
+``corr_word`` changes only at a D4 edge at which ``corr_valid`` rises, and holds until the next word is sent. ``corr_valid`` is high for exactly one D4 cycle a word. While the CORE group is in reset ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0.
+
+Hold
+~~~~
+
+HOLD is bit 1 of LOOP_CTRL, present from release 1.1. While it is 1 the joint loop updates as usual: the states, FREQ_ERR, EPOCH_STAMP, the window centres of the tracked peaks and the AGC hold take each update, and interrupt cause 2 is set. Only the port is held. ``corr_valid`` stays 0 and ``corr_word`` keeps the last word sent, or 0 after a CORE group reset. A held update is never sent later. The first update after HOLD returns to 0 sends its word as usual, formed from the states that every held update has moved. HOLD is cleared by the CORE group reset and not by a loop reset.
+
+A LOOP_CTRL write crosses the handshake, so the update at which a change of HOLD takes effect is given from two port events. The first is the end of the write's data phase, the HCLK rising edge at which ``ahb_hreadyout`` is sampled high. The second is the update's edge, the rising edge of ``clk_d4_out`` at which its ``corr_valid`` rises, or would rise if the update were not held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update's edge, from the end of the data phase
+     - Value of HOLD obeyed
+   * - earlier than 4.4 ``clk_d4_out`` cycles (13.0 ns) before it
+     - old
+   * - from 4.4 to 1.5 cycles before it
+     - old or new
+   * - later than 1.5 cycles (4.4 ns) before it, and every edge after it
+     - new
+
+A register write in the CORE group waits for ``d4_strobe``, so HOLD changes at a D4 edge, at the same CORE edge at which the acknowledge rises. The first HCLK edge after that takes the acknowledge into the slave's two-stage synchronizer, the second passes it on, the third raises ``ahb_hreadyout`` and the fourth ends the data phase. HOLD therefore changes more than 3 and at most 4 HCLK cycles before the end, 7.5 to 10.0 ns or 2.53 to 3.38 D4 cycles with HCLK at 400 MHz and D4 at 337.5 MHz. The joint loop reads HOLD without a register of its own, so the update at the D4 edge at which HOLD changes still obeys the old value, and the new value reaches ``corr_valid`` at the next D4 edge. The band is thus 3.38 to 2.53 cycles before the end. One ``clk_d4_out`` cycle of margin on each side, for the phase spread between HCLK and CORE, rounded outward, gives the table's 4.4 and 1.5 cycles.
+
+The band counts HCLK cycles back from the end of the data phase, so it does not depend on how long the transfer waited for the CORE side, because the request's synchronizer and the wait for ``d4_strobe`` both come before HOLD changes. It does depend on the HCLK period, with nominal ends 3 and 4 HCLK periods before the end. The margin also covers a synchronizer that resolves one HCLK cycle late, but only while the HCLK period is shorter than the D4 period. A write cut short by ``hresetn`` has no end of data phase and may take effect or not, as for any register write.
 
 AHB-Lite slave
 --------------
@@ -247,7 +270,7 @@ Every register here is cleared by the CORE group reset. Fields not named read as
    * - 0x140
      - LOOP_CTRL
      - read, write
-     - [0] loop enable
+     - [0] loop enable, [1] hold (from release 1.1)
    * - 0x144, 0x148, 0x14C, 0x150
      - GAIN_T, GAIN_F, GAIN_D, GAIN_TF
      - read, write
@@ -361,6 +384,8 @@ Where requests meet
      - ERROR response, nothing written
    * - search or round start with the other running
      - ignored
+   * - LOOP_CTRL write that changes HOLD near a loop update
+     - the update obeys the old or the new value, within the band given under Hold
 
 Resets and the handshake
 ------------------------
