@@ -82,7 +82,8 @@
       "+test=resets +lanes=17",
       "+test=handshake +lanes=17 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=handshake +lanes=17 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=ahb +lanes=17"
+      "+test=ahb +lanes=17",
+      "+test=pipeline +lanes=17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -102,8 +102,11 @@ module nls_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // one slave on the bus, and another that only the pipelined master selects
+  logic other_active;
+  logic other_ready;
+
+  assign ahb_hready = other_active ? other_ready : ahb_hreadyout;
 
   nls_top dut (
     .clk_core      (clk_core),
@@ -520,6 +523,271 @@ module nls_tb;
     if (first_ready !== 1'b1 || ready !== 1'b1 || resp !== 1'b0) begin
       fail($sformatf("htrans %b to %h: hreadyout %b then %b, hresp %b", trans, addr, first_ready, ready, resp));
     end
+  endtask
+
+  // pipelined AHB master
+  // Each address phase is driven in the data phase of the transfer before it
+  // and held through that transfer's wait states. HWDATA carries a filler
+  // outside write data phases, so that write data taken from the wrong phase
+  // shows in a read-back.
+  localparam logic [31:0] HWDATA_FILLER = 32'hC3C3_3C3C;
+
+  typedef enum int {LOCAL_OKAY, CORE_OKAY, IDLE_OKAY, ERROR_RESPONSE, CANCELLED, OTHER_SLAVE} pipe_outcome_t;
+
+  typedef struct {
+    logic [1:0]    trans;
+    logic          write;
+    logic [15:0]   addr;
+    logic [31:0]   wdata;
+    logic [2:0]    size;
+    bit            cancel;
+    pipe_outcome_t outcome;
+    logic [31:0]   rdata;
+    int            other_waits;
+  } pipe_transfer_t;
+
+  typedef struct {
+    bit          issued;
+    bit          done;
+    logic        error;
+    logic [31:0] rdata;
+    int          waits;
+    int          error_waits;
+    int          slave_busy;
+  } pipe_result_t;
+
+  pipe_transfer_t pipe_batch [$];
+  pipe_result_t   pipe_results [$];
+  int             pipe_posted = 0;
+  int             pipe_served = 0;
+  int             pipe_core_waits_min;
+  int             pipe_core_waits_max;
+
+  task automatic pipe_address(input int index);
+    if (index < 0) begin
+      ahb_idle();
+    end else begin
+      ahb_hsel = pipe_batch[index].outcome != OTHER_SLAVE;
+      ahb_haddr = pipe_batch[index].addr;
+      ahb_htrans = pipe_batch[index].trans;
+      ahb_hwrite = pipe_batch[index].write;
+      ahb_hsize = pipe_batch[index].size;
+    end
+  endtask
+
+  // A transfer marked to cancel gives way to IDLE in the second cycle of an
+  // ERROR response to the transfer before it, as AHB-Lite lets a master do
+  // once it has seen the first cycle, and is never issued. A transfer to
+  // another slave drives HREADY from the bench for its data phase, in which
+  // the block must stay ready with OKAY.
+  initial begin : pipe_driver
+    int          address;
+    int          data;
+    int          next;
+    logic        ready;
+    logic        resp;
+    logic [31:0] rdata;
+    logic        bus_reset_n;
+    forever begin
+      wait (pipe_posted != pipe_served);
+      begin : serve
+        pipe_results.delete();
+        foreach (pipe_batch[i]) begin
+          pipe_results.push_back('{issued: 0, done: 0, error: 0, rdata: '0, waits: 0, error_waits: 0, slave_busy: 0});
+        end
+        ahb_slot();
+        if (hresetn !== 1'b1 || pipe_batch.size() == 0) begin
+          disable serve;
+        end
+        address = 0;
+        data = -1;
+        next = 1;
+        pipe_address(address);
+        ahb_hwdata = HWDATA_FILLER;
+        forever begin
+          @(posedge hclk_sample);
+          ready = ahb_hready;
+          resp = ahb_hresp;
+          rdata = ahb_hrdata;
+          bus_reset_n = hresetn;
+          if (data >= 0 && pipe_batch[data].outcome == OTHER_SLAVE && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+            pipe_results[data].slave_busy++;
+          end
+          @(posedge hclk);
+          if (bus_reset_n !== 1'b1) begin
+            #(0.2);
+            ahb_idle();
+            ahb_hwdata = '0;
+            other_active = 0;
+            disable serve;
+          end
+
+          // wait state
+          if (ready !== 1'b1) begin
+            if (data < 0) begin
+              fail($sformatf("hreadyout %b with no transfer in its data phase", ready));
+              #(0.2);
+              ahb_idle();
+              ahb_hwdata = '0;
+              disable serve;
+            end
+            pipe_results[data].waits++;
+            if (pipe_results[data].waits > 400) begin
+              fail($sformatf("no response from %h in a pipelined batch", pipe_batch[data].addr));
+              #(0.2);
+              ahb_idle();
+              ahb_hwdata = '0;
+              other_active = 0;
+              disable serve;
+            end
+            #(0.2);
+            if (pipe_batch[data].outcome == OTHER_SLAVE) begin
+              other_ready = pipe_results[data].waits >= pipe_batch[data].other_waits;
+            end else if (resp === 1'b1) begin
+              pipe_results[data].error_waits++;
+              if (address >= 0 && pipe_batch[address].cancel) begin
+                ahb_idle();
+                address = -1;
+              end
+            end
+            continue;
+          end
+
+          // the data phase ends and the address phase moves into it
+          if (data >= 0) begin
+            pipe_results[data].done = 1;
+            pipe_results[data].error = resp;
+            pipe_results[data].rdata = rdata;
+          end
+          data = address;
+          if (data >= 0) begin
+            pipe_results[data].issued = 1;
+          end
+          address = next < pipe_batch.size() ? next : -1;
+          next++;
+          #(0.2);
+          pipe_address(address);
+          ahb_hwdata = data >= 0 && pipe_batch[data].write ? pipe_batch[data].wdata : HWDATA_FILLER;
+          other_active = data >= 0 && pipe_batch[data].outcome == OTHER_SLAVE;
+          other_ready = !other_active || pipe_batch[data].other_waits == 0;
+          if (data < 0 && address < 0) begin
+            break;
+          end
+        end
+        ahb_hwdata = '0;
+        other_active = 0;
+      end
+      pipe_served = pipe_posted;
+    end
+  end
+
+  // batch entries, with the outcome that the interface specification gives
+  function automatic pipe_outcome_t register_outcome(input logic [15:0] addr);
+    return addr < CTRL ? LOCAL_OKAY : CORE_OKAY;
+  endfunction
+
+  function automatic void pipe_add(input logic [1:0] trans, input logic write, input logic [15:0] addr,
+                                   input logic [31:0] wdata, input logic [2:0] size, input bit cancel,
+                                   input pipe_outcome_t outcome, input logic [31:0] rdata);
+    pipe_batch.push_back('{trans: trans, write: write, addr: addr, wdata: wdata, size: size, cancel: cancel,
+                           outcome: outcome, rdata: rdata, other_waits: 0});
+  endfunction
+
+  function automatic void pipe_write(input logic [15:0] addr, input logic [31:0] wdata);
+    pipe_add(2'b10, 1, addr, wdata, 3'd2, 0, register_outcome(addr), '0);
+  endfunction
+
+  function automatic void pipe_read(input logic [15:0] addr, input logic [31:0] expected);
+    pipe_add(2'b10, 0, addr, '0, 3'd2, 0, register_outcome(addr), expected);
+  endfunction
+
+  function automatic void pipe_error(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                                     input logic [2:0] size);
+    pipe_add(2'b10, write, addr, wdata, size, 0, ERROR_RESPONSE, '0);
+  endfunction
+
+  function automatic void pipe_cancelled(input logic write, input logic [15:0] addr, input logic [31:0] wdata);
+    pipe_add(2'b10, write, addr, wdata, 3'd2, 1, CANCELLED, '0);
+  endfunction
+
+  function automatic void pipe_idle(input logic [1:0] trans, input logic write, input logic [15:0] addr);
+    pipe_add(trans, write, addr, 32'hFFFF_FFFF, 3'd2, 0, IDLE_OKAY, '0);
+  endfunction
+
+  // a transfer to another slave, at an address that the block decodes
+  function automatic void pipe_other(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                                     input int waits);
+    pipe_add(2'b10, write, addr, wdata, 3'd2, 0, OTHER_SLAVE, '0);
+    pipe_batch[pipe_batch.size() - 1].other_waits = waits;
+  endfunction
+
+  // the last entry continues an incrementing burst
+  function automatic void pipe_sequential();
+    pipe_batch[pipe_batch.size() - 1].trans = 2'b11;
+  endfunction
+
+  // CORE transfers wait for the handshake, about 8 to 12 HCLK cycles, and
+  // one that follows another also waits for the acknowledge to fall
+  localparam int PIPE_CORE_WAITS = 24;
+
+  task automatic pipe_run(input string what);
+    pipe_transfer_t transfer;
+    pipe_result_t   result;
+    string          name;
+    pipe_posted++;
+    wait (pipe_served == pipe_posted);
+    foreach (pipe_batch[i]) begin
+      transfer = pipe_batch[i];
+      result = pipe_results[i];
+      if (transfer.write) begin
+        name = $sformatf("%s, transfer %0d (write %h)", what, i, transfer.addr);
+      end else begin
+        name = $sformatf("%s, transfer %0d (read %h)", what, i, transfer.addr);
+      end
+      if (transfer.outcome == CANCELLED) begin
+        if (result.issued) begin
+          fail({name, ": issued after the ERROR that cancels it"});
+        end
+        continue;
+      end
+      if (!result.done) begin
+        fail({name, ": not completed"});
+        continue;
+      end
+      case (transfer.outcome)
+        ERROR_RESPONSE: begin
+          if (result.error !== 1'b1 || result.error_waits != 1) begin
+            fail($sformatf("%s: hresp %b with %0d of %0d wait cycles high, expected ERROR", name, result.error,
+                           result.error_waits, result.waits));
+          end
+        end
+        OTHER_SLAVE: begin
+          if (result.waits != transfer.other_waits || result.slave_busy != 0) begin
+            fail($sformatf("%s: %0d wait cycles of another slave, %0d with hreadyout low or hresp high", name,
+                           result.waits, result.slave_busy));
+          end
+        end
+        CORE_OKAY: begin
+          if (result.error !== 1'b0 || result.error_waits != 0 || result.waits < 1 || result.waits > PIPE_CORE_WAITS) begin
+            fail($sformatf("%s: hresp %b after %0d wait cycles, expected OKAY after 1 to %0d", name, result.error,
+                           result.waits, PIPE_CORE_WAITS));
+          end
+          pipe_core_waits_min = result.waits < pipe_core_waits_min ? result.waits : pipe_core_waits_min;
+          pipe_core_waits_max = result.waits > pipe_core_waits_max ? result.waits : pipe_core_waits_max;
+        end
+        default: begin
+          if (result.error !== 1'b0 || result.waits != 0) begin
+            fail($sformatf("%s: hresp %b after %0d wait cycles, expected a zero-wait OKAY", name, result.error,
+                           result.waits));
+          end
+        end
+      endcase
+      if (!transfer.write && (transfer.outcome == LOCAL_OKAY || transfer.outcome == CORE_OKAY)
+          && result.rdata !== transfer.rdata) begin
+        fail($sformatf("%s: reads %h, expected %h", name, result.rdata, transfer.rdata));
+      end
+    end
+    pipe_batch.delete();
   endtask
 
   task automatic wait_status(input int position, input logic value, input int limit, output bit seen);
@@ -1992,6 +2260,239 @@ module nls_tb;
     ahb_write(IRQ_CAUSE, 32'h7);
   endtask
 
+  // pipelined transfers: back to back, after wait states and after ERROR
+  task automatic test_pipeline();
+    bit seen;
+    bring_up(64, 4);
+    pipe_core_waits_min = 1000;
+    pipe_core_waits_max = 0;
+
+    // fabric registers
+    pipe_read(ID, ID_VALUE);
+    pipe_read(STATUS, 0);
+    pipe_write(IRQ_ENABLE, 32'h5);
+    pipe_read(IRQ_ENABLE, 32'h5);
+    pipe_write(IRQ_ENABLE, 32'h2);
+    pipe_write(IRQ_ENABLE, 32'hFFFF_FFF9);
+    pipe_read(IRQ_ENABLE, 32'h1);
+    pipe_read(IRQ_STATUS, 0);
+    pipe_write(IRQ_ENABLE, 32'h6);
+    pipe_read(ID, ID_VALUE);
+    pipe_read(IRQ_ENABLE, 32'h6);
+    pipe_write(IRQ_ENABLE, 32'h0);
+    pipe_run("fabric registers");
+
+    // CORE registers
+    pipe_write(SEARCH, 32'h0001_0ABC);
+    pipe_write(SEARCH_COUNT, 32'h0000_1234);
+    pipe_read(SEARCH, 32'h0001_0ABC);
+    pipe_read(SEARCH_COUNT, 32'h0000_1234);
+    pipe_write(BIN_STEP, 32'hFFFF_F155);
+    pipe_read(BIN_STEP, 32'h0000_0155);
+    pipe_write(GAIN_T, 32'h0000_1111);
+    pipe_write(GAIN_T, 32'h0000_2222);
+    pipe_read(GAIN_T, 32'h0000_2222);
+    pipe_write(GAIN_F, 32'h0000_3333);
+    pipe_read(GAIN_T, 32'h0000_2222);
+    pipe_read(GAIN_F, 32'h0000_3333);
+    pipe_read(CORE_STATUS, lanes_field);
+    pipe_read(TRACK_CFG + 16'hC, 0);
+    pipe_write(TRACK_CFG + 16'hC, 32'hFF8E_EA5A);
+    pipe_read(TRACK_CFG + 16'hC, 32'h0002_0A5A);
+    pipe_read(IRQ_CAUSE, 0);
+    pipe_read(CTRL, 0);
+    pipe_run("CORE registers");
+
+    // fabric and CORE registers mixed, each after the other's wait states
+    pipe_write(PHASE_REF, 32'h0000_BEEF);
+    pipe_read(ID, ID_VALUE);
+    pipe_write(IRQ_ENABLE, 32'h3);
+    pipe_read(PHASE_REF, 32'h0000_BEEF);
+    pipe_read(IRQ_ENABLE, 32'h3);
+    pipe_write(CAPTURE, 32'hFFC3_F510);
+    pipe_read(STATUS, 0);
+    pipe_read(CAPTURE, 32'h0003_0510);
+    pipe_write(IRQ_ENABLE, 32'h4);
+    pipe_write(TRACK_ENABLE, 32'h0000_00A6);
+    pipe_read(IRQ_ENABLE, 32'h4);
+    pipe_read(TRACK_ENABLE, 32'h0000_00A6);
+    pipe_write(IRQ_ENABLE, 32'h0);
+    pipe_read(SEARCH, 32'h0001_0ABC);
+    pipe_read(IRQ_ENABLE, 32'h0);
+    pipe_run("fabric and CORE registers mixed");
+
+    // an incrementing burst of writes, then of reads, with IDLE and BUSY
+    // address phases held through CORE wait states
+    pipe_write(GAIN_T, 32'h0000_A001);
+    pipe_write(GAIN_F, 32'h0000_A002);
+    pipe_sequential();
+    pipe_write(GAIN_D, 32'h0000_A003);
+    pipe_sequential();
+    pipe_write(GAIN_TF, 32'h0000_A004);
+    pipe_sequential();
+    pipe_idle(2'b00, 1, GAIN_T);
+    pipe_read(GAIN_T, 32'h0000_A001);
+    pipe_read(GAIN_F, 32'h0000_A002);
+    pipe_sequential();
+    pipe_idle(2'b01, 1, GAIN_D);
+    pipe_read(GAIN_D, 32'h0000_A003);
+    pipe_sequential();
+    pipe_read(GAIN_TF, 32'h0000_A004);
+    pipe_sequential();
+    pipe_run("bursts");
+
+    // address phases held through another slave's wait states, and that
+    // slave's transfers to addresses that the block decodes
+    pipe_other(1, SEARCH, 32'h0000_0FFF, 3);
+    pipe_write(SEARCH, 32'h0000_0555);
+    pipe_other(0, IRQ_ENABLE, '0, 2);
+    pipe_write(IRQ_ENABLE, 32'h2);
+    pipe_other(1, IRQ_ENABLE, 32'h5, 4);
+    pipe_read(IRQ_ENABLE, 32'h2);
+    pipe_other(1, SEARCH, 32'h0000_0AAA, 0);
+    pipe_read(SEARCH, 32'h0000_0555);
+    pipe_other(0, 16'h0010, '0, 1);
+    pipe_error(0, 16'h0010, '0, 3'd2);
+    pipe_other(1, IRQ_ENABLE, 32'h7, 2);
+    pipe_read(ID, ID_VALUE);
+    pipe_other(1, GAIN_T, 32'h0000_DEAD, 5);
+    pipe_read(GAIN_T, 32'h0000_A001);
+    pipe_read(IRQ_ENABLE, 32'h2);
+    pipe_write(IRQ_ENABLE, 32'h0);
+    pipe_run("another slave's wait states");
+
+    // reference load registers, reference writes and result reads
+    pipe_write(REF_DATA_LO, 32'h1357_9BDF);
+    pipe_write(REF_DATA_HI, 32'h2468_ACE0);
+    pipe_read(REF_DATA_LO, 32'h1357_9BDF);
+    pipe_read(REF_DATA_HI, 32'h2468_ACE0);
+    pipe_write(REF_WRITE, 32'h0000_0085);
+    pipe_read(REF_WRITE, 0);
+    pipe_write(REF_DATA_LO, 32'h0F0F_F0F0);
+    pipe_write(REF_WRITE, 32'h0000_0006);
+    pipe_write(REF_WRITE, 32'h0000_0007);
+    pipe_read(REF_DATA_LO, 32'h0F0F_F0F0);
+    pipe_read(REF_DATA_HI, 32'h2468_ACE0);
+    pipe_read(RESULT + 16'(4 * 2048), 0);
+    pipe_write(REF_DATA_HI, 32'h8765_4321);
+    pipe_read(RESULT + 16'(4 * 3088), 0);
+    pipe_read(REF_DATA_HI, 32'h8765_4321);
+    pipe_read(ID, ID_VALUE);
+    pipe_read(RESULT + 16'(4 * 2049), 0);
+    pipe_read(REF_DATA_LO, 32'h0F0F_F0F0);
+    pipe_run("reference load registers");
+
+    // the next address phase held through both ERROR cycles
+    pipe_error(0, 16'h0010, '0, 3'd2);
+    pipe_read(ID, ID_VALUE);
+    pipe_error(1, IRQ_ENABLE, 32'h7, 3'd0);
+    pipe_write(IRQ_ENABLE, 32'h5);
+    pipe_read(IRQ_ENABLE, 32'h5);
+    pipe_error(0, 16'h0158, '0, 3'd2);
+    pipe_write(SEARCH, 32'h0000_0777);
+    pipe_error(1, SEARCH + 16'h2, 32'h0001_0FFF, 3'd2);
+    pipe_read(SEARCH, 32'h0000_0777);
+    pipe_error(0, 16'h01E4, '0, 3'd2);
+    pipe_error(1, 16'h020C, 32'hFFFF_FFFF, 3'd2);
+    pipe_error(0, ID, '0, 3'd1);
+    pipe_write(GAIN_D, 32'h0000_4444);
+    pipe_error(1, 16'h8000, 32'hFFFF_FFFF, 3'd2);
+    pipe_read(GAIN_D, 32'h0000_4444);
+    pipe_error(0, 16'h3001, '0, 3'd2);
+    pipe_read(RESULT + 16'(4 * 2050), 0);
+    pipe_error(1, GAIN_D, 32'h0000_5555, 3'd4);
+    pipe_read(IRQ_ENABLE, 32'h5);
+    pipe_error(0, 16'h017C, '0, 3'd2);
+    pipe_read(GAIN_D, 32'h0000_4444);
+    pipe_run("transfers held through ERROR");
+
+    // the next transfer cancelled to IDLE after the first ERROR cycle
+    pipe_error(0, 16'h00F0, '0, 3'd2);
+    pipe_cancelled(1, IRQ_ENABLE, 32'h2);
+    pipe_read(IRQ_ENABLE, 32'h5);
+    pipe_error(1, SEARCH, 32'h0001_0001, 3'd0);
+    pipe_cancelled(1, SEARCH, 32'h0001_0001);
+    pipe_read(SEARCH, 32'h0000_0777);
+    pipe_error(0, 16'h017C, '0, 3'd2);
+    pipe_cancelled(1, GAIN_D, 32'h0000_5555);
+    pipe_read(GAIN_D, 32'h0000_4444);
+    pipe_error(1, 16'h020C, 32'hFFFF_FFFF, 3'd2);
+    pipe_cancelled(0, SEARCH, '0);
+    pipe_add(2'b10, 1, GAIN_TF, 32'h0000_6666, 3'd2, 1, CORE_OKAY, '0);
+    pipe_error(0, 16'h0001, '0, 3'd2);
+    pipe_cancelled(1, GAIN_TF, 32'h0000_7777);
+    pipe_error(0, 16'h5000, '0, 3'd2);
+    pipe_cancelled(0, ID, '0);
+    pipe_read(GAIN_TF, 32'h0000_6666);
+    pipe_run("transfers cancelled after ERROR");
+
+    // CORE group in reset: ERROR from the handshake, held and cancelled
+    fork
+      begin
+        @(posedge clk_core);
+        #(0.1);
+        rst_n = 0;
+        wait_core_cycles(400);
+        #(0.1);
+        rst_n = 1;
+      end
+      begin
+        wait_status(0, 1'b1, 30, seen);
+        if (!seen) begin
+          fail("pipelined batch in reset: STATUS bit 0 never set");
+        end
+        pipe_error(0, SEARCH, '0, 3'd2);
+        pipe_read(ID, ID_VALUE);
+        pipe_error(1, SEARCH, 32'h0000_0999, 3'd2);
+        pipe_write(IRQ_ENABLE, 32'h1);
+        pipe_error(0, CAPTURE, '0, 3'd2);
+        pipe_cancelled(1, IRQ_ENABLE, 32'h7);
+        pipe_read(IRQ_ENABLE, 32'h1);
+        pipe_error(1, GAIN_T, 32'h0000_0BAD, 3'd2);
+        pipe_error(0, RESULT + 16'(4 * 2048), '0, 3'd2);
+        pipe_read(STATUS, 32'h1);
+        pipe_run("CORE group in reset");
+        if (rst_n !== 1'b0) begin
+          fail("pipelined batch in reset: the reset ended before the batch");
+        end
+      end
+    join
+    wait_core_ready("pipelined batch in reset");
+    check_read(SEARCH, 0, "SEARCH after the batch in reset");
+    check_read(GAIN_T, 0, "GAIN_T after the batch in reset");
+    check_read(IRQ_ENABLE, 32'h1, "IRQ_ENABLE after the batch in reset");
+
+    // reference writes to the active memory during a search get ERROR
+    ahb_write(SEARCH_COUNT, 32'h1);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    ahb_write(CTRL, 32'h1);
+    pipe_read(CORE_STATUS, lanes_field | 32'h1);
+    pipe_write(REF_DATA_LO, 32'h2222_1111);
+    pipe_error(1, REF_WRITE, 32'h0000_0005, 3'd2);
+    pipe_read(CORE_STATUS, lanes_field | 32'h1);
+    pipe_error(1, REF_WRITE, 32'h0000_0006, 3'd2);
+    pipe_cancelled(1, REF_DATA_LO, 32'h4444_3333);
+    pipe_read(REF_DATA_LO, 32'h2222_1111);
+    pipe_write(REF_WRITE, 32'h0000_0085);
+    pipe_error(1, REF_WRITE, 32'h0000_0007, 3'd2);
+    pipe_write(REF_WRITE, 32'h0000_0086);
+    pipe_read(IRQ_CAUSE, 0);
+    pipe_run("reference writes during a search");
+    wait_irq(2 * search_cycles(1, 12) + 20000, "search of the pipelined test", seen);
+
+    // a cause cleared and read back at once
+    pipe_read(IRQ_STATUS, 32'h1);
+    pipe_read(IRQ_CAUSE, 32'h1);
+    pipe_write(IRQ_CAUSE, 32'h1);
+    pipe_read(IRQ_CAUSE, 0);
+    pipe_write(IRQ_ENABLE, 32'h0);
+    pipe_read(CORE_STATUS, lanes_field);
+    pipe_run("cause cleared");
+    check_read(IRQ_STATUS, 0, "IRQ_STATUS after the clear");
+
+    $display("pipelined CORE transfers: %0d to %0d wait cycles", pipe_core_waits_min, pipe_core_waits_max);
+  endtask
+
 
   // run
   initial begin
@@ -2006,6 +2507,8 @@ module nls_tb;
     scan_in = '0;
     ahb_idle();
     ahb_hwdata = '0;
+    other_active = 0;
+    other_ready = 1;
     armed = 0;
     clock_checks = 1;
     failures = 0;
@@ -2096,6 +2599,7 @@ module nls_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "ahb": test_ahb();
+      "pipeline": test_pipeline();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_core_cycles(16);
