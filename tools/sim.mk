@@ -28,6 +28,25 @@ xprop-fault:
 	grep -q '^XPROP FAIL' build/xprop-fault/xprop.log
 	@echo "planted fault caught"
 
+# the pipelined AHB run on a slave that loads its data phase address from an
+# address phase held through wait states must fail
+PIPE_FAULT = build/h_pipe/fault
+
+.PHONY: pipeline-fault
+pipeline-fault:
+	rm -rf $(PIPE_FAULT)
+	mkdir -p $(PIPE_FAULT)
+	cp -r rtl $(PIPE_FAULT)/rtl
+	cd $(PIPE_FAULT) && patch -s -p1 < $(CURDIR)/tests/faults/ahb_held_address_taken.patch
+	printf '%s\n' $(addprefix $(CURDIR)/$(PIPE_FAULT)/,$(RTL_FILES)) $(SRAM_MODELS) $(TB_FILES) > $(PIPE_FAULT)/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(PIPE_FAULT)/files.f
+	cd $(PIPE_FAULT) && $(POPPY) sim -f files.f --top nls_tb --seed 1 -nospecify --timescale 1ns/1ps \
+	  +test=pipeline +lanes=17 +period_ns=0.740741 > pipeline.log 2>&1; echo "simulator exit $$?"
+	grep -E '^BENCH' $(PIPE_FAULT)/pipeline.log | head -4
+	grep -q '^BENCH FAIL: ' $(PIPE_FAULT)/pipeline.log
+	! grep -q '^BENCH PASS' $(PIPE_FAULT)/pipeline.log
+	@echo "planted fault caught"
+
 # scan shift through every chain of the newest netlist, chains found in the netlist
 SCAN_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
 
@@ -44,8 +63,8 @@ endef
 
 .PHONY: scan-shift scan-shift-fails
 scan-shift:
-	$(call scan_shift,$(SCAN_NETLIST),build/checks/scan)
-	test "$$(cat build/checks/scan/status)" -eq 0 && grep -q '^SCAN PASS' build/checks/scan/scan.log
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS)/scan)
+	test "$$(cat $(CHECKS)/scan/status)" -eq 0 && grep -q '^SCAN PASS' $(CHECKS)/scan/scan.log
 
 # one flop of chain 5 with its scan enable tied low must break that chain
 scan-shift-fails: scan-shift
