@@ -38,12 +38,14 @@ $(BUILD)/synth_units/synth_cells.txt: $(RTL) constraints/nls_func.sdc tools/synt
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_NETLIST = $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/placed.v) $(BUILD)/synth.v)
 
-eqcheck: $(BUILD)/synth.v
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+# $(1) folder, $(2) RTL, $(3) netlist, $(4) the synthesis run whose stages
+# give the hints
+define eqcheck_run
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top nls_top $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQCHECK_DIR)/in/ref.v $(RTL) > $(EQCHECK_DIR)/ref.log 2>&1
-	python3 tools/drop_output.py $(EQCHECK_NETLIST) scan_out $(EQCHECK_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
+	  --remove-port scan_out -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
+	python3 tools/drop_output.py $(3) scan_out $(1)/in/net.v
+	cp -r $(4)/stages $(1)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -59,8 +61,20 @@ eqcheck: $(BUILD)/synth.v
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: $(EQCHECK_BUDGET_S)" > $(EQCHECK_DIR)/job.yaml
-	cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	  "budget_wall_s: $(EQCHECK_BUDGET_S)" > $(1)/job.yaml
+	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+eqcheck: $(BUILD)/synth.v
+	$(call eqcheck_run,$(EQCHECK_DIR),$(RTL),$(EQCHECK_NETLIST),$(BUILD)/synth)
+
+# the HOLD ECO's netlist against the patched RTL
+EQCHECK_HOLD_DIR = $(realpath $(HOLD))/eqcheck
+
+.PHONY: eqcheck-hold
+
+eqcheck-hold: $(HOLD)/synth.v $(HOLD)/final.def
+	$(call eqcheck_run,$(EQCHECK_HOLD_DIR),$(HOLD_RTL),$(HOLD)/final.v,$(HOLD)/synth)
 
 # Hand-off views of the chip top, from the final layout and the extraction of
 # the whole sign-off run. laypnr names each reference register of the port
@@ -135,3 +149,12 @@ $(HANDOFF)/nls_top_ss.spef: $(HANDOFF_SPEF)/SS.spef
 $(HANDOFF)/nls_top_ff.spef: $(HANDOFF_SPEF)/FF.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+# the HOLD ECO's patched RTL, synthesized as release 1.0's RTL is
+HOLD_RTL = $(patsubst rtl/%,$(HOLD_SRC)/rtl/%,$(RTL))
+
+$(HOLD)/synth.v: $(HOLD)/design.json constraints/nls_func.sdc tools/synth.tcl
+	mkdir -p $(HOLD)/synth
+	$(SYNTH_EXE) tools/synth.tcl $(HOLD)/synth $(THREADS) $(HOLD_RTL) > $(HOLD)/synth/synth.log 2>&1 || (tail -20 $(HOLD)/synth/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(HOLD)/synth/synth.log
+	cp $(HOLD)/synth/synth.v $@
