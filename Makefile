@@ -3,6 +3,8 @@
 override THREADS := 8
 BUILD := build/nls
 SIGNOFF_OUT := build/signoff-full
+HOLD := build/hold
+HOLD_SRC := $(HOLD)/src
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
@@ -126,8 +128,10 @@ drc-draws: $(BUILD)/final.gds
 signoff-slack: $(BUILD)/final.gds
 	signoff run signoff/nls.toml --only slack,electrical --out build/so-slack -j $(THREADS)
 
+# the whole run compares its figures with runs/signoff.csv; make record
+# writes them
 signoff-full: $(BUILD)/final.gds
-	signoff run signoff/nls.toml --out $(SIGNOFF_OUT) -j $(THREADS) --record
+	signoff run signoff/nls.toml --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # hand-off copies of the layout and the crossing table
 $(HANDOFF)/nls_top.odb: $(BUILD)/final.def
@@ -146,7 +150,7 @@ $(HANDOFF)/nls_top.v: $(BUILD)/final.def
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.v $@
 
-$(HANDOFF)/nls_crossings.rst: doc/crossings.rst
+$(HANDOFF)/nls_crossings.rst: $(CROSSINGS_TABLE)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -154,11 +158,14 @@ $(HANDOFF)/nls_crossings.rst: doc/crossings.rst
 handoff-list:
 	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) --written doc/crossings.rst runs/signoff.csv 'doc/images/*'
 
-# The whole rebuild from the RTL: layout to GDS with the repair stage, the
-# sign-off run, the own checks with the crossing table on the sign-off's
-# extraction, the hand-off views and their trial at a chip top, and the
-# pictures. Every step after the layout runs even where one before it failed.
-SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images
+# The whole rebuild from the RTL: release 1.0's layout to GDS with the repair
+# stage, its sign-off run, the own checks with the crossing table on the
+# sign-off's extraction, the hand-off views and their trial at a chip top, and
+# the pictures; then the HOLD ECO on that database, its equivalence check, its
+# release run, own checks, views and trial, and the slack of the paths it
+# changed. Every step after a layout runs even where one before it failed.
+SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
+HOLD_STEPS := eqcheck-hold signoff-hold signoff-own-hold handoff-hold chip-trial-hold changed-paths handoff-list-hold
 
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -167,9 +174,15 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(MAKE) --no-print-directory handoff-list || failed="$$failed handoff-list"; \
+	if $(MAKE) --no-print-directory hold-eco; then \
+	  for step in $(HOLD_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed hold-eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "FAIL  make signoff:$$failed"; exit 1; fi; \
-	echo "PASS  make signoff: $(SIGNOFF_STEPS) handoff-list"
+	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS)"
 
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

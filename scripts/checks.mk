@@ -1,6 +1,8 @@
 # the project's own checks, beside the sign-off command
 
 CHECKS = build/checks
+# the generated crossing table of the layout under check
+CROSSINGS_TABLE = doc/crossings.rst
 CHECK_THREADS = 3
 CHECK_PNR = $(PNR_EXE) -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_STAGES = $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb
@@ -124,7 +126,7 @@ crossings:
 	done
 	$(call crossing_slacks,crossings,constraints/nls_func.sdc)
 	python3 scripts/crossings_table.py --own $(CHECKS)/crossings_SS.tsv $(CHECKS)/crossings_FF.tsv \
-	  --sdc constraints/nls_func.sdc --out doc/crossings.rst
+	  --sdc constraints/nls_func.sdc --out $(CROSSINGS_TABLE)
 
 # a multicycle path from D4 to CORE, and a sign-off table that cannot be read
 crossings-fails:

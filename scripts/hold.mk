@@ -1,7 +1,5 @@
 # the HOLD ECO: a patched copy of the RTL, model, cases and testbench
 
-HOLD := build/hold
-HOLD_SRC := $(HOLD)/src
 HOLD_PATCHES := $(sort $(wildcard eco/*.patch))
 HOLD_INPUTS := $(shell git ls-files rtl model tb tests/cases tests/xprop tests/scan design.json 2>/dev/null)
 
@@ -18,3 +16,82 @@ $(HOLD)/design.json: $(HOLD_PATCHES) $(HOLD_INPUTS) scripts/hold_design.py
 	for patch in $(HOLD_PATCHES); do patch -s -p1 -d $(HOLD_SRC) < $$patch || exit 1; done
 	rm -rf $(HOLD_SRC)/model/__pycache__
 	python3 scripts/hold_design.py $(HOLD_SRC)/design.json $(HOLD_SRC) $@
+
+# The HOLD ECO on release 1.0's routed and repaired database: new cells
+# placed beside their loads, the touched nets routed again, fill, the final
+# report and the GDS, all in a work folder of its own.
+HOLD_RESULTS = $(HOLD)/orfs/results/asap7/nls/base
+HOLD_LOGS = $(HOLD)/orfs/logs/asap7/nls/base
+HOLD_START ?= $(BUILD)/orfs/results/asap7/nls/base/6_final.odb
+HOLD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(HOLD)/orfs) NLS_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE)
+
+.PHONY: hold-eco
+
+hold-eco: $(HOLD)/final.gds
+
+$(HOLD)/final.def: $(HOLD_START) flow/hold_eco.tcl
+	rm -rf $(HOLD)/orfs
+	mkdir -p $(HOLD_RESULTS)
+	cp $(HOLD_START) $(HOLD_RESULTS)/6_final_release.odb
+	cp $(dir $(HOLD_START))6_final.sdc $(HOLD_RESULTS)/6_final_release.sdc
+	sha256sum $(HOLD_START) > $(HOLD)/start.sha256
+	$(HOLD_FLOW) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=7_hold_eco
+	$(HOLD_FLOW) do-finish
+	cp $(HOLD_RESULTS)/6_final.v $(HOLD)/final.v
+	sed -n '/^clock report/,/clk_d4_out/p' $(HOLD_LOGS)/6_report.log | tail -18 > $(HOLD)/final_clocks.txt
+	cp $(HOLD_RESULTS)/6_final.def $@
+
+$(HOLD)/final.gds: $(HOLD)/final.def
+	$(HOLD_FLOW) do-gds
+	cp $(HOLD_RESULTS)/6_final.gds $@
+
+# sign-off of the HOLD ECO: the whole run as a release run, which compares
+# its figures with runs/signoff.csv
+HOLD_SIGNOFF_OUT := build/signoff-hold
+
+.PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold
+
+signoff-hold: $(HOLD)/final.gds $(HOLD)/synth.v
+	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --release
+
+# the own checks and the hand-off views, run on the HOLD ECO's layout and its
+# sign-off extraction, each in folders of their own
+HOLD_LAYOUT = RESULTS=$(HOLD_RESULTS) BUILD=$(HOLD) CHECKS=$(HOLD)/checks SIGNOFF_OUT=$(HOLD_SIGNOFF_OUT) \
+  CROSSINGS_TABLE=$(HOLD)/crossings.rst HANDOFF=build/handoff-hold
+
+signoff-own-hold:
+	$(MAKE) --no-print-directory $(HOLD_LAYOUT) signoff-own
+
+handoff-hold:
+	$(MAKE) --no-print-directory $(HOLD_LAYOUT) handoff
+
+chip-trial-hold:
+	$(MAKE) --no-print-directory TRIAL_VIEWS=build/handoff-hold TRIAL=build/trial-hold chip-trial
+
+handoff-list-hold:
+	$(MAKE) --no-print-directory $(HOLD_LAYOUT) handoff-list
+
+# The recorded figures: runs/signoff.csv from whole runs of both layouts.
+# Run after a change that moves the figures, and commit the file.
+record:
+	signoff run signoff/nls.toml --out $(SIGNOFF_OUT) -j $(THREADS) --record
+
+record-hold:
+	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --record
+
+# worst slack at the endpoints the HOLD ECO changed, before and after, on
+# each layout's sign-off extraction: setup at SS, hold at FF
+changed-paths:
+	rm -f $(HOLD)/changed_paths.txt
+	for layout in release:$(RESULTS)/6_final.odb:$(SIGNOFF_OUT) hold:$(HOLD_RESULTS)/6_final.odb:$(HOLD_SIGNOFF_OUT); do \
+	  set -- $$(echo $$layout | tr : ' '); \
+	  for corner in SS FF; do \
+	    NLS_LABEL=$$1 NLS_DB=$$2 NLS_CORNER=$$corner NLS_SDC=constraints/nls_func.sdc NLS_SPEF=$$3/parasitics/$$corner.spef \
+	      $(PNR_EXE) -no_splash -exit -threads 4 scripts/changed_paths.tcl > $(HOLD)/changed_paths_$$1_$$corner.log 2>&1 \
+	      || { tail -5 $(HOLD)/changed_paths_$$1_$$corner.log; exit 1; }; \
+	    grep -E '^(changed path|FAIL)' $(HOLD)/changed_paths_$$1_$$corner.log >> $(HOLD)/changed_paths.txt; \
+	  done; \
+	done
+	cat $(HOLD)/changed_paths.txt
+	! grep -q '^FAIL' $(HOLD)/changed_paths.txt

@@ -76,3 +76,34 @@ reason = "address, write flag and data are held while the request is up and take
 scheme = "qualified"
 from = ["u_ahb.u_regs.acknowledge_error", "u_ahb.u_regs.acknowledge_rdata"]
 reason = "read data and error are held while the acknowledge is up and used after the synchronized acknowledge"
+
+# the HOLD ECO changes cells and wires below M8 only
+[frozen]
+start = "build/nls/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.1 is release 1.0's routed and repaired layout with the HOLD ECO, which adds cells beside their loads, moves none and routes only the nets it touches"
+
+# The patch needs the register, its write and read paths, the gate on
+# corr_valid and the split load enable of the words with its buffers: 22
+# cells in the trial, and no more may come. The trial routed 52 touched nets
+# and moved 4 neighbours; the bound leaves half as much again for the router.
+[[goal]]
+figure = "cells_added"
+max = 22
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 84
