@@ -47,6 +47,30 @@ pipeline-fault:
 	! grep -q '^BENCH PASS' $(PIPE_FAULT)/pipeline.log
 	@echo "planted fault caught"
 
+# the HOLD run of the patched testbench must fail on the released RTL and on
+# the HOLD copy with a planted fault
+HOLD_FAILS = build/h_hold/fault
+HOLD_COPY = build/hold/src
+
+.PHONY: hold-fails
+hold-fails: hold-copy
+	rm -rf $(HOLD_FAILS)
+	mkdir -p $(HOLD_FAILS)/released $(HOLD_FAILS)/planted
+	cp -r rtl $(HOLD_FAILS)/released/rtl
+	cp -r $(HOLD_COPY)/rtl $(HOLD_FAILS)/planted/rtl
+	cd $(HOLD_FAILS)/planted && patch -s -p1 < $(CURDIR)/tests/faults/hold_word_not_held.patch
+	for copy in released planted; do \
+	  for file in $(RTL_FILES); do echo $(CURDIR)/$(HOLD_FAILS)/$$copy/$$file; done > $(HOLD_FAILS)/$$copy/files.f; \
+	  printf '%s\n' $(SRAM_MODELS) $(addprefix $(CURDIR)/$(HOLD_COPY)/tb/,nls_tb_monitor.sv nls_tb.sv) >> $(HOLD_FAILS)/$$copy/files.f; \
+	  printf -- '-v %s\n' $(KIT_MODELS) >> $(HOLD_FAILS)/$$copy/files.f; \
+	  (cd $(HOLD_FAILS)/$$copy && $(POPPY) sim -f files.f --top nls_tb --seed 1 -nospecify --timescale 1ns/1ps \
+	    +test=hold +lanes=17 +cases=$(CURDIR)/$(HOLD_COPY)/tests/cases +period_ns=0.740741 > hold.log 2>&1); \
+	  echo "$$copy:"; grep -E '^BENCH' $(HOLD_FAILS)/$$copy/hold.log | head -3; \
+	  grep -q '^BENCH FAIL: ' $(HOLD_FAILS)/$$copy/hold.log || exit 1; \
+	  ! grep -q '^BENCH PASS' $(HOLD_FAILS)/$$copy/hold.log || exit 1; \
+	done
+	@echo "released RTL and planted fault caught"
+
 # scan shift through every chain of the newest netlist, chains found in the netlist
 SCAN_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
 
