@@ -177,7 +177,31 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      end
    endtask
  
-@@ -2030,7 +2074,7 @@
+@@ -1545,13 +1589,13 @@
+   // synthetic traffic: references, configuration and random samples
+   localparam logic [31:0] TRACK_CENTRE_CFG = 32'h0020_0040;
+ 
+-  task automatic write_synthetic_references();
++  task automatic write_synthetic_references(input int memory = 0);
+     for (int w = 0; w < 128; w++) begin
+       if (w % 8 == 0) begin
+         ahb_write(REF_DATA_LO, 32'h1D2C_3B4A ^ 32'(w * 32'h0107_0503));
+         ahb_write(REF_DATA_HI, 32'hE5F4_0312 ^ 32'(w * 32'h0301_0709));
+       end
+-      ahb_write(REF_WRITE, 32'(w));
++      ahb_write(REF_WRITE, 32'(128 * memory + w));
+     end
+   endtask
+ 
+@@ -1968,6 +2012,7 @@
+     logic [31:0] list_a [16];
+     logic [31:0] list_b [16];
+     logic [31:0] list_c [16];
++    logic [31:0] list_d [16];
+     logic [31:0] data;
+     logic [31:0] observation;
+     logic [31:0] error_word;
+@@ -2030,7 +2075,7 @@
        check_read(TRACK_CFG + 16'(4 * t), data & 32'h0073_1FFF, $sformatf("TRACK_CFG %0d fields", t));
      end
      ahb_write(LOOP_CTRL, 32'hFFFF_FFFF);
@@ -186,7 +210,39 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      for (int g = 0; g < 5; g++) begin
        ahb_write(GAIN_T + 16'(4 * g), 32'hABCD_0000 | 32'(16'h1234 + 16'(g * 16'h1111)));
        check_read(GAIN_T + 16'(4 * g), 32'(16'h1234 + 16'(g * 16'h1111)), $sformatf("gain or phase word %0d fields", g));
-@@ -2494,6 +2538,290 @@
+@@ -2162,6 +2207,31 @@
+       fail($sformatf("search with a repeated start took %0d CORE cycles, alone %0d", cycles_b, cycles_c));
+     end
+ 
++    // Search D reads memory 1, a copy of memory 0, while REF moves between
++    // the two and words 0 to 7 of memory 1 are written again with their own
++    // values. Passes that started on memory 1 are still reading it when the
++    // writes arrive, and every pass must give the words of search A.
++    write_synthetic_references(1);
++    ahb_write(REF_DATA_LO, 32'h1D2C_3B4A);
++    ahb_write(REF_DATA_HI, 32'hE5F4_0312);
++    ahb_write(REF, 1);
++    ahb_write(IRQ_CAUSE, 32'h7);
++    ahb_write(IRQ_ENABLE, 32'h1);
++    ahb_write(CTRL, 32'h1);
++    for (int i = 0; i < 64 && ahb_irq !== 1'b1; i++) begin
++      pipe_write(REF, 0);
++      pipe_write(REF_WRITE, 32'(128 + i % 8));
++      pipe_write(REF, 1);
++      pipe_run($sformatf("memory 1 written during search D, word %0d", i % 8));
++    end
++    wait_irq(2 * search_cycles(1, 12) + 20000, "search D", seen);
++    ahb_write(IRQ_CAUSE, 32'h1);
++    ahb_write(REF, 0);
++    check_peak_list(0, 1, "search D", list_d);
++    for (int i = 0; i < 16; i++) begin
++      check_value($sformatf("search D peak word %0d against search A", i), 64'(list_d[i]), 64'(list_a[i]));
++    end
++
+     // track load, then a round with a search start inside it
+     ahb_write(CTRL, 32'h04);
+     wait_core_cycles(32);
+@@ -2494,6 +2564,304 @@
    endtask
  
  
@@ -369,12 +425,13 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
 +  endtask
 +
 +  task automatic test_hold();
-+    real lead;
-+    bit  held;
-+    int  hits [HOLD_WINDOWS];
-+    int  window;
-+    int  band_old;
-+    int  band_new;
++    logic [31:0] data;
++    real         lead;
++    bit          held;
++    int          hits [HOLD_WINDOWS];
++    int          window;
++    int          band_old;
++    int          band_new;
 +
 +    // model words across a held round and its release
 +    run_case("track_left", 0, 16'h1);
@@ -418,6 +475,19 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
 +    hold_round("held round after a loop reset", 32'h3, 1);
 +    hold_release("release after a loop reset");
 +    hold_round("round after a loop reset and the release", 32'h1, 0);
++
++    // TRACK_CFG written after a track load leaves the tracked peaks as loaded
++    ahb_read(TRACK_STATE, data);
++    pipe_write(TRACK_CFG, 32'h0043_1234);
++    pipe_write(TRACK_CFG + 16'hC, 32'h0031_0ABC);
++    pipe_read(TRACK_STATE, data);
++    pipe_read(TRACK_STATE + 16'hC, 0);
++    pipe_run("TRACK_CFG after a track load");
++    wait_core_cycles(32);
++    check_read(TRACK_STATE, data, "TRACK_STATE 0 after TRACK_CFG 0 changed");
++    check_read(TRACK_STATE + 16'hC, 0, "TRACK_STATE 3 after TRACK_CFG 3 changed");
++    ahb_write(TRACK_CFG, TRACK_CENTRE_CFG);
++    ahb_write(TRACK_CFG + 16'hC, 0);
 +
 +    // HOLD written across the band, in both directions
 +    for (int direction = 0; direction < 2; direction++) begin
@@ -477,7 +547,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
    // run
    initial begin
      clk_core = 0;
-@@ -2544,6 +2872,7 @@
+@@ -2544,6 +2912,7 @@
        "track": watchdog_ns = 8.0e5;
        "wrap": watchdog_ns = 6.0e5;
        "clocks": watchdog_ns = 2.0e4;
@@ -485,7 +555,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        default: watchdog_ns = 2.0e5;
      endcase
      $display("test %s, CORE period %0.3f ns, seed %0d, lanes %0d", test, 2.0 * core_half, seed, lanes);
-@@ -2600,6 +2929,7 @@
+@@ -2600,6 +2969,7 @@
        "handshake": test_handshake();
        "ahb": test_ahb();
        "pipeline": test_pipeline();
