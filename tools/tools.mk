@@ -70,11 +70,12 @@ eqcheck: $(BUILD)/synth.v
 
 # the HOLD ECO's netlist against the patched RTL
 EQCHECK_HOLD_DIR = $(realpath $(HOLD))/eqcheck
+EQCHECK_HOLD_HINTS ?= $(HOLD)/synth
 
 .PHONY: eqcheck-hold
 
 eqcheck-hold: $(HOLD)/synth.v $(HOLD)/final.def
-	$(call eqcheck_run,$(EQCHECK_HOLD_DIR),$(HOLD_RTL),$(HOLD)/final.v,$(HOLD)/synth)
+	$(call eqcheck_run,$(EQCHECK_HOLD_DIR),$(HOLD_RTL),$(HOLD)/final.v,$(EQCHECK_HOLD_HINTS))
 
 # Hand-off views of the chip top, from the final layout and the extraction of
 # the whole sign-off run. laypnr names each reference register of the port
