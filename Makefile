@@ -165,7 +165,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
-HOLD_STEPS := eqcheck-hold signoff-hold signoff-own-hold handoff-hold chip-trial-hold changed-paths handoff-list-hold
+HOLD_STEPS := eqcheck-hold signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths handoff-list-hold
 
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -210,11 +210,12 @@ clean:
 # continuous integration
 # Function checks of the sign-off, the own RTL checks, the flow at full
 # size through detailed routing, equivalence of its netlist, the early
-# sign-off of the placed layout and the floorplan check, in that order.
+# sign-off of the placed layout and the floorplan check, then the HOLD ECO's
+# checks, in that order.
 CI := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci cases-current route-check route-check-fails
+.PHONY: ci ci-hold cases-current route-check route-check-fails
 
 ci:
 	python3 model/nls_model.py --selftest
@@ -226,6 +227,17 @@ ci:
 	$(MAKE) --no-print-directory route final
 	$(MAKE) --no-print-directory route-check route-check-fails
 	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory ci-hold
+
+# The HOLD ECO: the patched model's self-test, the function checks of the
+# patched RTL and testbench, and the ECO stage on the database routed above,
+# which has not been through the repair stage, with its equivalence check.
+ci-hold:
+	$(MAKE) --no-print-directory hold-copy
+	python3 $(HOLD_SRC)/model/nls_model.py --selftest
+	rm -rf $(HOLD_SRC)/model/__pycache__
+	signoff run signoff/nls_hold.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/hold-function
+	$(MAKE) --no-print-directory $(HOLD)/final.def eqcheck-hold
 
 # committed cases equal what their generator writes
 cases-current:

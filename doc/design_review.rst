@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), the findings of that review that touch the design.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,18 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - medium
      - After an ERROR caused by ``rst_n`` during a reference write, the addressed word holds its old or its new value and must be written again before use. Register writes are undone by the reset itself.
      - Testbench reset sweep over a reference write; the reference model accepts either value.
+   * - E1
+     - The cells first listed for the HOLD change gated only ``corr_valid``. The 56 ``corr_word`` registers share their load enable with the loop states, so a held update would still load a new word without ``corr_valid``, against the rule that ``corr_word`` changes only where ``corr_valid`` rises.
+     - high
+     - The HOLD ECO gives the words a load enable of their own, built from the update term gated by HOLD, with its buffers. The stage fails unless every path from the update's registers to a word or to ``corr_valid`` passes the new gates.
+     - HOLD testbench run (held updates with ``corr_word`` watched at ``clk_d4_out``); ``equiv`` and ``rtl`` of the HOLD ECO's sign-off against the patched RTL.
+   * - E2
+     - A write of HOLD crosses the asynchronous handshake, so no test can place it on a chosen D4 edge, and no port shows which update it first governed.
+     - high
+     - The interface specification states the effect from the end of the write's data phase in ``clk_d4_out`` cycles, with a band of 4.4 to 1.5 cycles before it in which either outcome is allowed.
+     - HOLD testbench run: writes of HOLD swept across the band around an update.
+   * - E6
+     - The flop nearest to a HOLD register placed beside the correction pins may be on a D4 chain, and a chain must stay in one clock domain.
+     - low
+     - HOLD is placed beside the loop enable and follows it on its CORE chain, on the same clock leaf. The stage fails if the next flop on the chain is on another leaf.
+     - Scan-shift simulation of the HOLD ECO's netlist through every chain.

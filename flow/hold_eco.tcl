@@ -171,6 +171,9 @@ if {[llength $successors] != 1} {
   fail "the loop enable feeds [llength $successors] scan inputs, not one"
 }
 set successor [lindex $successors 0]
+if {[pin_net [$successor getInst] CLK] ne [pin_net $enable CLK]} {
+  fail "the next flop on the chain, [[$successor getInst] getName], is on another clock leaf"
+}
 touch $chain_net
 $successor disconnect
 $successor connect $hold_n
@@ -468,20 +471,16 @@ while {[llength $ends] > 0} {
 puts "hold eco: every path from the update to the words and corr_valid passes HOLD"
 
 # read-back
-# LOOP_CTRL is decoded from the held request address (0x140), and HOLD joins
-# bit 1 of the read data where its register loads from the register read.
+# HOLD joins bit 1 of the read data where its register loads from a
+# register read: the handshake idle, the request seen, a read, at LOOP_CTRL
+# (0x140, decoded from the held request address). The read data's own
+# logic gives 0 for that bit there, so an OR adds HOLD.
 set rdata [cell {u_ahb.u_regs.acknowledge_rdata[1]$_DFFE_PP_}]
-set rdata_next [driver [pin_net $rdata D]]
-expect_master $rdata_next OAI21*
-set rdata_own [pin_net $rdata QN]
-if {[[[$rdata_next getInst] findITerm A1] getNet] eq $rdata_own} {
-  set rdata_load [[[$rdata_next getInst] findITerm A2] getNet]
-} elseif {[[[$rdata_next getInst] findITerm A2] getNet] eq $rdata_own} {
-  set rdata_load [[[$rdata_next getInst] findITerm A1] getNet]
-} else {
-  fail "the read data's next state does not hold its own value"
-}
 set rdata_old [pin_net $rdata D]
+set phase_low [pin_net [cell {u_ahb.u_regs.phase[0]$_DFFE_PP_}] QN]
+set phase_high [pin_net [cell {u_ahb.u_regs.phase[1]$_DFFE_PP_}] QN]
+set seen [pin_net [cell {u_ahb.u_regs.request_seen$_DFF_P_}] QN]
+set write [pin_net [cell {u_ahb.u_slave.request_write$_DFFE_PP_}] QN]
 lassign [location $rdata] x y
 
 set address {}
@@ -512,22 +511,31 @@ foreach net $decode_nets pin {A B C D} {
 }
 connect $select Y $select_net
 
-set read [add_cell NAND2x1_ASAP7_75t_R hold_eco_read $x $y]
+# phase IDLE is 01, and the flops give their inverses
+set read [add_cell AND3x1_ASAP7_75t_R hold_eco_read $x $y]
 set read_net [add_net hold_eco_read]
 connect $read A $select_net
-connect $read B $rdata_load
+connect $read B $phase_high
+connect $read C $write
 connect $read Y $read_net
 
-set read_hold [add_cell NOR2x1_ASAP7_75t_R hold_eco_read_hold $x $y]
+set read_hold [add_cell NOR3x1_ASAP7_75t_R hold_eco_read_hold $x $y]
 set read_hold_net [add_net hold_eco_read_hold]
-connect $read_hold A $read_net
-connect $read_hold B $hold_n
+connect $read_hold A $phase_low
+connect $read_hold B $seen
+connect $read_hold C $hold_n
 connect $read_hold Y $read_hold_net
+
+set read_bit [add_cell AND2x2_ASAP7_75t_R hold_eco_read_bit $x $y]
+set read_bit_net [add_net hold_eco_read_bit]
+connect $read_bit A $read_net
+connect $read_bit B $read_hold_net
+connect $read_bit Y $read_bit_net
 
 set merge [add_cell OR2x2_ASAP7_75t_R hold_eco_read_merge $x $y]
 set merge_net [add_net hold_eco_read_merge]
 connect $merge A $rdata_old
-connect $merge B $read_hold_net
+connect $merge B $read_bit_net
 connect $merge Y $merge_net
 connect $rdata D $merge_net
 
@@ -589,6 +597,20 @@ detailed_route -output_drc $::env(REPORTS_DIR)/7_hold_drc.rpt -droute_end_iter 6
 filler_placement -prefix HOLD_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# the new cells and fillers with their boxes in um, for the DRC windows
+set unit [$block getDbUnitsPerMicron]
+set listing [open $::env(RESULTS_DIR)/7_hold_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && ![string match HOLD_FILLER_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $listing [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
+    [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
+}
+close $listing
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -39,6 +39,7 @@ $(HOLD)/final.def: $(HOLD_START) flow/hold_eco.tcl
 	$(HOLD_FLOW) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=7_hold_eco
 	$(HOLD_FLOW) do-finish
 	cp $(HOLD_RESULTS)/6_final.v $(HOLD)/final.v
+	cp $(HOLD_RESULTS)/7_hold_cells.txt $(HOLD)/eco_cells.txt
 	sed -n '/^clock report/,/clk_d4_out/p' $(HOLD_LOGS)/6_report.log | tail -18 > $(HOLD)/final_clocks.txt
 	cp $(HOLD_RESULTS)/6_final.def $@
 
@@ -50,7 +51,7 @@ $(HOLD)/final.gds: $(HOLD)/final.def
 # its figures with runs/signoff.csv
 HOLD_SIGNOFF_OUT := build/signoff-hold
 
-.PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold
+.PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold changed-paths drc-hold-windows
 
 signoff-hold: $(HOLD)/final.gds $(HOLD)/synth.v
 	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --release
@@ -95,3 +96,16 @@ changed-paths:
 	done
 	cat $(HOLD)/changed_paths.txt
 	! grep -q '^FAIL' $(HOLD)/changed_paths.txt
+
+# the 10 um squares of the die that hold the HOLD ECO's new cells, and the
+# windows of the release run's DRC draw that judged them
+drc-hold-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/eco_cells.txt $(HOLD_SIGNOFF_OUT)
+
+# a new cell at the die's south-west corner, where the draw has no window,
+# must fail the count
+drc-hold-windows-fails:
+	mkdir -p $(HOLD)/checks
+	printf 'corner_cell NOR2x1_ASAP7_75t_R 1.000 1.080 1.324 1.350\n' > $(HOLD)/checks/corner_cells.txt
+	if $(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/checks/corner_cells.txt $(HOLD_SIGNOFF_OUT); \
+	  then echo "a cell outside every window passed"; exit 1; fi

@@ -85,12 +85,13 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.1 is release 1.0's routed and repaired layout with the HOLD ECO, which adds cells beside their loads, moves none and routes only the nets it touches"
 
 # The patch needs the register, its write and read paths, the gate on
-# corr_valid and the split load enable of the words with its buffers: 22
-# cells in the trial, and no more may come. The trial routed 52 touched nets
-# and moved 4 neighbours; the bound leaves half as much again for the router.
+# corr_valid and the split load enable of the words with its buffers: 23
+# cells in the trial, and no more may come. The trial routed the 59 nets it
+# touched and 7 neighbours (66 rerouted); the bound leaves 20 more for the
+# router.
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 23
 
 [[goal]]
 figure = "cells_removed"
@@ -106,4 +107,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 84
+max = 86
