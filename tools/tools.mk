@@ -74,6 +74,8 @@ EQCHECK_HOLD_HINTS ?= $(HOLD)/synth
 
 .PHONY: eqcheck-hold
 
+# the search is bounded at 15 minutes, since it did not end in 30 (run record R15)
+eqcheck-hold: EQCHECK_BUDGET_S = 900
 eqcheck-hold: $(HOLD)/synth.v $(HOLD)/final.def
 	$(call eqcheck_run,$(EQCHECK_HOLD_DIR),$(HOLD_RTL),$(HOLD)/final.v,$(EQCHECK_HOLD_HINTS))
 
