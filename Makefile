@@ -165,7 +165,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
-HOLD_STEPS := eqcheck-hold signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths handoff-list-hold
+HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths image-hold handoff-list-hold eqcheck-hold
 
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -231,13 +231,14 @@ ci:
 
 # The HOLD ECO: the patched model's self-test, the function checks of the
 # patched RTL and testbench, and the ECO stage on the database routed above,
-# which has not been through the repair stage, with its equivalence check.
+# which has not been through the repair stage. Its equivalence check is left
+# to make signoff, because it does not end within its budget (run record R15).
 ci-hold:
 	$(MAKE) --no-print-directory hold-copy
 	python3 $(HOLD_SRC)/model/nls_model.py --selftest
 	rm -rf $(HOLD_SRC)/model/__pycache__
 	signoff run signoff/nls_hold.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/hold-function
-	$(MAKE) --no-print-directory $(HOLD)/final.def eqcheck-hold
+	$(MAKE) --no-print-directory $(HOLD)/final.def
 
 # committed cases equal what their generator writes
 cases-current:

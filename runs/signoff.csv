@@ -16,3 +16,20 @@ nls,setup_slack_ns,0.046411
 nls,synth_cells,80353
 nls,timed_endpoints,59340
 nls,wire_length_um,673368
+nls_hold,bench_lanes,17
+nls_hold,bench_search_block_cycles,88408
+nls_hold,cell_area_um2,13119.9
+nls_hold,core_area_um2,69334.5
+nls_hold,die_area_um2,71693.5
+nls_hold,excepted_endpoints,1616
+nls_hold,exceptions,26
+nls_hold,full_search_cycles,1.76816e+07
+nls_hold,full_search_cycles_12_lanes,2.50489e+07
+nls_hold,hold_slack_ns,0.013395
+nls_hold,max_delays_ns,14.7222
+nls_hold,period_ns,0.740741
+nls_hold,power_mw,224.125
+nls_hold,setup_slack_ns,0.046411
+nls_hold,synth_cells,81444
+nls_hold,timed_endpoints,59344
+nls_hold,wire_length_um,673605

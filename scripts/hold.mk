@@ -51,7 +51,7 @@ $(HOLD)/final.gds: $(HOLD)/final.def
 # its figures with runs/signoff.csv
 HOLD_SIGNOFF_OUT := build/signoff-hold
 
-.PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold changed-paths drc-hold-windows
+.PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold changed-paths drc-hold-windows drc-hold-windows-fails image-hold
 
 signoff-hold: $(HOLD)/final.gds $(HOLD)/synth.v
 	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --release
@@ -97,10 +97,18 @@ changed-paths:
 	cat $(HOLD)/changed_paths.txt
 	! grep -q '^FAIL' $(HOLD)/changed_paths.txt
 
-# the 10 um squares of the die that hold the HOLD ECO's new cells, and the
-# windows of the release run's DRC draw that judged them
+# The 10 um squares of the die that hold the HOLD ECO's new cells, and the
+# DRC windows that judged them: the release run's draw, and the draw of
+# seed 1, whose windows cover the cells that the default draw leaves out.
+HOLD_DRC_SEEDS := 1
+
 drc-hold-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/eco_cells.txt $(HOLD_SIGNOFF_OUT)
+	for seed in $(HOLD_DRC_SEEDS); do \
+	  signoff run signoff/nls_hold.toml --only drc --seed $$seed --out build/drc-hold-seed$$seed -j $(THREADS) \
+	    > build/drc-hold-seed$$seed.log 2>&1 || { tail -5 build/drc-hold-seed$$seed.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/eco_cells.txt $(HOLD_SIGNOFF_OUT) \
+	  $(foreach seed,$(HOLD_DRC_SEEDS),build/drc-hold-seed$(seed))
 
 # a new cell at the die's south-west corner, where the draw has no window,
 # must fail the count
@@ -109,3 +117,11 @@ drc-hold-windows-fails:
 	printf 'corner_cell NOR2x1_ASAP7_75t_R 1.000 1.080 1.324 1.350\n' > $(HOLD)/checks/corner_cells.txt
 	if $(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/checks/corner_cells.txt $(HOLD_SIGNOFF_OUT); \
 	  then echo "a cell outside every window passed"; exit 1; fi
+
+# the picture of the HOLD ECO's region, its new cells filled red over the
+# routed metal
+doc/images/nls_hold_eco.png: $(HOLD)/final.gds scripts/image_eco.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/image_eco.py -rd gds=$(HOLD)/final.gds \
+	  -rd cells=$(HOLD)/eco_cells.txt -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@
+
+image-hold: doc/images/nls_hold_eco.png
