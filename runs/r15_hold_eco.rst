@@ -94,7 +94,19 @@ On the flow's own extraction (``scripts/changed_paths.tcl`` on each layout's ``6
 DRC windows
 -----------
 
-The 23 cells and 24 new fillers lie in five 10 um squares of the die. Four draws of the sign-off's DRC deck (seeds 1 to 4, clips only, the decks stopped after their windows were written) each had windows that covered every one of them, so the sign-off's own draw in the release run judges them (``make drc-hold-windows``, release record).
+The 23 cells and 24 new fillers lie in five 10 um squares of the die. The default draw of the sign-off's DRC deck, in the whole run of the HOLD ECO's layout (``make record-hold``), judged every new cell in four of them and 13 of the 27 in the square at (240, 20) um, with no judged marker:
+
+.. code-block:: text
+
+   build/signoff-hold: pass, 150 windows (150 distinct), 0 judged violations, 152390 stock markers
+   square (240, 10) um, 5 new cells: judged by signoff-hold
+   square (240, 20) um, 27 new cells: 14 cells not judged (u_ahb.u_regs.cfg_loop_hold$_DFFE_PP_, hold_eco_data, hold_eco_keep)
+   square (260, 10) um, 2 new cells: judged by signoff-hold
+   square (260, 20) um, 1 new cells: judged by signoff-hold
+   square (270, 20) um, 9 new cells: judged by signoff-hold
+   FAIL  1 of 5 squares with new cells hold cells that no draw judged
+
+The clips of seeds 1 to 4 (written by draws whose decks were then stopped) each covered every new cell, so ``make drc-hold-windows`` runs the whole deck on the draw of seed 1 as well and counts both draws. The release record gives the result.
 
 Equivalence
 -----------

@@ -64,8 +64,10 @@ HOLD_LAYOUT = RESULTS=$(HOLD_RESULTS) BUILD=$(HOLD) CHECKS=$(HOLD)/checks SIGNOF
 signoff-own-hold:
 	$(MAKE) --no-print-directory $(HOLD_LAYOUT) signoff-own
 
+# The release flow's rules would build build/hold/final.def anew from the
+# patched RTL, so the ECO's own results are taken as they are.
 handoff-hold:
-	$(MAKE) --no-print-directory $(HOLD_LAYOUT) handoff
+	$(MAKE) --no-print-directory $(HOLD_LAYOUT) -o $(HOLD)/final.def -o $(HOLD)/final.gds handoff
 
 chip-trial-hold:
 	$(MAKE) --no-print-directory TRIAL_VIEWS=build/handoff-hold TRIAL=build/trial-hold chip-trial
