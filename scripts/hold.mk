@@ -100,17 +100,11 @@ changed-paths:
 	! grep -q '^FAIL' $(HOLD)/changed_paths.txt
 
 # The 10 um squares of the die that hold the HOLD ECO's new cells, and the
-# DRC windows that judged them: the release run's draw, and the draw of
-# seed 1, whose windows cover the cells that the default draw leaves out.
-HOLD_DRC_SEEDS := 1
-
+# DRC windows that judged them: the release run's draw, and as many more
+# draws as it takes until every new cell has lain in a judged window.
 drc-hold-windows:
-	for seed in $(HOLD_DRC_SEEDS); do \
-	  signoff run signoff/nls_hold.toml --only drc --seed $$seed --out build/drc-hold-seed$$seed -j $(THREADS) \
-	    > build/drc-hold-seed$$seed.log 2>&1 || { tail -5 build/drc-hold-seed$$seed.log; exit 1; }; \
-	done
-	$(PYTHON_EXE) scripts/drc_windows.py --cells $(HOLD)/eco_cells.txt $(HOLD_SIGNOFF_OUT) \
-	  $(foreach seed,$(HOLD_DRC_SEEDS),build/drc-hold-seed$(seed))
+	$(PYTHON_EXE) scripts/drc_draws.py signoff/nls_hold.toml $(HOLD)/eco_cells.txt $(HOLD_SIGNOFF_OUT) \
+	  --max-seed 6 --threads $(THREADS)
 
 # a new cell at the die's south-west corner, where the draw has no window,
 # must fail the count
