@@ -767,3 +767,51 @@ The latencies are late arrivals. At ``clk_core`` and ``hclk`` the chip's latency
      - 217.9
      - 217.1
      - +0.8
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with one scripted change, the HOLD ECO. It adds HOLD, bit 1 of LOOP_CTRL (address 0x140), which lets the joint loop keep measuring while the timing controller receives no corrections. While HOLD is 1 every loop update proceeds, but ``corr_valid`` stays 0 and ``corr_word`` keeps the last word sent. The interface specification (section Hold) gives the behaviour and the band in ``clk_d4_out`` cycles around the end of a LOOP_CTRL write within which either value of HOLD may govern an update. HOLD reads back, is cleared by the CORE group reset and is kept over a loop reset. Bit 0, the loop enable, is unchanged, and software that never sets bit 1 sees release 1.0's behaviour. Note that a write of all ones to LOOP_CTRL now sets HOLD and reads back 3.
+
+No port, pin, pin shape, pin order, outline, placement of a release 1.0 cell or wire on M8 and M9 changed (sign-off ``frozen`` of the HOLD ECO against release 1.0's DEF). The change adds 23 cells beside their loads in the south-east of the die near the AHB registers and the joint loop, and routes 66 nets again (run record R15). The HOLD register is a scan flop on the CORE clock and lengthens scan chain 6 from 815 to 816 flops, which the scan-shift simulation of the HOLD ECO's netlist shifts through.
+
+Figures that moved
+~~~~~~~~~~~~~~~~~~
+
+The other figures of these notes come from release 1.0's layout and hold for release 1.1. In run R16 the block's worst setup slack (+46.4 ps) and worst hold slack (+13.4 ps over both modes and SS, TT and FF) are those of release 1.0, and so are the sign-off's power (224.12 mW) and drop (1.64% on VSS). The hand-off's clock report counts one more CLK_CORE register (9,796), and the latest CLK_D4 register moves from 347.9 to 348.1 ps at SS, with its skew from 11.5 to 11.7 ps. The crossing table's CORE-to-D4 row gains the 57 paths from the HOLD register, which give that row's worst setup slack at SS (+180.8 ps against +403.8). The slack at the endpoints that the change touches, on each layout's sign-off extraction, is in ps (``make changed-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS, 1.0
+     - Setup at SS, 1.1
+     - Hold at FF, 1.0
+     - Hold at FF, 1.1
+   * - ``corr_valid``
+     - +2,277.1
+     - +289.9
+     - +117.2
+     - +81.0
+   * - ``corr_word``, worst of 56
+     - +310.4
+     - +180.8
+     - +43.3
+     - +43.4
+   * - bit 1 of the AHB read data
+     - +159.4
+     - +127.8
+     - +36.1
+     - +51.7
+   * - HOLD register
+     - none
+     - +358.4
+     - none
+     - +60.5
+
+``corr_valid`` and the 56 ``corr_word`` registers now take HOLD from a CORE register in one CORE cycle. Their timing at the ``corr_*`` ports is unchanged, because the ports' budgets count from ``clk_d4_out`` and the registers did not move.
+
+Views
+~~~~~
+
+``make signoff`` writes release 1.1's views into ``build/handoff-hold`` with the same file names as release 1.0's in ``build/handoff`` and its own list of sizes, checksums and commit (``nls_views.txt``). In run R16 the abstract ``nls_top.lef`` and the stand-alone constraints of the functional mode at SS and FF and of the shift mode at SS are byte for byte release 1.0's. The shift mode's FF copy names another reference register for the ``tck`` ports. The database, DEF, GDS, netlist, SPEF, the four Liberty views, the clock report and the crossing table change with the new cells and wires, and release 1.1's replace release 1.0's of the same name. The chip-level trial passed on both sets of views in run R16. A chip top that has integrated release 1.0 replaces the views and needs no other change.

@@ -142,3 +142,27 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120
+   * - R14, mutant draws on the HOLD copy
+     - sign-off mutants of nls_hold, default draw and seed 5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R15, HOLD ECO trials on release 1.0's database
+     - HOLD ECO to GDS, sign-off of nls_hold; equiv undecided on 104 registers
+     - +46.4 (sign-off, all modes and corners)
+     - 0
+     - +13.4 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,123
+   * - R16, release 1.1 rebuild of commit 0683698
+     - make signoff: nls SIGNOFF PASS with record compared; nls_hold SIGNOFF FAIL on equiv alone; own checks, views and trials passed
+     - +46.4 (sign-off, all modes and corners, both layouts)
+     - 0
+     - +13.4 (sign-off, all modes and corners, both layouts)
+     - 0
+     - 0
+     - 39,120 and 39,123

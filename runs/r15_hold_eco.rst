@@ -106,7 +106,7 @@ The 23 cells and 24 new fillers lie in five 10 um squares of the die. The defaul
    square (270, 20) um, 9 new cells: judged by signoff-hold
    FAIL  1 of 5 squares with new cells hold cells that no draw judged
 
-The clips of seeds 1 to 4 (written by draws whose decks were then stopped) each covered every new cell, so ``make drc-hold-windows`` runs the whole deck on the draw of seed 1 as well and counts both draws. The release record gives the result.
+The clips of seeds 1 to 4 on this layout (written by draws whose decks were then stopped) each covered every new cell, and ``make drc-hold-windows`` first ran the whole deck on seed 1 in run R16. There seed 1 gave other windows, which left the same 14 cells out, so the target now draws seeds until every new cell lies in a judged window (``scripts/drc_draws.py``). Run record R16 gives the result.
 
 Equivalence
 -----------

@@ -6,6 +6,10 @@
 
 Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of that commit, with an empty `build/` and nothing run by hand (run R13), rebuilt the block from its RTL to GDS with the repair stage, ended the whole sign-off with SIGNOFF PASS (28 checks passed, 6 not applicable), passed the project's own checks, wrote and read back every hand-off view, passed the chip-level trial of the views and listed the views with their checksums. RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`.
 
+Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. `make signoff` in a fresh clone of commit 0683698 (run R16) rebuilt release 1.0 unchanged, with its whole sign-off comparing against the recorded figures (SIGNOFF PASS), then ran the HOLD ECO on release 1.0's database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged), its release run, own checks, hand-off views and chip-level trial. Release 1.1 is not signed off: its release run ends SIGNOFF FAIL on one check, `equiv`, which leaves 104 registers undecided against the synthesis of the patched RTL, while `rtl` proves the layout's netlist against the patched RTL. The other 29 checks, the own checks, the trial and the list of views pass.
+
+![The HOLD ECO's region: its 23 new cells filled red over the routed metal](doc/images/nls_hold_eco.png)
+
 ## Targets and results
 
 All figures are from run R13 unless the row says otherwise. Own checks read the flow's extraction at SS.
@@ -30,6 +34,29 @@ All figures are from run R13 unless the row says otherwise. Own checks read the 
 | Synthesized cells | about 80,000 | 79,922 logic cells | sign-off (size) |
 | Die area, outline frozen at RTL freeze | <= 71,694 um2 | 71,693 um2 (338.688 x 211.680 um) | sign-off goals |
 
+### Release 1.1 (HOLD ECO)
+
+All figures are from run R16, `make signoff` in a fresh clone of commit 0683698, and are those of the HOLD ECO's layout unless the row says otherwise. Release 1.0's rows above stay with run R13, and R16 rebuilt the same release 1.0 layout (SIGNOFF PASS, 29 checks passed with `record` comparing, own checks, views, trial and list passing).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off of `nls_hold`, release run | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `equiv` failed with 104 registers undecided (listed in `signoff/pending`) | sign-off `--release` |
+| Equivalence of the layout's netlist with the patched RTL | proved | `rtl` passed (7 of 7); the project's own check did not end within 15 minutes | sign-off (rtl); `make eqcheck-hold` |
+| Start database | release 1.0's, by checksum | SHA-256 `35b2dd8c...` of `nls_top.odb` in both lists of views | `start.sha256`, `nls_views.txt` |
+| Ports, pins, pin order, outline, placement, V7 to M9 | unchanged | unchanged | sign-off (frozen) |
+| Cells added, removed, resized, moved | 23, 0, 0, 0 | 23, 0, 0, 0 | sign-off (frozen, goals) |
+| Nets rerouted | <= 86 | 66 | sign-off (frozen, goals) |
+| Setup, both modes, SS, TT and FF | >= 0 | +46.4 ps worst (func, SS) | sign-off |
+| Hold, both modes, SS, TT and FF | >= 0 | +13.4 ps worst (FF) | sign-off |
+| Setup at the changed endpoints, SS | >= 0 | +127.8 ps worst (read data bit 1); `corr_word` +180.8, `corr_valid` +289.9 | `make changed-paths` |
+| Hold at the changed endpoints, FF | >= 0 | +40.0 ps worst (the flop after HOLD on its chain) | `make changed-paths` |
+| Clock insertion and skew, crossing pairs, TCK | as release 1.0 | as release 1.0 but CLK_D4 346.7 ps and skew 11.6 ps, crossing pairs 43.3 ps | own check |
+| Scan shift through every chain | passes | passes, chain 6 816 flops with HOLD | own check |
+| Static IR drop per rail | <= 2% | VDD 1.27%, VSS 1.64% | sign-off (power, ir) |
+| Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | 99.1% lines, 97.9% branches; 96.7% and 100% (default draw) | sign-off |
+| DRC, new cells judged | every 10 um square with a new cell | 4 of 5 squares; 14 cells in the square at (240, 20) um judged by no draw | `make drc-hold-windows` |
+| Hand-off views and chip-level trial | written, listed, trial passes | 17 views listed; trial passed | `make handoff-hold`, `chip-trial-hold` |
+
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
 
 ## Closed and open
@@ -45,25 +72,37 @@ Known weaknesses and what was not run:
 - The timing models leave out the constraints' exceptions written with `-to` or `-through`, and a model credits the capturing register's insertion against a bound without clock latency. The integration notes give the constraints the chip top applies instead, which the chip-level trial uses. The trial is a small chip of the project's own; no real chip top has read the views.
 - CORE's own skew rose to 48.2 ps with the root balance, because a few CORE registers hang on the branch that leads to the D4 gate and are not delayed.
 - The own clock checks read the flow's extraction; the hand-off's clock report reads the sign-off's (CLK_D2's latest SRAM pin 356.0 ps there against 351.2 ps).
-- The testbench's single AHB driver would mix two transfers posted at once; no test does.
+- The pipelined AHB run (`+test=pipeline`) and the HOLD run use one HCLK phase seed each and no random reset values. Release 1.0's RTL passed the pipelined run, so release 1.0 carries no fault of section 1 of the release 1.1 request.
 - Not run: gate-level simulation of the 12-lane workload, and the static drop of the 12-lane configuration.
 
-Nothing is pending in `signoff/pending`.
+Release 1.1 (the HOLD ECO, run R16 unless the row says otherwise). Closed: the pipelined AHB run in the bench of `nls`, which release 1.0's RTL passes; HOLD in the interface specification, the model, the RTL and the testbench as patches in `eco/`; the HOLD ECO as a scripted stage on release 1.0's database with its own sign-off configuration, bounds and frozen items; its own checks, hand-off views, their list and the chip-level trial; the whole runs of both layouts comparing with `runs/signoff.csv`. Open and known weaknesses:
+
+
+- Open: the sign-off's `equiv` of `nls_hold` leaves 104 of 13,372 registers undecided (44 `corr_word`, 32 `state_t` and 28 `state_f` bits) against the synthesis of the patched RTL, whose loop multipliers differ from those that the HOLD ECO's netlist keeps from release 1.0's synthesis. `signoff/pending` lists it, so the release run of `nls_hold` does not end SIGNOFF PASS. The `rtl` check proves the same registers against the patched RTL, and the gate-level runs of the bench pass on the netlist (run record R15).
+- Open: the project's equivalence check of the HOLD ECO's netlist with the patched RTL (`make eqcheck-hold`) does not end within its 15-minute budget, nor within 30 minutes with any choice of hints (run record R15).
+- One mutant of the default draw (29 of 30 and 20 of 20 caught) and three of seed 5 (28 of 30 and 19 of 20) on the patched copy survive with written reasons (run record R14). No mutant of either draw fell on a line that the HOLD change adds, so six hand-made changes of those lines were run instead. Five were caught, and the sixth (HOLD one D4 cycle late) moves the band by no more than the specification allows.
+- The HOLD band's margin of one `clk_d4_out` cycle on each side was not checked against the layout's clock delays; the bench sweep in the sign-off build saw the band's edges at 2.36 and 4.10 cycles.
+
+One row stands in `signoff/pending`, for `nls_hold`'s `equiv`.
 
 ## Using the repository
 
-The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing with the floorplan and route checks, the early sign-off of the placed layout and the equivalence check. Other targets:
+The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing with the floorplan and route checks, the early sign-off of the placed layout and the equivalence check. For release 1.1 it then applies the HOLD ECO's patches, runs the patched model's self-test and the function checks of `nls_hold` (lock, design, bench, coverage and mutants of the patched RTL and testbench), and runs the HOLD ECO stage on the database it routed, which has not been through the repair stage. CI leaves out the equivalence check of the HOLD ECO's netlist, which does not end within its budget (run record R15), and everything after routing: the repair stage, the whole sign-off runs, the own checks on the routed layouts, the hand-off views, the chip-level trial and the pictures, which `make signoff` runs. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | the whole rebuild: layout to GDS with the repair stage, the sign-off run (figures recorded in `runs/signoff.csv`), the own checks and the crossing table, the hand-off views, the chip-level trial, the pictures, and the list of views |
+| `make signoff` | the whole rebuild: release 1.0's layout to GDS with the repair stage, its sign-off run compared with the recorded figures, its own checks and crossing table, hand-off views, chip-level trial, pictures and list of views; then the HOLD ECO on that database, its release run of `nls_hold`, DRC windows of its new cells, own checks, views, trial, slack of the changed paths, picture, list of views and equivalence check |
+| `make record`, `make record-hold` | whole sign-off runs of `nls` and `nls_hold` that write their figures into `runs/signoff.csv`, after a change that moves them |
 | `make synth` | synthesized netlist at SS |
 | `make place`, `cts`, `route`, `final`, `gds`, `eco` | the layout flow, stage by stage, in `build/nls` |
-| `make signoff-own` | the own checks: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
-| `make handoff`, `make handoff-list` | the hand-off views in `build/handoff`, and their list `build/handoff/nls_views.txt` |
-| `make chip-trial`, `make chip-trial-fails` | the chip-level trial of the views, and its bad views |
+| `make hold-copy`, `make hold-eco` | the patched copy of the RTL, model, cases and testbench in `build/hold/src`; the HOLD ECO on release 1.0's database, in `build/hold` |
+| `make signoff-hold`, `make eqcheck-hold`, `make changed-paths`, `make drc-hold-windows` | the release run of `nls_hold`; equivalence of the HOLD ECO's netlist with the patched RTL; slack at the endpoints it changed; the DRC windows that judged its new cells |
+| `make signoff-own`, `make signoff-own-hold` | the own checks of either layout: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
+| `make handoff`, `make handoff-list`, `make handoff-hold`, `make handoff-list-hold` | the hand-off views in `build/handoff` and `build/handoff-hold`, and their lists `nls_views.txt` |
+| `make chip-trial`, `make chip-trial-hold`, `make chip-trial-fails` | the chip-level trial of either set of views, and its bad views |
+| `make pipeline-fault`, `make hold-fails` | the pipelined AHB run on a planted slave fault; the HOLD run on the released RTL and on a planted fault |
 | `make ir-alignments`, `make drc-draws` | the drop at other bump alignments, and the DRC deck on four more draws |
-| `make images` | the pictures in `doc/images` |
+| `make images`, `make image-hold` | the pictures in `doc/images` |
 | `make eqcheck` | equivalence of the newest netlist with the RTL |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make xprop`, `make lanes12` | four-state reset check; the workload at 12 lanes |
