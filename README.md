@@ -6,7 +6,7 @@
 
 Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of that commit, with an empty `build/` and nothing run by hand (run R13), rebuilt the block from its RTL to GDS with the repair stage, ended the whole sign-off with SIGNOFF PASS (28 checks passed, 6 not applicable), passed the project's own checks, wrote and read back every hand-off view, passed the chip-level trial of the views and listed the views with their checksums. RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`.
 
-Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. `make signoff` in a fresh clone of commit 0683698 (run R16) rebuilt release 1.0 unchanged, with its whole sign-off comparing against the recorded figures (SIGNOFF PASS), then ran the HOLD ECO on release 1.0's database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged), its release run, own checks, hand-off views and chip-level trial. Release 1.1 is not signed off: its release run ends SIGNOFF FAIL on one check, `equiv`, which leaves 104 registers undecided against the synthesis of the patched RTL, while `rtl` proves the layout's netlist against the patched RTL. The other 29 checks, the own checks, the trial and the list of views pass.
+Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. `make signoff` in a fresh clone of commit 0683698 (run R16) rebuilt release 1.0 unchanged, with its whole sign-off comparing against the recorded figures (SIGNOFF PASS), then ran the HOLD ECO on release 1.0's database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged), its release run, own checks, hand-off views and chip-level trial. Release 1.1 is not signed off: its release run ends SIGNOFF FAIL on one check, `equiv`, which leaves 104 registers undecided against the synthesis of the patched RTL, while `rtl` proves the layout's netlist against the patched RTL. The other 29 checks, the own checks, the trial and the list of views pass. The target ended with exit 1, naming that release run, the DRC windows of the new cells (14 cells lay in neither draw of the run; the draws that followed are in run record R16) and the project's equivalence check, which did not end within its budget.
 
 ![The HOLD ECO's region: its 23 new cells filled red over the routed metal](doc/images/nls_hold_eco.png)
 
