@@ -1,7 +1,7 @@
 R15: the HOLD ECO on release 1.0's layout
 ==========================================
 
-The HOLD ECO (``flow/hold_eco.tcl``, ``make hold-eco``) was developed on the routed and repaired database of a fresh ``make signoff`` of release 1.0's rebuild (commit 088acb7, whose layout stages equal the release commit's). That rebuild ended with SIGNOFF PASS, the own checks, the hand-off views, the trial and the list of views passing, and its figures equal those recorded in ``runs/signoff.csv`` (setup +46.4 ps, hold +13.4 ps), so the start database is release 1.0's.
+The HOLD ECO (``flow/hold_eco.tcl``, ``make hold-eco``) was developed on the routed and repaired database of a fresh ``make signoff`` of release 1.0's rebuild (commit 088acb7, whose layout stages equal the release commit's). That rebuild ended with SIGNOFF PASS, the own checks, the hand-off views, the trial and the list of views passing, and its figures equal those recorded in ``runs/signoff.csv`` (setup +46.4 ps, hold +13.4 ps), so the start database is release 1.0's (SHA-256 ``35b2dd8c...`` of ``6_final.odb``, ``3bcb296e...`` of the final DEF).
 
 Expected cells
 --------------

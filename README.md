@@ -54,7 +54,7 @@ All figures are from run R16, `make signoff` in a fresh clone of commit 0683698,
 | Scan shift through every chain | passes | passes, chain 6 816 flops with HOLD | own check |
 | Static IR drop per rail | <= 2% | VDD 1.27%, VSS 1.64% | sign-off (power, ir) |
 | Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | 99.1% lines, 97.9% branches; 96.7% and 100% (default draw) | sign-off |
-| DRC, new cells judged | every 10 um square with a new cell | 4 of 5 squares; 14 cells in the square at (240, 20) um judged by no draw | `make drc-hold-windows` |
+| DRC, new cells judged | every 10 um square with a new cell | all 5 squares, no judged marker: the release run's draw and seed 3, drawn after the run (14 cells lay in neither the release draw nor seed 1 in the run) | `make drc-hold-windows` |
 | Hand-off views and chip-level trial | written, listed, trial passes | 17 views listed; trial passed | `make handoff-hold`, `chip-trial-hold` |
 
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
