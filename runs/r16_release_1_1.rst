@@ -49,10 +49,9 @@ The HOLD ECO started from the database whose SHA-256 the release 1.0 list gives 
    PASS  hand-off views
    PASS  chip trial of build/handoff-hold
    PASS  17 hand-off views listed in build/handoff-hold/nls_views.txt
-   eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget
    FAIL  make signoff: signoff-hold drc-hold-windows eqcheck-hold
 
-The target ended with exit 1, naming the release run of ``nls_hold`` (its ``equiv``), the DRC windows and the equivalence check. The checkout was unchanged after the run: the crossing table and the pictures that it wrote equal those committed.
+The project's equivalence check of the HOLD ECO's netlist ended undecided when its 15-minute budget ran out (exit 2). The target ended with exit 1, naming the release run of ``nls_hold`` (its ``equiv``), the DRC windows and the equivalence check. The checkout was unchanged after the run: the crossing table and the pictures that it wrote equal those committed.
 
 The DRC step ran the deck on seed 1 besides the release run's draw, because on the layout of run R15 the clips of seed 1 had covered every new cell. In this run seed 1 gave other windows on the same layout, whose GDS differs from R15's only in its dates, and the 14 cells of the square at (240, 20) um (the HOLD register, its write path and part of its read path) lay in neither draw. The target was changed after the run to draw seeds until every new cell lies in a judged window (``scripts/drc_draws.py``), and it was run in the same clone on the run's layout:
 
