@@ -165,7 +165,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
-HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths image-hold handoff-list-hold eqcheck-hold
+HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths hold-band image-hold handoff-list-hold eqcheck-hold
 
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -238,7 +238,8 @@ ci-hold:
 	python3 $(HOLD_SRC)/model/nls_model.py --selftest
 	rm -rf $(HOLD_SRC)/model/__pycache__
 	signoff run signoff/nls_hold.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/hold-function
-	$(MAKE) --no-print-directory $(HOLD)/final.def
+	$(MAKE) --no-print-directory $(HOLD)/final.def hold-reference
+	signoff run signoff/nls_hold.toml --only equiv -j $(THREADS) --out $(CI)/hold-equiv
 
 # committed cases equal what their generator writes
 cases-current:

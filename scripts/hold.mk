@@ -17,6 +17,23 @@ $(HOLD)/design.json: $(HOLD_PATCHES) $(HOLD_INPUTS) scripts/hold_design.py
 	rm -rf $(HOLD_SRC)/model/__pycache__
 	python3 scripts/hold_design.py $(HOLD_SRC)/design.json $(HOLD_SRC) $@
 
+# The gate-level reference of the HOLD ECO: release 1.0's synthesized
+# netlist, taken only at its released checksum, with the change of
+# flow/hold_change.tcl, which the ECO stage applies to the layout as well
+HOLD_SYNTH_SHA256 := 6fdd4e1354b62998273c732851b3793708fbd55f0acb4f47a3abac411647c196
+
+.PHONY: hold-reference
+
+hold-reference: $(HOLD)/reference.v
+
+$(HOLD)/reference.v: $(BUILD)/synth.v flow/hold_change.tcl flow/hold_reference.tcl
+	mkdir -p $(HOLD)
+	echo "$(HOLD_SYNTH_SHA256)  $(BUILD)/synth.v" | sha256sum --check --quiet \
+	  || { echo "FAIL  $(BUILD)/synth.v is not release 1.0's synthesized netlist"; exit 1; }
+	NLS_FLOW=$(abspath flow)/ NLS_SYNTH=$(BUILD)/synth.v NLS_OUT=$@ $(PNR) flow/hold_reference.tcl > $(HOLD)/reference.log 2>&1 \
+	  || { tail -5 $(HOLD)/reference.log; exit 1; }
+	grep '^hold eco:' $(HOLD)/reference.log
+
 # The HOLD ECO on release 1.0's routed and repaired database: new cells
 # placed beside their loads, the touched nets routed again, fill, the final
 # report and the GDS, all in a work folder of its own.
@@ -30,7 +47,7 @@ HOLD_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 
 hold-eco: $(HOLD)/final.gds
 
-$(HOLD)/final.def: $(HOLD_START) flow/hold_eco.tcl
+$(HOLD)/final.def: $(HOLD_START) flow/hold_eco.tcl flow/hold_change.tcl
 	rm -rf $(HOLD)/orfs
 	mkdir -p $(HOLD_RESULTS)
 	cp $(HOLD_START) $(HOLD_RESULTS)/6_final_release.odb
@@ -53,7 +70,7 @@ HOLD_SIGNOFF_OUT := build/signoff-hold
 
 .PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold changed-paths drc-hold-windows drc-hold-windows-fails image-hold
 
-signoff-hold: $(HOLD)/final.gds $(HOLD)/synth.v
+signoff-hold: $(HOLD)/final.gds $(HOLD)/reference.v
 	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --release
 
 # the own checks and the hand-off views, run on the HOLD ECO's layout and its
@@ -121,3 +138,25 @@ doc/images/nls_hold_eco.png: $(HOLD)/final.gds scripts/image_eco.py
 	  -rd cells=$(HOLD)/eco_cells.txt -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$@
 
 image-hold: doc/images/nls_hold_eco.png
+
+# The HOLD band on the layout: the acknowledge's and the clocks' arrivals on
+# the sign-off extraction at SS and FF, against the band that the interface
+# specification states
+HOLD_BAND_SDC = constraints/nls_func.sdc
+HOLD_BAND = 4.4 1.5
+
+.PHONY: hold-band hold-band-fails
+
+hold-band:
+	mkdir -p $(HOLD)/checks
+	for corner in SS FF; do \
+	  NLS_DB=$(HOLD_RESULTS)/6_final.odb NLS_CORNER=$$corner NLS_SDC=$(HOLD_BAND_SDC) \
+	    NLS_SPEF=$(HOLD_SIGNOFF_OUT)/parasitics/$$corner.spef NLS_BAND_OLD=$(word 1,$(HOLD_BAND)) NLS_BAND_NEW=$(word 2,$(HOLD_BAND)) \
+	    $(PNR_EXE) -no_splash -exit -threads 4 scripts/hold_band.tcl > $(HOLD)/checks/hold_band_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(hold band|FAIL)' $(HOLD)/checks/hold_band_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# a band stated one cycle narrower on the old side must fail
+hold-band-fails:
+	if $(MAKE) --no-print-directory hold-band HOLD_BAND="3.4 1.5"; then echo "a band too narrow passed"; exit 1; fi

@@ -2,8 +2,13 @@ include = ["signoff/nls.limits.toml", "signoff/nls_bumps.toml"]
 name = "nls_hold"
 design = "build/hold/design.json"
 
+# The gate-level reference is release 1.0's synthesized netlist with the
+# HOLD ECO's change applied by the same script as in the layout, so that
+# equiv compares the layout with the netlist it was built from. Whether the
+# change itself is right rests on rtl and on the project's own proof against
+# the patched RTL.
 [files]
-synth = "build/hold/synth.v"
+synth = "build/hold/reference.v"
 def = "build/hold/final.def"
 gds = "build/hold/final.gds"
 
