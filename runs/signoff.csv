@@ -30,6 +30,6 @@ nls_hold,max_delays_ns,14.7222
 nls_hold,period_ns,0.740741
 nls_hold,power_mw,224.125
 nls_hold,setup_slack_ns,0.046411
-nls_hold,synth_cells,81444
+nls_hold,synth_cells,80376
 nls_hold,timed_endpoints,59344
 nls_hold,wire_length_um,673605
