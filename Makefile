@@ -5,6 +5,8 @@ BUILD := build/nls
 SIGNOFF_OUT := build/signoff-full
 HOLD := build/hold
 HOLD_SRC := $(HOLD)/src
+# constraint files of the layout under check or hand-off: func.sdc and shift.sdc after this
+SDC_PREFIX := constraints/nls_
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk

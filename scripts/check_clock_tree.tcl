@@ -13,6 +13,34 @@ proc instance_of {pin_name} {
   regsub {/[^/]*$} $pin_name {}
 }
 
+# NLS_INSERTION_LIMITS and NLS_SKEW_LIMIT replace the plan's limits of release 1.0
+proc insertion_limits {} {
+  set limits {CLK_CORE 380 CLK_D2 450 CLK_D4 450 HCLK 380}
+  if {[info exists ::env(NLS_INSERTION_LIMITS)] && $::env(NLS_INSERTION_LIMITS) ne ""} {
+    set limits $::env(NLS_INSERTION_LIMITS)
+  }
+  if {[catch {dict keys $limits} domains] || [lsort $domains] ne {CLK_CORE CLK_D2 CLK_D4 HCLK}} {
+    error "insertion limits '$limits' do not name CLK_CORE, CLK_D2, CLK_D4 and HCLK once each"
+  }
+  dict for {domain limit} $limits {
+    if {![string is double -strict $limit] || $limit <= 0} {
+      error "insertion limit '$limit' of $domain is no number of ps"
+    }
+  }
+  return $limits
+}
+
+proc skew_limit {} {
+  set limit 60.0
+  if {[info exists ::env(NLS_SKEW_LIMIT)] && $::env(NLS_SKEW_LIMIT) ne ""} {
+    set limit $::env(NLS_SKEW_LIMIT)
+  }
+  if {![string is double -strict $limit] || $limit <= 0} {
+    error "skew limit '$limit' is no number of ps"
+  }
+  return $limit
+}
+
 proc run_checks {mode} {
   set ::env(NLS_CORNER) SS
   source [file join [file dirname [info script]] sta_setup.tcl]
@@ -20,7 +48,7 @@ proc run_checks {mode} {
 
   # domains with their insertion limits in ps (none for the scan clock)
   if {$mode eq "func"} {
-    set domains {CLK_CORE 380 CLK_D2 450 CLK_D4 450 HCLK 380}
+    set domains [insertion_limits]
     set members {CLK_CORE CLK_CORE CLK_D2 CLK_D2 CLK_D4 CLK_D4 HCLK HCLK}
   } elseif {$mode eq "shift"} {
     set domains {TCK none}
@@ -28,7 +56,7 @@ proc run_checks {mode} {
   } else {
     error "mode '$mode' is neither func nor shift"
   }
-  set skew_limit 60.0
+  set skew_limit [skew_limit]
 
   # clock arrival at every register and SRAM clock pin
   set arrivals [dict create]

@@ -11,7 +11,12 @@ CHECK_TREE_DB = $(lastword $(wildcard $(filter-out %3_place.odb,$(CHECK_STAGES))
 CHECK_SPEF = $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_final.spef))
 CHECK_CLOCKS = $(if $(filter %3_place.odb,$(CHECK_DB)),ideal,propagated)
 CHECK_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
-CHECK_SDC = constraints/nls_func.sdc constraints/nls_shift.sdc
+CHECK_SDC = $(SDC_PREFIX)func.sdc $(SDC_PREFIX)shift.sdc
+# limits of the clock tree in ps and of the SLVT share in percent
+CLOCK_INSERTION_LIMITS = CLK_CORE 380 CLK_D2 450 CLK_D4 450 HCLK 380
+CLOCK_SKEW_LIMIT = 60
+SLVT_LIMIT = 28
+CLOCK_TREE_LIMITS = NLS_INSERTION_LIMITS="$(CLOCK_INSERTION_LIMITS)" NLS_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 # the report of a check starts at its 'check:' line, after the libraries and layout are read
 CHECK_REPORT = awk '/^check: /{shown=1} shown || /^FAIL/'
 
@@ -42,7 +47,7 @@ check-clock-tree:
 	@if [ -z "$(CHECK_TREE_DB)" ]; then echo "FAIL  clock tree check: no database with a clock tree in $(RESULTS)"; exit 1; fi
 	@failed=0; \
 	for mode in func shift; do \
-	  NLS_MODE=$$mode NLS_DB=$(CHECK_TREE_DB) NLS_CORNER=SS NLS_SDC=constraints/nls_$$mode.sdc NLS_SPEF=$(CHECK_SPEF) \
+	  NLS_MODE=$$mode NLS_DB=$(CHECK_TREE_DB) NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)$$mode.sdc NLS_SPEF=$(CHECK_SPEF) $(CLOCK_TREE_LIMITS) \
 	    $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || failed=1; \
 	  $(CHECK_REPORT) $(CHECKS)/clock_tree_$$mode.log; \
 	done; \
@@ -51,25 +56,25 @@ check-clock-tree:
 # the placed database has no tree yet, so every clock misses its limits
 check-clock-tree-fails:
 	@mkdir -p $(CHECKS)
-	NLS_MODE=func NLS_DB=$(RESULTS)/3_place.odb NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	NLS_MODE=func NLS_DB=$(RESULTS)/3_place.odb NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)func.sdc $(CLOCK_TREE_LIMITS) \
 	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_fails.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "a layout without a clock tree passed"; exit 1; fi
 	grep -c '^FAIL' $(CHECKS)/clock_tree_fails.log
-	NLS_MODE=func NLS_DB=$(CHECKS)/missing.odb NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	NLS_MODE=func NLS_DB=$(CHECKS)/missing.odb NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)func.sdc $(CLOCK_TREE_LIMITS) \
 	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_missing.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/clock_tree_missing.log
 
 # SLVT share of the final netlist
 check-slvt:
-	python3 scripts/check_slvt_share.py $(CHECK_NETLIST) --limit 28
+	python3 scripts/check_slvt_share.py $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
 
 # every RVT cell of the netlist turned into SLVT
 check-slvt-fails:
 	@mkdir -p $(CHECKS)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECKS)/slvt_heavy.v
-	if python3 scripts/check_slvt_share.py $(CHECKS)/slvt_heavy.v --limit 28; then echo "an SLVT-heavy netlist passed"; exit 1; fi
-	if python3 scripts/check_slvt_share.py $(CHECKS)/missing.v --limit 28; then echo "a missing netlist passed"; exit 1; fi
+	if python3 scripts/check_slvt_share.py $(CHECKS)/slvt_heavy.v --limit $(SLVT_LIMIT); then echo "an SLVT-heavy netlist passed"; exit 1; fi
+	if python3 scripts/check_slvt_share.py $(CHECKS)/missing.v --limit $(SLVT_LIMIT); then echo "a missing netlist passed"; exit 1; fi
 
 # utilization outside the PLL keep-out and over the whole core
 check-utilization:
@@ -97,9 +102,9 @@ check-clock-slew:
 # a 60 ps limit on the placed database, which has no tree, and a limit that cannot be read
 check-clock-slew-fails:
 	@mkdir -p $(CHECKS)
-	cp constraints/nls_func.sdc $(CHECKS)/slew_limited.sdc
+	cp $(SDC_PREFIX)func.sdc $(CHECKS)/slew_limited.sdc
 	echo 'set_max_transition -clock_path 60 [all_clocks]' >> $(CHECKS)/slew_limited.sdc
-	cp constraints/nls_func.sdc $(CHECKS)/slew_unread.sdc
+	cp $(SDC_PREFIX)func.sdc $(CHECKS)/slew_unread.sdc
 	echo 'set_max_transition -clock_path $$clock_slew [all_clocks]' >> $(CHECKS)/slew_unread.sdc
 	NLS_SDC=$(CHECKS)/slew_limited.sdc NLS_DB=$(RESULTS)/3_place.odb $(CHECK_PNR) scripts/check_clock_slew.tcl \
 	  > $(CHECKS)/clock_slew_limited.log 2>&1; if [ $$? -eq 0 ]; then echo "a slew limit of 60 ps passed without a tree"; exit 1; fi
@@ -124,14 +129,14 @@ crossings:
 	@for corner in SS FF; do \
 	  if [ ! -s $(SIGNOFF_OUT)/parasitics/$$corner.spef ]; then echo "FAIL  crossing table: no $$corner extraction in $(SIGNOFF_OUT)"; exit 1; fi; \
 	done
-	$(call crossing_slacks,crossings,constraints/nls_func.sdc)
+	$(call crossing_slacks,crossings,$(SDC_PREFIX)func.sdc)
 	python3 scripts/crossings_table.py --own $(CHECKS)/crossings_SS.tsv $(CHECKS)/crossings_FF.tsv \
-	  --sdc constraints/nls_func.sdc --out $(CROSSINGS_TABLE)
+	  --sdc $(SDC_PREFIX)func.sdc --out $(CROSSINGS_TABLE)
 
 # a multicycle path from D4 to CORE, and a sign-off table that cannot be read
 crossings-fails:
 	@mkdir -p $(CHECKS)/so-broken/timing/func/SS $(CHECKS)/so-broken/timing/func/FF
-	cp constraints/nls_func.sdc $(CHECKS)/crossings_multicycle.sdc
+	cp $(SDC_PREFIX)func.sdc $(CHECKS)/crossings_multicycle.sdc
 	printf '%s\n' '' '# loop states change only at D4 edges' \
 	  'set_multicycle_path 4 -setup -from [get_clocks CLK_D4] -to [get_clocks CLK_CORE]' >> $(CHECKS)/crossings_multicycle.sdc
 	$(call crossing_slacks,crossings_multicycle,$(CHECKS)/crossings_multicycle.sdc)
