@@ -92,11 +92,11 @@ scan-shift:
 
 # one flop of chain 5 with its scan enable tied low must break that chain
 scan-shift-fails: scan-shift
-	mkdir -p build/checks/scan-fault
-	python3 tests/scan/tie_scan_enable.py $(SCAN_NETLIST) build/checks/scan/chains.tsv 5 build/checks/scan-fault/netlist.v
-	$(call scan_shift,build/checks/scan-fault/netlist.v,build/checks/scan-fault/run)
-	test "$$(cat build/checks/scan-fault/run/status)" -ne 0
-	grep -q '^FAIL  chain 5:' build/checks/scan-fault/run/scan.log
+	mkdir -p $(CHECKS)/scan-fault
+	python3 tests/scan/tie_scan_enable.py $(SCAN_NETLIST) $(CHECKS)/scan/chains.tsv 5 $(CHECKS)/scan-fault/netlist.v
+	$(call scan_shift,$(CHECKS)/scan-fault/netlist.v,$(CHECKS)/scan-fault/run)
+	test "$$(cat $(CHECKS)/scan-fault/run/status)" -ne 0
+	grep -q '^FAIL  chain 5:' $(CHECKS)/scan-fault/run/scan.log
 	@echo "tied scan enable caught"
 
 # workload at the smallest lane count, outside sign-off

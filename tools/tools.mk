@@ -98,12 +98,12 @@ handoff: $(HANDOFF_VIEWS) flow/handoff_check.tcl
 	NLS_HANDOFF=$(HANDOFF) openroad -no_splash -exit flow/handoff_check.tcl > $(HANDOFF)/work/check.log 2>&1; \
 	  status=$$?; grep -E '^FAIL|hand-off views' $(HANDOFF)/work/check.log || tail -5 $(HANDOFF)/work/check.log; exit $$status
 
-$(HANDOFF)/nls_%_ss.sdc: constraints/nls_%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/SS.spef flow/standalone_sdc.tcl
+$(HANDOFF)/nls_%_ss.sdc: $(SDC_PREFIX)%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/SS.spef flow/standalone_sdc.tcl
 	mkdir -p $(HANDOFF)/work
 	NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=SS NLS_SDC=$< NLS_SPEF=$(HANDOFF_SPEF)/SS.spef NLS_OUT=$@ \
 	  $(HANDOFF_PNR) flow/standalone_sdc.tcl > $(HANDOFF)/work/sdc_$*_ss.log 2>&1 || (tail -5 $(HANDOFF)/work/sdc_$*_ss.log; exit 1)
 
-$(HANDOFF)/nls_%_ff.sdc: constraints/nls_%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/FF.spef flow/standalone_sdc.tcl
+$(HANDOFF)/nls_%_ff.sdc: $(SDC_PREFIX)%.sdc $(BUILD)/final.def $(HANDOFF_SPEF)/FF.spef flow/standalone_sdc.tcl
 	mkdir -p $(HANDOFF)/work
 	NLS_ODB=$(RESULTS)/6_final.odb NLS_CORNER=FF NLS_SDC=$< NLS_SPEF=$(HANDOFF_SPEF)/FF.spef NLS_OUT=$@ \
 	  $(HANDOFF_PNR) flow/standalone_sdc.tcl > $(HANDOFF)/work/sdc_$*_ff.log 2>&1 || (tail -5 $(HANDOFF)/work/sdc_$*_ff.log; exit 1)
