@@ -104,18 +104,24 @@ signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
 # and without the bumps over the keep-out, each in a sign-off run of its own,
 # side by side
 ALIGN := build/ir-align
+ALIGN_CONFIG := signoff/nls.toml
+ALIGN_THREADS := 3
 ALIGNMENTS := x:25:0 y:0:25 xy:25:25 keepout:0:0:--skip-keepout
 
 .PHONY: ir-alignments drc-draws
 
 ir-alignments: $(BUILD)/final.gds
-	for alignment in $(ALIGNMENTS); do \
+	runs=""; for alignment in $(ALIGNMENTS); do \
 	  set -- $$(echo $$alignment | tr : ' '); mkdir -p $(ALIGN)/$$1; \
 	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 $$4 || exit 1; \
-	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" signoff/nls.toml > $(ALIGN)/$$1/nls.toml; \
-	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j 3 > $(ALIGN)/$$1.log 2>&1 & \
-	done; wait
-	grep -h -E 'drop/V|ir  ' $(foreach alignment,$(ALIGNMENTS),$(ALIGN)/$(firstword $(subst :, ,$(alignment))).log)
+	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" $(ALIGN_CONFIG) > $(ALIGN)/$$1/nls.toml; \
+	  grep -q "$(ALIGN)/$$1/bumps.toml" $(ALIGN)/$$1/nls.toml || { echo "FAIL  $(ALIGN_CONFIG) does not include signoff/nls_bumps.toml"; exit 1; }; \
+	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j $(ALIGN_THREADS) > $(ALIGN)/$$1.log 2>&1 & \
+	  runs="$$runs $$!:$$1"; \
+	done; \
+	failed=""; for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
+	grep -h -E 'drop/V|ir  ' $(foreach alignment,$(ALIGNMENTS),$(ALIGN)/$(firstword $(subst :, ,$(alignment))).log); \
+	if [ -n "$$failed" ]; then echo "FAIL  drop at the alignments:$$failed"; exit 1; fi
 
 # the DRC deck on four more draws of the die's windows, each in a run of its own
 DRC_SEEDS := 1 2 3 4
