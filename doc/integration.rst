@@ -443,6 +443,8 @@ Hand-off views
      - the list of the views with their sizes in bytes, their SHA-256 sums and the commit they were built from, marked if tracked files had changed
      - for checking a delivery. Run R12's list was written at commit b88901f, before the clock report joined the hand-off, so it names the other 16 views. ``nls_clocks.txt`` was added at commit b7e2b5e from the same database and extraction, and the list that ``make signoff`` now writes names it as well.
 
+The 1.45 GHz grade's views have the same names and are written into ``build/handoff-fast`` by ``make handoff-fast``, from the grade's own constraints and sign-off extraction. Its abstract must keep release 1.0's size and every pin at the same place on the same layer, to let the chip take either grade without a new floorplan. ``make lef-compare-fast`` checks this.
+
 Timing model caveats
 ~~~~~~~~~~~~~~~~~~~~
 

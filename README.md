@@ -100,12 +100,17 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 | `make signoff-own`, `make signoff-own-hold` | the own checks of either layout: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
 | `make handoff`, `make handoff-list`, `make handoff-hold`, `make handoff-list-hold` | the hand-off views in `build/handoff` and `build/handoff-hold`, and their lists `nls_views.txt` |
 | `make chip-trial`, `make chip-trial-hold`, `make chip-trial-fails` | the chip-level trial of either set of views, and its bad views |
+| `make signoff-own-fast`, `ir-alignments-fast`, `handoff-fast`, `handoff-list-fast`, `chip-trial-fast`, `lef-compare-fast` | the 1.45 GHz grade (`nls_fast`) on its layout in `build/fast` and its whole sign-off run in `build/signoff-fast`: own checks, drop at other bump alignments, hand-off views in `build/handoff-fast` and their list, chip-level trial at the grade's clocks, and its abstract against release 1.0's |
+| `make signoff-own-fails-fast`, `chip-trial-fails-fast`, `lef-compare-fast-fails` | the bad inputs of the grade's own checks, trial and abstract comparison |
+| `make record-fast` | the whole sign-off run of `nls_fast`, writing its figures into `runs/signoff.csv` |
 | `make pipeline-fault`, `make hold-fails` | the pipelined AHB run on a planted slave fault; the HOLD run on the released RTL and on a planted fault |
 | `make ir-alignments`, `make drc-draws` | the drop at other bump alignments, and the DRC deck on four more draws |
 | `make images`, `make image-hold` | the pictures in `doc/images` |
 | `make eqcheck` | equivalence of the newest netlist with the RTL |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make xprop`, `make lanes12` | four-state reset check; the workload at 12 lanes |
+
+The grade's layout does not exist yet, so its targets have run only on release 1.0's layout in its place (run record R17).
 
 `build/` holds every result and is not committed. The project needs the installed `signoff` command, which is its sign-off; the tools behind each step and their versions are in `tools/README.rst`.
 
