@@ -107,6 +107,7 @@ ALIGN := build/ir-align
 ALIGN_CONFIG := signoff/nls.toml
 ALIGN_THREADS := 3
 ALIGNMENTS := x:25:0 y:0:25 xy:25:25 keepout:0:0:--skip-keepout
+ALIGN_NAMES := $(foreach alignment,$(ALIGNMENTS),$(firstword $(subst :, ,$(alignment))))
 
 .PHONY: ir-alignments drc-draws
 
@@ -120,7 +121,8 @@ ir-alignments: $(BUILD)/final.gds
 	  runs="$$runs $$!:$$1"; \
 	done; \
 	failed=""; for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
-	grep -h -E 'drop/V|ir  ' $(foreach alignment,$(ALIGNMENTS),$(ALIGN)/$(firstword $(subst :, ,$(alignment))).log); \
+	grep -h -E 'drop/V|ir  ' $(foreach name,$(ALIGN_NAMES),$(ALIGN)/$(name).log); \
+	grep -H 'Percentage drop' $(foreach name,$(ALIGN_NAMES),$(ALIGN)/$(name)/out/ir/VDD.log $(ALIGN)/$(name)/out/ir/VSS.log); \
 	if [ -n "$$failed" ]; then echo "FAIL  drop at the alignments:$$failed"; exit 1; fi
 
 # the DRC deck on four more draws of the die's windows, each in a run of its own
