@@ -166,3 +166,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120 and 39,123
+   * - R17, the 1.45 GHz grade's targets on release 1.0's layout
+     - own checks, views, chip trial, abstract comparison and drop at four bump alignments passed, at the grade's clocks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
