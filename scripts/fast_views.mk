@@ -1,6 +1,4 @@
-# the 1.45 GHz speed grade (nls_fast): own checks, drop at other bump
-# alignments, hand-off views, abstract comparison and chip trial, on the
-# grade's layout and its whole sign-off run
+# the 1.45 GHz speed grade, nls_fast, on its own layout and sign-off run
 
 FAST_BUILD ?= build/fast
 FAST_RESULTS ?= $(FAST_BUILD)/orfs/results/asap7/nls/base
@@ -36,8 +34,10 @@ ir-alignments-fast:
 	  -o $(FAST_BUILD)/final.gds ir-alignments
 
 # The release rules would lay out build/fast anew from the RTL, so the grade's
-# final results are taken as they are.
+# final results are taken as they are. Those rules then never find a view older
+# than its layout, so the views are always written anew.
 handoff-fast:
+	rm -rf $(FAST_HANDOFF)
 	$(MAKE) --no-print-directory $(FAST_LAYOUT) -o $(FAST_BUILD)/final.def -o $(FAST_BUILD)/final.gds handoff
 
 handoff-list-fast:
