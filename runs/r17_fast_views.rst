@@ -22,7 +22,7 @@ Results
    * - the crossing table of ``signoff-own-fast``
      - worst setup slack at SS 33.3 ps (D2 to CORE), against 82.9 ps at release 1.0's clocks in ``doc/crossings.rst``. Hold slacks are unchanged. No exception on the crossings.
    * - ``handoff-fast``, ``handoff-list-fast``
-     - 17 views written, read back and listed at commit bacabb9. The functional Liberty views and constraints differ from release 1.0's, while the abstract, the shift views and the clock report are byte-identical to them.
+     - 17 views written, read back and listed, at commit bacabb9 and again at 596bffa with the same SHA-256 sums. The functional Liberty views, their constraints and the crossing table differ from release 1.0's, and the other views are byte-identical to them.
    * - ``lef-compare-fast``
      - passed: 323 of 323 pins at the same places on the same layers (191 on M4, 130 on M5, VDD and VSS on M9), size 338.688 x 211.68 um
    * - ``chip-trial-fast``
@@ -59,6 +59,8 @@ The drop runs took 25 minutes side by side (power 1,122 s, drop about 1,470 s). 
 The worst is 1.84% (VSS, bumps moved in y), 1.0 mV below the limit. The power check notes that "the workload test=workload,lanes=17 runs clk_core at 0.74 ns, and the mode func signs it off at 0.68965 ns". The cell power therefore comes from activity at release 1.0's clock, and only the macro powers of the grade's limits are scaled to 1.45 GHz. Unless the grade's configuration runs the workload at 689.655 ps, its cell power and drop will also be those of release 1.0's clock.
 
 The closing grep of ``make ir-alignments`` found no ``drop/V`` line in the runs' logs, which carry none, so the drop figures above were read from each run's ``ir/VDD.log`` and ``ir/VSS.log``. The target now prints those lines itself (commit cbcdb43). It used to end with the exit code of that grep whatever the runs did, and it now fails naming each alignment whose run failed. A stand-in for the sign-off command that failed the y alignment made it end with ``FAIL  drop at the alignments: y``, and a configuration without ``signoff/nls_bumps.toml`` was refused before any run.
+
+The first ``make handoff-fast`` kept the views already in ``build/handoff-fast`` whenever their other inputs were older. The target takes the grade's ``final.def`` and ``final.gds`` as they are (``make -o``), so no view is ever older than its layout, and a second grade's layout would have been listed with the first one's views. The target now empties the folder first (commit 596bffa). ``make handoff-hold`` takes the HOLD ECO's results in the same way and keeps an existing ``build/handoff-hold`` likewise, which ``make signoff`` in an empty ``build/`` does not meet.
 
 Bad inputs
 ----------
