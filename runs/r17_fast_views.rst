@@ -60,7 +60,9 @@ The worst is 1.84% (VSS, bumps moved in y), 1.0 mV below the limit. The power ch
 
 The closing grep of ``make ir-alignments`` found no ``drop/V`` line in the runs' logs, which carry none, so the drop figures above were read from each run's ``ir/VDD.log`` and ``ir/VSS.log``. The target now prints those lines itself (commit cbcdb43). It used to end with the exit code of that grep whatever the runs did, and it now fails naming each alignment whose run failed. A stand-in for the sign-off command that failed the y alignment made it end with ``FAIL  drop at the alignments: y``, and a configuration without ``signoff/nls_bumps.toml`` was refused before any run.
 
-The first ``make handoff-fast`` kept the views already in ``build/handoff-fast`` whenever their other inputs were older. The target takes the grade's ``final.def`` and ``final.gds`` as they are (``make -o``), so no view is ever older than its layout, and a second grade's layout would have been listed with the first one's views. The target now empties the folder first (commit 596bffa). ``make handoff-hold`` takes the HOLD ECO's results in the same way and keeps an existing ``build/handoff-hold`` likewise, which ``make signoff`` in an empty ``build/`` does not meet.
+With the default variables and no ``build/fast``, ``signoff-own-fast`` failed on every check (no database with a clock tree, no netlist, no readable layout, no constraints, no extraction), ``handoff-fast`` stopped on the missing ``build/signoff-fast/parasitics/SS.spef`` and ``chip-trial-fast`` on the missing ``constraints/nls_fast_func.sdc``. ``lef-compare-fast`` and ``handoff-list-fast`` passed, on the stand-in's views left in ``build/handoff-fast``.
+
+As first written, ``make handoff-fast`` would also have kept any view already in ``build/handoff-fast`` whose other inputs were older. The target takes the grade's ``final.def`` and ``final.gds`` as they are (``make -o``), so no view is ever older than its layout, and a second grade's layout would have been listed with the first one's views. The target now empties the folder first (commit 596bffa). ``make handoff-hold`` takes the HOLD ECO's results in the same way and keeps an existing ``build/handoff-hold`` likewise, which ``make signoff`` in an empty ``build/`` does not meet.
 
 Bad inputs
 ----------
