@@ -1,7 +1,7 @@
 R17: the 1.45 GHz grade's targets on release 1.0's layout
 =========================================================
 
-The grade ``nls_fast`` has no layout yet, so the targets of ``scripts/fast_views.mk`` were run at commits 6ed4e79 to cbcdb43 on release 1.0's layout from run R16 in its place. The final database, flow results, whole sign-off run and hand-off views of R16 were copied into ``build/nls``, ``build/signoff-full`` and ``build/handoff``, and the targets were pointed at them with ``FAST_BUILD=build/nls FAST_SIGNOFF_OUT=build/signoff-full``. The grade's constraint files and sign-off configuration were not written yet either, so stand-ins in the build folder took their place (``FAST_SDC_PREFIX=build/standin/nls_fast_`` and ``FAST_CONFIG=build/standin/nls_fast.toml``):
+The grade ``nls_fast`` has no layout yet, so the targets of ``scripts/fast_views.mk`` were run at commits 6ed4e79 to 596bffa on release 1.0's layout from run R16 in its place. The final database, flow results, whole sign-off run and hand-off views of R16 were copied into ``build/nls``, ``build/signoff-full`` and ``build/handoff``, and the targets were pointed at them with ``FAST_BUILD=build/nls FAST_SIGNOFF_OUT=build/signoff-full``. The grade's constraint files and sign-off configuration were not written yet either, so stand-ins in the build folder took their place (``FAST_SDC_PREFIX=build/standin/nls_fast_`` and ``FAST_CONFIG=build/standin/nls_fast.toml``):
 
 - ``nls_fast_func.sdc`` is ``constraints/nls_func.sdc`` with 689.655 ps for 740.741 ps (CLK_CORE, the bound on ``rst_n`` and ``core_period``) and setup uncertainties of 20.69, 41.38 and 82.76 ps on CORE, D2 and D4 and their forwarded clocks, the figures of ``signoff/nls_fast.limits.toml``.
 - ``nls_fast_shift.sdc`` is ``constraints/nls_shift.sdc`` unchanged, because TCK is unchanged.
@@ -24,7 +24,7 @@ Results
    * - ``handoff-fast``, ``handoff-list-fast``
      - 17 views written, read back and listed, at commit bacabb9 and again at 596bffa with the same SHA-256 sums. The functional Liberty views, their constraints and the crossing table differ from release 1.0's, and the other views are byte-identical to them.
    * - ``lef-compare-fast``
-     - passed: 323 of 323 pins at the same places on the same layers (191 on M4, 130 on M5, VDD and VSS on M9), size 338.688 x 211.68 um
+     - passed, with 323 of 323 pins at the same places on the same layers (191 on M4, 130 on M5, VDD and VSS on M9), size 338.688 x 211.68 um
    * - ``chip-trial-fast``
      - passed on every row, with 4 figures of the chip constraints replaced (740.741, 22.222, 44.444 and 88.889 ps)
    * - ``ir-alignments-fast``
