@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), the findings of that review that touch the design.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), and F1 to F5 from the review of the release 1.1 sign-off and the 1.45 GHz speed grade, in each case the findings that touch the design.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,28 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - low
      - HOLD is placed beside the loop enable and follows it on its CORE chain, on the same clock leaf. The stage fails if the next flop on the chain is on another leaf.
      - Scan-shift simulation of the HOLD ECO's netlist through every chain.
+   * - F1
+     - A gate-level reference built from the same description as the HOLD ECO makes ``equiv`` compare the change with itself, so a wrong enable class would land in both and pass. The ``corr_word`` bits, whose next states run through a multiplier, may rest on random cycles in ``rtl``.
+     - high
+     - ``equiv`` is taken to prove only the layout's own additions against the reference. Every register that the change touches is proved against the patched RTL by ``rtl`` or by the project's own proof, which cuts at the joint loop's products and takes release 1.0's completed proof for the unchanged multipliers, or is listed as a miss.
+     - ``rtl`` and its list of points left to random cycles; ``make eqcheck-hold`` and its planted fault (run records R22 and R18).
+   * - F2
+     - At the 1.45 GHz grade the D2 and D4 periods shorten by two and four times the CORE loss (49.6, 99.1 and 198.2 ps after the smaller uncertainty), so one CORE budget misjudges the divided domains and the loop's one-D4-cycle state update.
+     - high
+     - Closure is planned from release 1.0's slack by path group at SS less each domain's own loss, confirmed by a placement trial of the grade's netlist before routing, with the loop update's own slack reported.
+     - Placement trial and closure records of the grade (run records R20 and R21).
+   * - F3
+     - The DRC deck's draws are not uniform: five draws reached 280 windows where uniform draws would reach about 500, so every one of the 748 windows may not be reachable, and a seed's windows differ between GDS files that differ only in their dates.
+     - medium
+     - Seeds are probed by their window lists first, every reachable window is judged once, the others are listed with the reason, and the record is keyed to the checksum of the GDS judged, with a time bound on each deck.
+     - DRC coverage target and its run record R19.
+   * - F4
+     - One set of constraints for both clock grades would edit release 1.0's constraint files, which feed its synthesis, layout and views, so releases 1.0 and 1.1 would rebuild with other checksums.
+     - medium
+     - Release 1.0's files stay as they are. The grade has files of its own, with every period-derived figure in one clock section, and their difference from release 1.0's is recorded.
+     - Fresh-clone rebuild with release 1.0's checksums unchanged; the constraint comparison of the grade (run record R20).
+   * - F5
+     - The HOLD band's margin, a synchronizer resolving one HCLK cycle late, rests on HCLK against the 337.5 MHz D4 period. At 362.5 MHz a late synchronizer gives about 4.53 ``clk_d4_out`` cycles against the stated 4.4.
+     - medium
+     - The interface specification restates the band for the grade (4.7 to 1.7 cycles) and says which band the testbench checks.
+     - Interface specification, section Hold; ``make hold-band`` on each layout.

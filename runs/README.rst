@@ -174,3 +174,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R22, gate-level reference of the HOLD ECO
+     - equiv of nls_hold against release 1.0's netlist with the change: every register proved
+     - +46.4 (sign-off, all modes and corners)
+     - 0
+     - +13.4 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,123

@@ -84,6 +84,7 @@ signoff-own-hold:
 # The release flow's rules would build build/hold/final.def anew from the
 # patched RTL, so the ECO's own results are taken as they are.
 handoff-hold:
+	rm -rf build/handoff-hold
 	$(MAKE) --no-print-directory $(HOLD_LAYOUT) -o $(HOLD)/final.def -o $(HOLD)/final.gds handoff
 
 chip-trial-hold:
