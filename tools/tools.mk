@@ -38,14 +38,8 @@ $(BUILD)/synth_units/synth_cells.txt: $(RTL) constraints/nls_func.sdc tools/synt
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck
 EQCHECK_NETLIST = $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/placed.v) $(BUILD)/synth.v)
 
-# $(1) folder, $(2) RTL, $(3) netlist, $(4) the synthesis run whose stages
-# give the hints
-define eqcheck_run
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH_EXE) ref --top nls_top $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
-	python3 tools/drop_output.py $(3) scan_out $(1)/in/net.v
-	cp -r $(4)/stages $(1)/in/stages
+# $(1) folder, $(2) coarse_cells, $(3) hints or nothing, $(4) threads
+define eqcheck_job
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -55,29 +49,116 @@ define eqcheck_run
 	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
-	  "coarse_cells: true" \
+	  "coarse_cells: $(2)" \
 	  "clock: ['clk_core', 'hclk', 'tck']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
+	  $(if $(3),"hints: [$(3)]") \
+	  "threads: $(4)" \
 	  "budget_wall_s: $(EQCHECK_BUDGET_S)" > $(1)/job.yaml
+endef
+
+EQCHECK_REF = $(SYNTH_EXE) ref --top nls_top $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out
+
+# $(1) folder, $(2) RTL, $(3) netlist, $(4) the synthesis run whose stages
+# give the hints
+define eqcheck_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(EQCHECK_REF) -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
+	python3 tools/drop_output.py $(3) scan_out $(1)/in/net.v
+	cp -r $(4)/stages $(1)/in/stages
+	$(call eqcheck_job,$(1),true,'in/stages',$(EQCHECK_THREADS))
 	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+EQCHECK_THREADS ?= $(THREADS)
 
 eqcheck: $(BUILD)/synth.v
 	$(call eqcheck_run,$(EQCHECK_DIR),$(RTL),$(EQCHECK_NETLIST),$(BUILD)/synth)
 
-# the HOLD ECO's netlist against the patched RTL
+# The HOLD ECO's netlists against the patched RTL. The joint loop's sums
+# (next_t, next_f, next_d) are cut: the reference and a copy of the patched
+# RTL take them from free ports, and the sums' own logic, which the reference
+# keeps from release 1.0's synthesized netlist, is proved there against
+# release 1.0's RTL. The layout's netlist is then proved against the
+# reference in full. Run record R18 tells which proof covers which claim.
 EQCHECK_HOLD_DIR = $(realpath $(HOLD))/eqcheck
-EQCHECK_HOLD_HINTS ?= $(HOLD)/synth
+EQCHECK_HOLD_THREADS = 4
+EQCHECK_HOLD_BUDGET_S = 240
+HOLD_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
-.PHONY: eqcheck-hold
+# $(1) folder, $(2) the netlist to cut: the cut netlist and the cut RTL's
+# reference and stages in $(1)/in, the job in $(1)
+define eqcheck_hold_cut
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
+	python3 tools/drop_output.py $(BUILD)/synth.v scan_out $(1)/release.v
+	python3 tools/loop_cut.py cones $(1)/release.v $(HOLD_LIBS) --cones $(1)/release_cones.txt
+	python3 tools/drop_output.py $(2) scan_out $(1)/reference.v
+	python3 tools/loop_cut.py netlist $(1)/reference.v $(1)/in/net.v $(HOLD_LIBS) \
+	  --cones $(1)/cones.txt --same-cones $(1)/release_cones.txt --removed $(1)/removed.txt
+	python3 tools/loop_cut.py rtl $(HOLD_SRC)/rtl $(1)/rtl $(1)/cones.txt
+	$(SYNTH_EXE) tools/synth.tcl $(1)/synth $(EQCHECK_HOLD_THREADS) $(patsubst $(HOLD_SRC)/rtl/%,$(1)/rtl/%,$(HOLD_RTL)) \
+	  > $(1)/synth/synth.log 2>&1 || (tail -20 $(1)/synth/synth.log; exit 1)
+	$(EQCHECK_REF) -o $(1)/in/ref.v $(patsubst $(HOLD_SRC)/rtl/%,$(1)/rtl/%,$(HOLD_RTL)) > $(1)/ref.log 2>&1
+	cp -r $(1)/synth/stages $(1)/in/stages
+	$(call eqcheck_job,$(1),true,'in/stages',$(EQCHECK_HOLD_THREADS))
+endef
 
-# the search is bounded at 15 minutes, since it did not end in 30 (run record R15)
-eqcheck-hold: EQCHECK_BUDGET_S = 900
-eqcheck-hold: $(HOLD)/synth.v $(HOLD)/final.def
-	$(call eqcheck_run,$(EQCHECK_HOLD_DIR),$(HOLD_RTL),$(HOLD)/final.v,$(EQCHECK_HOLD_HINTS))
+.PHONY: eqcheck-hold eqcheck-hold-fails
+
+eqcheck-hold: EQCHECK_BUDGET_S = $(EQCHECK_HOLD_BUDGET_S)
+eqcheck-hold: EQCHECK_THREADS = $(EQCHECK_HOLD_THREADS)
+eqcheck-hold: $(BUILD)/synth.v $(HOLD)/reference.v $(HOLD)/final.def $(HOLD)/design.json
+	python3 tools/loop_cut.py patch eco/hold_rtl.patch
+	$(call eqcheck_run,$(EQCHECK_HOLD_DIR)/release,$(RTL),$(BUILD)/synth.v,$(BUILD)/synth)
+	$(call eqcheck_hold_cut,$(EQCHECK_HOLD_DIR)/cut,$(HOLD)/reference.v)
+	cd $(EQCHECK_HOLD_DIR)/cut && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+	rm -rf $(EQCHECK_HOLD_DIR)/layout && mkdir -p $(EQCHECK_HOLD_DIR)/layout/in
+	python3 tools/drop_output.py $(HOLD)/reference.v scan_out $(EQCHECK_HOLD_DIR)/layout/in/ref.v
+	cp $(EQCHECK_HOLD_DIR)/release/in/ref.v.boxes $(EQCHECK_HOLD_DIR)/layout/in/ref.v.boxes
+	python3 tools/drop_output.py $(HOLD)/final.v scan_out $(EQCHECK_HOLD_DIR)/layout/in/net.v
+	$(call eqcheck_job,$(EQCHECK_HOLD_DIR)/layout,false,,$(EQCHECK_HOLD_THREADS))
+	cd $(EQCHECK_HOLD_DIR)/layout && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+
+# Faults planted in the reference must fail the cut proof: the read-back of
+# HOLD without HOLD must end not equivalent (exit 1), and a corr_word pin
+# moved back to its ungated net must fail with the planted cell among the
+# checker's suspects, since that one ends without a trace (exit 2). A patch
+# line on a product, and the layout's cones, which differ from the
+# synthesized ones, must fail the cut's own checks.
+EQCHECK_HOLD_FAULT_DIR = $(realpath $(HOLD))/eqcheck-fails
+
+# $(1) fault, $(2) the exit codes that count as the expected failure
+define eqcheck_hold_fault
+	mkdir -p $(EQCHECK_HOLD_FAULT_DIR)/$(1)
+	python3 tools/hold_fault.py $(1) $(HOLD)/reference.v $(BUILD)/synth.v $(EQCHECK_HOLD_FAULT_DIR)/$(1)/faulty.v \
+	  $(EQCHECK_HOLD_FAULT_DIR)/$(1)/planted.txt
+	$(call eqcheck_hold_cut,$(EQCHECK_HOLD_FAULT_DIR)/$(1)/cut,$(EQCHECK_HOLD_FAULT_DIR)/$(1)/faulty.v)
+	cd $(EQCHECK_HOLD_FAULT_DIR)/$(1)/cut && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -E "Verdict|Found difference|suspect: $$(cat ../planted.txt) " eqcheck.log | cut -c 1-240; \
+	  case " $(2) " in *" $$status "*) ;; *) echo "FAIL  the $(1) fault ended with exit $$status"; exit 1;; esac; \
+	  grep -q -F "suspect: $$(cat ../planted.txt) " eqcheck.log \
+	    || { echo "FAIL  the checker did not name the planted cell $$(cat ../planted.txt)"; exit 1; }; \
+	  echo "the $(1) fault failed the check with exit $$status at $$(cat ../planted.txt)"
+endef
+
+eqcheck-hold-fails: EQCHECK_BUDGET_S = $(EQCHECK_HOLD_BUDGET_S)
+eqcheck-hold-fails: $(BUILD)/synth.v $(HOLD)/reference.v $(HOLD)/final.def $(HOLD)/design.json
+	rm -rf $(EQCHECK_HOLD_FAULT_DIR) && mkdir -p $(EQCHECK_HOLD_FAULT_DIR)
+	cp eco/hold_rtl.patch $(EQCHECK_HOLD_FAULT_DIR)/product.patch
+	printf '%s\n' "--- a/rtl/nls_joint_loop.sv" "+++ b/rtl/nls_joint_loop.sv" "@@ -164,1 +164,1 @@" \
+	  "-  assign step_f = \$$signed(error_f) * \$$signed({1'b0, gain_f_q});" \
+	  "+  assign step_f = \$$signed(error_f) * \$$signed({1'b0, gain_t_q});" >> $(EQCHECK_HOLD_FAULT_DIR)/product.patch
+	if python3 tools/loop_cut.py patch $(EQCHECK_HOLD_FAULT_DIR)/product.patch; then \
+	  echo "FAIL  a patch line on a product passed"; exit 1; fi
+	python3 tools/drop_output.py $(BUILD)/synth.v scan_out $(EQCHECK_HOLD_FAULT_DIR)/release.v
+	python3 tools/loop_cut.py cones $(EQCHECK_HOLD_FAULT_DIR)/release.v $(HOLD_LIBS) --cones $(EQCHECK_HOLD_FAULT_DIR)/release_cones.txt
+	python3 tools/drop_output.py $(HOLD)/final.v scan_out $(EQCHECK_HOLD_FAULT_DIR)/layout.v
+	if python3 tools/loop_cut.py cones $(EQCHECK_HOLD_FAULT_DIR)/layout.v $(HOLD_LIBS) \
+	  --same-cones $(EQCHECK_HOLD_FAULT_DIR)/release_cones.txt; then \
+	  echo "FAIL  the layout's cones passed as the synthesized ones"; exit 1; fi
+	$(call eqcheck_hold_fault,read,1)
+	$(call eqcheck_hold_fault,word,1 2)
 
 # Hand-off views of the chip top, from the final layout and the extraction of
 # the whole sign-off run. laypnr names each reference register of the port
