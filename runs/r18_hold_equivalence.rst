@@ -1,7 +1,7 @@
 R18: equivalence of the HOLD ECO with the patched RTL
 ====================================================
 
-The HOLD ECO keeps the joint loop's multipliers from release 1.0's synthesis, while synthesis of the patched RTL maps them otherwise. The equivalence checker is guided by the stages of one synthesis run, so neither run's stages lead it from the patched RTL to a netlist with release 1.0's multipliers and the patched RTL's change, and ``make eqcheck-hold`` ran out of its 15 minutes in runs R15 and R16. The check is now split where the two designs agree: at the loop's sums ``next_t``, ``next_f`` and ``next_d``, which the patch only reads. Every figure below is from runs in one build folder, with the layout netlist of run R16 copied in and the gate-level reference built there by ``make hold-reference`` (commit 9affede) from release 1.0's synthesized netlist at its released checksum. The targets ran with the scripts of commit 0fe16dc, and each job used four threads.
+The HOLD ECO keeps the joint loop's multipliers from release 1.0's synthesis, while synthesis of the patched RTL maps them otherwise. The equivalence checker is guided by the stages of one synthesis run, so neither run's stages lead it from the patched RTL to a netlist with release 1.0's multipliers and the patched RTL's change, and ``make eqcheck-hold`` ran out of its 15 minutes in runs R15 and R16. The check is now split where the two designs agree: at the loop's sums ``next_t``, ``next_f`` and ``next_d``, which the patch only reads. The netlist names none of the products before them, and the sums are what the state and the words load, so the cut lies at the sums. Every figure below is from runs in one build folder, with the layout netlist of run R16 copied in and the gate-level reference built there by ``make hold-reference`` (commit 9affede) from release 1.0's synthesized netlist at its released checksum. The targets ran with the scripts of commit 0fe16dc, and each job used four threads.
 
 Proofs
 ------
