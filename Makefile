@@ -240,9 +240,9 @@ ci:
 	$(MAKE) --no-print-directory ci-hold
 
 # The HOLD ECO: the patched model's self-test, the function checks of the
-# patched RTL and testbench, and the ECO stage on the database routed above,
-# which has not been through the repair stage. Its equivalence check is left
-# to make signoff, because it does not end within its budget (run record R15).
+# patched RTL and testbench, the ECO stage on the database routed above,
+# which has not been through the repair stage, its gate-level reference, and
+# the equivalence of the two with each other and with the patched RTL.
 ci-hold:
 	$(MAKE) --no-print-directory hold-copy
 	python3 $(HOLD_SRC)/model/nls_model.py --selftest
@@ -250,6 +250,7 @@ ci-hold:
 	signoff run signoff/nls_hold.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/hold-function
 	$(MAKE) --no-print-directory $(HOLD)/final.def hold-reference
 	signoff run signoff/nls_hold.toml --only equiv -j $(THREADS) --out $(CI)/hold-equiv
+	$(MAKE) --no-print-directory eqcheck-hold
 
 # committed cases equal what their generator writes
 cases-current:
