@@ -174,6 +174,14 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R18, equivalence of the HOLD ECO with the patched RTL
+     - three proofs split at the joint loop's sums, decided in 2 min 20 s; planted faults fail
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - R22, gate-level reference of the HOLD ECO
      - equiv of nls_hold against release 1.0's netlist with the change: every register proved
      - +46.4 (sign-off, all modes and corners)
