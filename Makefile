@@ -78,9 +78,10 @@ $(BUILD)/final.def: $(BUILD)/routed.def flow/final_report.tcl flow/final_clocks.
 
 gds: $(BUILD)/final.gds
 
+# the merge's dates are set to zero, so that a rebuild gives the same bytes
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(FLOW) do-gds
-	cp $(RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $@
 
 # last repairs on the routed database, then final and GDS again
 eco: $(BUILD)/final.def flow/eco.tcl
@@ -90,7 +91,7 @@ eco: $(BUILD)/final.def flow/eco.tcl
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(FINAL_CLOCKS)
 	$(FLOW) do-gds
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # feed points under the assumed bumps, from the grid's M9 straps
 bumps: signoff/nls_bumps.toml

@@ -45,7 +45,7 @@ $(HOLD)/final.def: $(HOLD_START) flow/hold_eco.tcl
 
 $(HOLD)/final.gds: $(HOLD)/final.def
 	$(HOLD_FLOW) do-gds
-	cp $(HOLD_RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $(HOLD_RESULTS)/6_final.gds $@
 
 # sign-off of the HOLD ECO: the whole run as a release run, which compares
 # its figures with runs/signoff.csv
