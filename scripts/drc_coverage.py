@@ -3,11 +3,12 @@
 
 run: each probed seed's draw is started and stopped as soon as its clips are
 written, which gives its window list. The windows that some probed seed
-draws are the reachable ones. The fewest seeds that together draw every
-window to be judged are then run to their end, side by side, and the file
-written names for each window the seeds that judged it, keyed to the GDS
-checksum. With --base, only the windows that differ from the base layout are
-judged here, and the others keep the base layout's draws.
+draws are the reachable ones. Decks already judged on the same GDS are kept,
+the fewest further seeds that draw every window still to be judged are run
+to their end, side by side, and the file written names for each window the
+seeds that judged it, keyed to the GDS checksum. With --base, only the
+windows that differ from the base layout are judged here, and the others
+keep the base layout's draws.
 
 check: reads a written file back against the GDS, and fails on a different
 checksum, a reachable window with no judging draw, or a judged marker.
@@ -27,6 +28,7 @@ import json
 import math
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -228,6 +230,8 @@ def probe(config, seed, probes, grid, expected, threads):
     if len(windows) != expected:
         raise RuntimeError(f"seed {seed}: {len(windows)} clips, not {expected}")
     listing.write_text(die + "\n" + "".join(name(window) + "\n" for window in windows))
+    # a probe's clips take over 1 GB, and the list is all that is kept
+    shutil.rmtree(out)
     return seed, windows, f"{time.time() - began:.0f} s"
 
 
@@ -262,7 +266,10 @@ def deck(config, seed, work, grid, threads, timeout):
     report = out / "report.json"
     if not report.is_file():
         return {"seed": seed, "error": f"no report (exit {run.returncode}), see {out}.log"}
-    check = json.loads(report.read_text())["checks"].get("drc")
+    try:
+        check = json.loads(report.read_text())["checks"].get("drc")
+    except (ValueError, KeyError):
+        return {"seed": seed, "error": f"unreadable report {report} (exit {run.returncode}), see {out}.log"}
     if check is None or "figures" not in check:
         return {"seed": seed, "error": f"no drc figures in {report}"}
     judged = check["figures"].get("drc_violations", {}).get("value")
@@ -285,37 +292,40 @@ def deck(config, seed, work, grid, threads, timeout):
                 for window in grid.touched(x1, y1, x2, y2):
                     markers[window] = markers.get(window, 0) + 1
     items = [f"{item['name']}: {item['text']}" for item in check.get("items", []) if item["status"] != "pass"]
+    windows = clip_windows(out, grid)
+    for path in clips(out):
+        path.unlink()
     return {"seed": seed, "status": check["status"], "judged": judged, "stock": stock, "markers": markers,
-            "windows": clip_windows(out, grid), "seconds": seconds, "items": items,
-            "exit": run.returncode}
+            "windows": windows, "seconds": seconds, "items": items, "exit": run.returncode}
 
 
 def fewest(target, draws, judged=(), largest=6):
-    """The fewest seeds whose draws hold every target window; among equals,
-    those with most decks already judged, then the lowest seeds."""
+    """The seeds to judge: those already judged on this GDS that hold a target
+    window, and the fewest others whose draws hold the rest, lowest seeds
+    first among equals. Exact up to `largest` new seeds, greedy beyond."""
     index = {window: number for number, window in enumerate(sorted(target))}
     masks = {seed: sum(1 << index[window] for window in set(windows) & target) for seed, windows in draws.items()}
+    kept = sorted(seed for seed in judged if masks.get(seed))
+    union = 0
+    for seed in kept:
+        union |= masks[seed]
     full = (1 << len(index)) - 1
-    seeds = sorted(seed for seed in masks if masks[seed])
-    for size in range(1, min(largest, len(seeds)) + 1):
-        found = []
+    seeds = sorted(seed for seed in masks if masks[seed] & ~union and seed not in kept)
+    for size in range(0, min(largest, len(seeds)) + 1):
         for chosen in itertools.combinations(seeds, size):
-            union = 0
+            reached = union
             for seed in chosen:
-                union |= masks[seed]
-            if union == full:
-                found.append(chosen)
-        if found:
-            return list(max(found, key=lambda chosen: (len(set(chosen) & set(judged)), [-seed for seed in chosen])))
-    # greedy beyond that size
-    chosen, union = [], 0
+                reached |= masks[seed]
+            if reached == full:
+                return sorted(kept + list(chosen))
+    chosen = []
     while union != full:
-        best = max(seeds, key=lambda seed: bin(masks[seed] & ~union).count("1"))
-        if not masks[best] & ~union:
+        best = max(seeds, key=lambda seed: bin(masks[seed] & ~union).count("1"), default=None)
+        if best is None or not masks[best] & ~union:
             return None
         chosen.append(best)
         union |= masks[best]
-    return sorted(chosen)
+    return sorted(kept + chosen)
 
 
 # the written file
@@ -425,6 +435,7 @@ def run(args):
                 seed, windows, spent = future.result()
             except (RuntimeError, ValueError) as error:
                 print(f"FAIL  probe {error}")
+                pool.shutdown(wait=True, cancel_futures=True)
                 return 1
             draws[seed] = windows
     for seed in sorted(draws):
@@ -450,8 +461,18 @@ def run(args):
         print("FAIL  no choice of the probed seeds draws every window to be judged")
         return 1
     print(f"seeds chosen: {' '.join(map(str, chosen))}")
-    running = chosen if not args.decks else [seed for seed in chosen if seed in judged_before] + \
-        [seed for seed in chosen if seed not in judged_before][:max(0, args.decks)]
+    # new decks in the order of the windows they add, for a call bounded by --decks
+    covered = set().union(*(set(draws[seed]) for seed in chosen if seed in judged_before)) & target
+    ordered = []
+    for _ in range(len(chosen)):
+        left = [seed for seed in chosen if seed not in judged_before and seed not in ordered]
+        if not left:
+            break
+        best = max(left, key=lambda seed: (len((set(draws[seed]) & target) - covered), -seed))
+        ordered.append(best)
+        covered |= set(draws[best]) & target
+    running = [seed for seed in chosen if seed in judged_before] + \
+        (ordered if not args.decks else ordered[:max(0, args.decks)])
 
     # the decks, side by side, each bounded
     results = {}
