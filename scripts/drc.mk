@@ -1,13 +1,14 @@
-# DRC coverage: every window that the deck can draw, judged by the fewest
-# seeds, on one layout. Another layout is named by DRC_LAYOUT, DRC_CONFIG
-# and DRC_NAME (make drc-coverage DRC_LAYOUT=build/fast DRC_CONFIG=... DRC_NAME=nls_fast).
+# DRC coverage: every window that the probed seeds draw, judged by the
+# fewest of them, on one layout. Another layout is named by DRC_LAYOUT,
+# DRC_CONFIG and DRC_NAME, for example
+# make drc-coverage DRC_LAYOUT=build/fast DRC_CONFIG=signoff/nls_fast.toml DRC_NAME=nls_fast
 DRC_CONFIG ?= signoff/nls.toml
 DRC_LAYOUT ?= $(BUILD)
 DRC_NAME ?= nls
 DRC_COVERAGE = runs/drc_coverage_$(DRC_NAME).csv
 DRC_WORK = build/drc-coverage/$(DRC_NAME)
 DRC_PROBES = build/drc-coverage/probes
-DRC_PROBE_SEEDS ?= 1-16
+DRC_PROBE_SEEDS ?= 0-29
 DRC_JOBS ?= 2
 DRC_THREADS ?= 3
 DRC_TIMEOUT_S ?= 5400
