@@ -12,7 +12,7 @@ RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
--include scripts/trial.mk scripts/images.mk scripts/hold.mk scripts/fast_views.mk
+-include scripts/trial.mk scripts/images.mk scripts/hold.mk scripts/fast_views.mk scripts/drc.mk
 
 PLACE_HOOKS := $(addprefix flow/,nls_util.tcl floorplan_size.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_stitch.tcl write_def.tcl)
 FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(PLACE_HOOKS) constraints/nls_func.sdc
@@ -80,9 +80,10 @@ $(BUILD)/final.def: $(BUILD)/routed.def flow/final_report.tcl flow/final_clocks.
 
 gds: $(BUILD)/final.gds
 
+# the merge's dates are set to zero, so that a rebuild gives the same bytes
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(FLOW) do-gds
-	cp $(RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $@
 
 # last repairs on the routed database, then final and GDS again
 eco: $(BUILD)/final.def flow/eco.tcl
@@ -92,7 +93,7 @@ eco: $(BUILD)/final.def flow/eco.tcl
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 	$(FINAL_CLOCKS)
 	$(FLOW) do-gds
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # feed points under the assumed bumps, from the grid's M9 straps
 bumps: signoff/nls_bumps.toml
