@@ -91,7 +91,7 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - The cells first listed for the HOLD change gated only ``corr_valid``. The 56 ``corr_word`` registers share their load enable with the loop states, so a held update would still load a new word without ``corr_valid``, against the rule that ``corr_word`` changes only where ``corr_valid`` rises.
      - high
      - The HOLD ECO gives the words a load enable of their own, built from the update term gated by HOLD, with its buffers. The stage fails unless every path from the update's registers to a word or to ``corr_valid`` passes the new gates.
-     - HOLD testbench run (held updates with ``corr_word`` watched at ``clk_d4_out``), on the RTL and on the layout's netlist (gate-level bench); ``rtl`` of the HOLD ECO's sign-off against the patched RTL (run R16). Its ``equiv`` leaves the words undecided and is listed as open.
+     - HOLD testbench run (held updates with ``corr_word`` watched at ``clk_d4_out``), on the RTL and on the layout's netlist (gate-level bench); the proof of the gate-level reference against the patched RTL, which covers the 56 words that ``rtl`` leaves to random cycles (``make eqcheck-hold``, run record R18).
    * - E2
      - A write of HOLD crosses the asynchronous handshake, so no test can place it on a chosen D4 edge, and no port shows which update it first governed.
      - high

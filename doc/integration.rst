@@ -813,6 +813,11 @@ The other figures of these notes come from release 1.0's layout and hold for rel
 
 ``corr_valid`` and the 56 ``corr_word`` registers now take HOLD from a CORE register in one CORE cycle. Their timing at the ``corr_*`` ports is unchanged, because the ports' budgets count from ``clk_d4_out`` and the registers did not move.
 
+Equivalence
+~~~~~~~~~~~
+
+Release 1.1's gate-level reference is release 1.0's synthesized netlist, taken at its released checksum, with the HOLD change applied by the same script that edits the layout (``make hold-reference``). The sign-off's ``equiv`` proves the layout's netlist equal to that reference, which shows that scan, the clock tree, repair and the ECO's own placement and routing kept its function. The change itself is proved against the patched RTL by the project's own check (``make eqcheck-hold``), which compares the reference with the patched RTL with the joint loop's sums ``next_t``, ``next_f`` and ``next_d`` as free inputs on both sides, and relies on release 1.0's completed proof for the logic of those sums, which the patch does not touch (run record R18). The sign-off's ``rtl`` check proves HOLD, ``corr_valid`` and bit 1 of the read data directly, and leaves the 56 ``corr_word`` bits to random cycles (run record R22).
+
 Views
 ~~~~~
 
