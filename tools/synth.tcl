@@ -30,7 +30,12 @@ if {[info exists ::env(NLS_UNITS_APART)]} {
 }
 
 read_rtl -top nls_top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/nls_func.sdc
+# a speed grade names its own constraints
+set sdc constraints/nls_func.sdc
+if {[info exists ::env(NLS_SYNTH_SDC)]} {
+  set sdc $::env(NLS_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # room for what layout adds: scan flops, wires and the clock tree
 # A late derate 5% over the sign-off one leaves that margin on every path.

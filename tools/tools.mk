@@ -161,3 +161,11 @@ $(HOLD)/synth.v: $(HOLD)/design.json constraints/nls_func.sdc tools/synth.tcl
 	$(SYNTH_EXE) tools/synth.tcl $(HOLD)/synth $(THREADS) $(HOLD_RTL) > $(HOLD)/synth/synth.log 2>&1 || (tail -20 $(HOLD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(HOLD)/synth/synth.log
 	cp $(HOLD)/synth/synth.v $@
+
+# the speed grade: the patched RTL synthesized at the grade's clocks
+$(FAST)/synth.v: $(HOLD)/design.json $(FAST_SDC) tools/synth.tcl
+	mkdir -p $(FAST)/synth
+	NLS_SYNTH_SDC=$(FAST_SDC) $(SYNTH_EXE) tools/synth.tcl $(FAST)/synth $(THREADS) $(HOLD_RTL) > $(FAST)/synth/synth.log 2>&1 \
+	  || (tail -20 $(FAST)/synth/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(FAST)/synth/synth.log
+	cp $(FAST)/synth/synth.v $@
