@@ -5,12 +5,14 @@ BUILD := build/nls
 SIGNOFF_OUT := build/signoff-full
 HOLD := build/hold
 HOLD_SRC := $(HOLD)/src
+FAST := build/fast
+FAST_SDC := constraints/nls_fast_func.sdc
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
--include scripts/trial.mk scripts/images.mk scripts/hold.mk
+-include scripts/trial.mk scripts/images.mk scripts/hold.mk scripts/fast.mk
 
 PLACE_HOOKS := $(addprefix flow/,nls_util.tcl floorplan_size.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_stitch.tcl write_def.tcl)
 FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(PLACE_HOOKS) constraints/nls_func.sdc

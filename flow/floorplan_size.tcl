@@ -55,6 +55,12 @@ if {[llength [nls_masters_of fakeram_256x64]] > 0} {
   puts "floorplan: macro rows need a die of at least [format %.1f $least_width] um wide"
 }
 
+# A speed grade keeps the release's outline, whatever its cell count.
+if {[info exists ::env(NLS_DIE_HEIGHT)]} {
+  set height $::env(NLS_DIE_HEIGHT)
+  puts "floorplan: die height pinned at $height um"
+}
+
 # the die height is a multiple of 2.16 um (8 rows), so that 1.6 times it is whole sites
 set step 2.16
 set height [expr {$step * ceil($height / $step - 1e-9)}]
