@@ -288,9 +288,25 @@ proc nls_tree_inputs {net} {
   return $pins
 }
 
-# The divider gates are sinks of the CORE tree. CORE is delayed on the net of
-# the D2 gate, on every branch but the one that leads to the D4 gate, and D4
-# below its gate.
+# nets from a gate's clock pin up to the clock root, each with the tree
+# buffer input on it that leads down toward the gate
+proc nls_nets_above {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  set path [list [list $net ""]]
+  while {1} {
+    set driver [[nls_output_iterm_of_net $net] getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return $path
+    }
+    set branch [get_pins [$driver getName]/A]
+    set net [[$driver findITerm A] getNet]
+    lappend path [list $net $branch]
+  }
+}
+
+# The divider gates are sinks of the CORE tree. CORE is delayed on the lowest
+# net above both gates, on every branch but those that lead to the gates, and
+# D4 below its gate. In release 1.0 that net is the D2 gate's own.
 set gates {}
 foreach inst [$block getInsts] {
   foreach pattern {u_d2_gate u_d4_gate} {
@@ -302,19 +318,24 @@ foreach inst [$block getInsts] {
 if {[dict size $gates] != 2} {
   error "cts: the divider gates were not both found"
 }
-set core_net [[[dict get $gates u_d2_gate] findITerm CLK] getNet]
-set d4_branch ""
-set net [[[dict get $gates u_d4_gate] findITerm CLK] getNet]
-while {$net ne $core_net} {
-  set driver [[nls_output_iterm_of_net $net] getInst]
-  if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-    error "cts: the D4 gate does not hang below the D2 gate's clock net"
+set d2_path [nls_nets_above [dict get $gates u_d2_gate]]
+set d4_path [nls_nets_above [dict get $gates u_d4_gate]]
+set d4_nets [lmap item $d4_path { lindex $item 0 }]
+set core_net ""
+foreach item $d2_path {
+  lassign $item net d2_branch
+  set found [lsearch -exact $d4_nets $net]
+  if {$found >= 0} {
+    set core_net $net
+    set d4_branch [lindex $d4_path $found 1]
+    break
   }
-  set d4_branch [get_pins [$driver getName]/A]
-  set net [[$driver findITerm A] getNet]
+}
+if {$core_net eq ""} {
+  error "cts: the divider gates share no clock net"
 }
 set core_loads [lmap pin [nls_tree_inputs $core_net] {
-  if {$pin eq $d4_branch} continue
+  if {$pin eq $d2_branch || $pin eq $d4_branch} continue
   set pin
 }]
 set roots [dict create CLK_CORE $core_loads CLK_D4 [nls_tree_inputs [[nls_output_iterm [dict get $gates u_d4_gate]] getNet]]]
