@@ -10,7 +10,7 @@ FAST_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FAST_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(FAST_LOGS)/6_report.log | tail -18 > $(FAST)/final_clocks.txt
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-gds fast-eco fast-groups \
-  fast-groups-release fast-slack fast-sdc-diff fast-sdc-diff-fails
+  fast-groups-final fast-groups-release fast-slack fast-sdc-diff fast-sdc-diff-fails
 
 fast-synth: $(FAST)/synth.v
 
@@ -82,6 +82,16 @@ fast-groups: $(FAST)/placed.def
 	  $(FAST_GROUPS) > $(FAST)/groups/placed.log 2>&1 || (tail -5 $(FAST)/groups/placed.log; exit 1)
 	grep -E '^(group|FAIL)' $(FAST)/groups/placed.log
 	! grep -q '^FAIL' $(FAST)/groups/placed.log
+
+# the grade's final layout on the extraction of its sign-off run N
+fast-groups-final:
+	test -n "$(FAST_RUN)" || (echo "FAST_RUN is not set"; exit 1)
+	mkdir -p $(FAST)/groups
+	NLS_LABEL=fast_final_$(FAST_RUN) NLS_DB=$(FAST_RESULTS)/6_final.odb NLS_CORNER=SS NLS_SDC=$(FAST_SDC) \
+	  NLS_SPEF=build/so-fast-$(FAST_RUN)/parasitics/SS.spef $(FAST_GROUPS) > $(FAST)/groups/final_$(FAST_RUN).log 2>&1 \
+	  || (tail -5 $(FAST)/groups/final_$(FAST_RUN).log; exit 1)
+	grep -E '^(group|FAIL)' $(FAST)/groups/final_$(FAST_RUN).log
+	! grep -q '^FAIL' $(FAST)/groups/final_$(FAST_RUN).log
 
 fast-groups-release:
 	mkdir -p $(FAST)/groups
