@@ -209,40 +209,11 @@ proc nls_try_taps {inst nets sizes target} {
   return $best
 }
 
-# A channel comes level with the registers of the leaf beside it, or, where
-# NLS_SRAM_CLOCK_TARGET is "domain", with the mean of every register of its
-# tree. The grade takes the mean, since its leaves beside the sample buffers
-# came up to 24 ps after D2's mean and the channels followed them.
-set ::nls_channel_aim [expr {[info exists ::env(NLS_SRAM_CLOCK_TARGET)] ? $::env(NLS_SRAM_CLOCK_TARGET) : "leaf"}]
-set ::nls_tree_means {}
-
-proc nls_channel_target {leaf root leaves} {
-  if {$::nls_channel_aim eq "leaf"} {
-    return [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
-  }
-  if {![dict exists $::nls_tree_means $root]} {
-    set times {}
-    foreach item $leaves {
-      foreach iterm [[[nls_output_iterm [lindex $item 0]] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-          set time [nls_rise_arrival [get_pins [[$iterm getInst] getName]/CLK]]
-          if {$time ne ""} {
-            lappend times $time
-          }
-        }
-      }
-    }
-    dict set ::nls_tree_means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "cts: channels under %s aim at the tree mean, %.1f ps" $root [dict get $::nls_tree_means $root]]
-  }
-  dict get $::nls_tree_means $root
-}
-
 set sizes $::env(NLS_SRAM_CLOCK_SIZES)
 set chosen {}
 foreach channel $channels {
   lassign $channel inst leaf root
-  set target [nls_channel_target $leaf $root [dict get $leaves_of $root]]
+  set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
   lassign [$inst getLocation] x y
   set ranked [lsort -integer -index 1 [lmap candidate [dict get $leaves_of $root] {
     list [lindex $candidate 0] [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]
@@ -256,7 +227,7 @@ foreach channel $channels {
     }
   }
   lassign [nls_try_taps $inst $nets $sizes $target] net size gap
-  lappend chosen [list $inst $net $leaf $root]
+  lappend chosen [list $inst $net $leaf]
   puts [format "cts: %s on %s as %s, %.1f ps from its leaf (%d nets tried)" [$inst getName] [$net getName] $size $gap \
     [llength $nets]]
 }
@@ -277,8 +248,8 @@ dict for {name count} $taken {
 
 # each move shifts the others a little, so the sizes are tried once more
 foreach item $chosen {
-  lassign $item inst net leaf root
-  set target [nls_channel_target $leaf $root [dict get $leaves_of $root]]
+  lassign $item inst net leaf
+  set target [nls_mean_arrival [[nls_output_iterm $leaf] getNet]]
   lassign [nls_try_taps $inst [list $net] $sizes $target] net size gap
   puts [format "cts: %s on %s as %s, %.1f ps from its leaf" [$inst getName] [$net getName] $size $gap]
 }

@@ -3,6 +3,3 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 # the 1.45 GHz grade: its own clocks on release 1.0's outline
 export NLS_FUNC_SDC = $(NLS_ROOT)/constraints/nls_fast_func.sdc
 export NLS_DIE_HEIGHT = 211.680
-
-# SRAM channels aim at the mean of their tree, not at the leaf beside them
-export NLS_SRAM_CLOCK_TARGET = domain
