@@ -341,24 +341,20 @@ set core_loads [lmap pin [nls_tree_inputs $core_net] {
 set roots [dict create CLK_CORE $core_loads CLK_D4 [nls_tree_inputs [[nls_output_iterm [dict get $gates u_d4_gate]] getNet]]]
 set target [nls_domain_mean CLK_D2]
 set delay_sizes $::env(NLS_ROOT_DELAY_SIZES)
-foreach domain {CLK_CORE CLK_D4} {
-  set loads [dict get $roots $domain]
-  if {[llength $loads] == 0} {
-    error "cts: no tree buffer on the $domain root"
-  }
-  set before [nls_domain_mean $domain]
-  set gap [expr {$target - $before}]
+# up to three buffers in series ahead of the loads, each sized to the gap left
+proc nls_delay_loads {loads domain gap name delay_sizes} {
+  set scene [[lindex [sta::scenes] 0] name]
   set added 0
   while {$gap > 5.0 && $added < 3} {
     set probe [lindex $loads 0]
-    set start [nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]]
+    set start [nls_clock_arrival $probe $domain $scene]
     set delay [insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins $loads -load_pins_on_diff_nets \
-      -buffer_name [string tolower $domain]_root_delay -net_name [string tolower $domain]_root_delay]
+      -buffer_name $name -net_name $name]
     set best ""
     foreach size $delay_sizes {
       $delay swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set step [expr {[nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]] - $start}]
+      set step [expr {[nls_clock_arrival $probe $domain $scene] - $start}]
       if {$best eq "" || abs($gap - $step) < abs($gap - [lindex $best 1])} {
         set best [list $size $step]
       }
@@ -368,9 +364,53 @@ foreach domain {CLK_CORE CLK_D4} {
     set gap [expr {$gap - [lindex $best 1]}]
     set loads [list [get_pins [$delay getName]/A]]
     incr added
-    puts [format "cts: %s root delayed by %s, %.1f ps, %.1f ps left to D2's mean" $domain [lindex $best 0] [lindex $best 1] $gap]
+    puts [format "cts: %s delayed by %s, %.1f ps, %.1f ps left to D2's mean" $name [lindex $best 0] [lindex $best 1] $gap]
   }
+}
+
+set gaps {}
+foreach domain {CLK_CORE CLK_D4} {
+  set loads [dict get $roots $domain]
+  if {[llength $loads] == 0} {
+    error "cts: no tree buffer on the $domain root"
+  }
+  set before [nls_domain_mean $domain]
+  set gap [expr {$target - $before}]
+  dict set gaps $domain $gap
+  nls_delay_loads $loads $domain $gap [string tolower $domain]_root_delay $delay_sizes
   puts [format "cts: %s mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $domain $before [nls_domain_mean $domain] $target]
+}
+
+# Where NLS_ROOT_DELAY_BRANCHES is set, every load below the lowest shared
+# net on the branches that lead to the gates is delayed toward D2's mean as
+# well, the gates themselves left out. The grade's gates hang on leaf nets,
+# so those branches carry most of CORE.
+if {[info exists ::env(NLS_ROOT_DELAY_BRANCHES)] && [dict get $gaps CLK_CORE] > 5.0} {
+  set gate_pins [lmap gate [dict values $gates] { get_pins [$gate getName]/CLK }]
+  set before [nls_domain_mean CLK_CORE]
+  foreach path [list $d2_path $d4_path] {
+    set nets [lmap item $path { lindex $item 0 }]
+    set below [lsearch -exact $nets $core_net]
+    for {set index 0} {$index < $below} {incr index} {
+      set net [lindex $nets $index]
+      set down [lindex $path $index 1]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne $down && $pin ni $gate_pins} {
+          lappend loads $pin
+        }
+      }
+      if {[llength $loads] > 0} {
+        nls_delay_loads $loads CLK_CORE [dict get $gaps CLK_CORE] clk_core_branch_delay $delay_sizes
+      }
+    }
+  }
+  puts [format "cts: CLK_CORE branches delayed, mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $before \
+    [nls_domain_mean CLK_CORE] $target]
 }
 
 detailed_placement

@@ -10,7 +10,7 @@ FAST_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FAST_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(FAST_LOGS)/6_report.log | tail -18 > $(FAST)/final_clocks.txt
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-final fast-gds fast-eco fast-groups \
-  fast-groups-final fast-groups-release fast-slack fast-sdc-diff fast-sdc-diff-fails
+  fast-groups-final fast-groups-release fast-slack fast-ir fast-sdc-diff fast-sdc-diff-fails
 
 fast-synth: $(FAST)/synth.v
 
@@ -108,7 +108,13 @@ fast-groups-release:
 fast-slack: $(FAST)/final.gds
 	test -n "$(FAST_RUN)" || (echo "FAST_RUN is not set"; exit 1)
 	test ! -e build/so-fast-$(FAST_RUN) || (echo "build/so-fast-$(FAST_RUN) is taken"; exit 1)
-	signoff run signoff/nls_fast.toml --only slack,electrical,clocks --out build/so-fast-$(FAST_RUN) -j $(THREADS)
+	signoff run signoff/nls_fast.toml -D fast=$(FAST) --only slack,electrical,clocks --out build/so-fast-$(FAST_RUN) -j $(THREADS)
+
+# static drop of the grade's layout, with the grade's macro powers
+fast-ir: $(FAST)/final.gds
+	test -n "$(FAST_RUN)" || (echo "FAST_RUN is not set"; exit 1)
+	test ! -e build/ir-fast-$(FAST_RUN) || (echo "build/ir-fast-$(FAST_RUN) is taken"; exit 1)
+	signoff run signoff/nls_fast.toml -D fast=$(FAST) --only power,ir --out build/ir-fast-$(FAST_RUN) -j 4
 
 # the grade's constraints equal release 1.0's outside their clock section;
 # the shift mode has no figure that follows CORE and uses release 1.0's file

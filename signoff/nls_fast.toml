@@ -2,10 +2,14 @@ include = ["signoff/nls_fast.limits.toml", "signoff/nls_bumps.toml"]
 name = "nls_fast"
 design = "build/hold/design.json"
 
+# the grade's build folder; a trial in another folder is judged with -D fast=FOLDER
+[vars]
+fast = "build/fast"
+
 [files]
-synth = "build/fast/synth.v"
-def = "build/fast/final.def"
-gds = "build/fast/final.gds"
+synth = "$fast/synth.v"
+def = "$fast/final.def"
+gds = "$fast/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
