@@ -7,6 +7,55 @@ set height [expr {double([[$block getDieArea] dy]) / $dbu}]
 lassign [nls_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
 set margin $::env(NLS_CORE_MARGIN)
 
+# A speed grade takes every signal pin from release 1.0's layout, because the
+# pin placer follows the netlist and moved 301 of them in the grade's first
+# layout. The pins are fixed, so that the pin placement after global
+# placement leaves them where they are.
+if {[info exists ::env(NLS_PINS_FROM)]} {
+  set tech [[ord::get_db] getTech]
+  set handle [open $::env(NLS_PINS_FROM)]
+  set in_pins 0
+  set name ""
+  set placed 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set scale [expr {$dbu / $units}]
+    } elseif {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {!$in_pins} {
+      continue
+    } elseif {[regexp {^\s*- (\S+) \+ NET .*\+ USE SIGNAL} $line -> name]} {
+      set shape ""
+    } elseif {[regexp {^\s*- } $line]} {
+      set name ""
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$name ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || $shape eq ""} {
+        error "pins: $name of $::env(NLS_PINS_FROM) has no port or no shape here"
+      }
+      lassign $shape layer x1 y1 x2 y2
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$tech findLayer $layer] [expr {($x + $x1) * $scale}] [expr {($y + $y1) * $scale}] \
+        [expr {($x + $x2) * $scale}] [expr {($y + $y2) * $scale}]
+      $pin setPlacementStatus FIRM
+      incr placed
+      set name ""
+    }
+  }
+  close $handle
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] has no pin in $::env(NLS_PINS_FROM)"
+    }
+  }
+  puts "pins: $placed pins taken from $::env(NLS_PINS_FROM)"
+  return
+}
+
 # the macro rows on the south and east edges leave these spans free
 set south_row 0.0
 set south_end [expr {0.55 * $width}]

@@ -16,7 +16,9 @@ fast-synth: $(FAST)/synth.v
 
 fast-floorplan: $(FAST)/floorplan.def
 
+# the pins come from release 1.0's final DEF, which make gds or make eco writes
 $(FAST)/floorplan.def: $(FAST)/synth.v $(FAST_FILES)
+	test -f $(BUILD)/final.def || (echo "$(BUILD)/final.def is missing"; exit 1)
 	mkdir -p $(FAST_RESULTS)
 	cp $(FAST)/synth.v $(FAST_RESULTS)/1_2_yosys.v
 	cp flow/nls_flow.sdc $(FAST_RESULTS)/1_2_yosys.sdc
