@@ -371,20 +371,24 @@ proc nls_delay_loads {loads domain gap name delay_sizes} {
 set gaps {}
 foreach domain {CLK_CORE CLK_D4} {
   set loads [dict get $roots $domain]
-  if {[llength $loads] == 0} {
+  set branches [expr {$domain eq "CLK_CORE" && [info exists ::env(NLS_ROOT_DELAY_BRANCHES)]}]
+  if {[llength $loads] == 0 && !$branches} {
     error "cts: no tree buffer on the $domain root"
   }
   set before [nls_domain_mean $domain]
   set gap [expr {$target - $before}]
   dict set gaps $domain $gap
-  nls_delay_loads $loads $domain $gap [string tolower $domain]_root_delay $delay_sizes
+  if {[llength $loads] > 0} {
+    nls_delay_loads $loads $domain $gap [string tolower $domain]_root_delay $delay_sizes
+  }
   puts [format "cts: %s mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $domain $before [nls_domain_mean $domain] $target]
 }
 
 # Where NLS_ROOT_DELAY_BRANCHES is set, every load below the lowest shared
 # net on the branches that lead to the gates is delayed toward D2's mean as
 # well, the gates themselves left out. The grade's gates hang on leaf nets,
-# so those branches carry most of CORE.
+# so those branches carry most of CORE, or all of it where the shared net
+# feeds nothing else.
 if {[info exists ::env(NLS_ROOT_DELAY_BRANCHES)] && [dict get $gaps CLK_CORE] > 5.0} {
   set gate_pins [lmap gate [dict values $gates] { get_pins [$gate getName]/CLK }]
   set before [nls_domain_mean CLK_CORE]
