@@ -166,3 +166,35 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120 and 39,123
+   * - R20, placement trial of the 1.45 GHz grade
+     - placement
+     - -54.3 (CORE, ideal clocks, before repair)
+     - -159.8
+     - -
+     - -
+     - -
+     - 38,932
+   * - R21 run 1, the grade laid out at its clocks
+     - repair stage; sign-off slack, electrical and clocks passed
+     - +20.1 (sign-off, all modes and corners)
+     - 0
+     - +11.6 (sign-off, shift, FF)
+     - -
+     - 0
+     - -
+   * - R21 run 5, CORE branches delayed
+     - repair stage; sign-off slack, electrical and clocks passed; TCK shift skew 61.1 ps, fail
+     - +28.2 (sign-off, all modes and corners)
+     - 0
+     - +14.1 (sign-off, all modes and corners)
+     - 20 (last report of global routing; release 1.0's flow 8 by the same report)
+     - 0
+     - 39,311 (after routing)
+   * - R21 run 8, release 1.0's pins
+     - repair stage; sign-off slack, electrical, clocks and frozen passed; clock-tree checks passed
+     - +25.4 (sign-off, all modes and corners)
+     - 0
+     - +13.3 (sign-off, all modes and corners)
+     - 11 (last report of global routing)
+     - 0
+     - 39,335 (after routing)

@@ -59,6 +59,10 @@ All figures are from run R16, `make signoff` in a fresh clone of commit 0683698,
 
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
 
+### 1.45 GHz speed grade (nls_fast)
+
+The grade lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz, on release 1.0's outline and pins, with its own functional constraints (`constraints/nls_fast_func.sdc`), flow settings (`flow/fast_config.mk`) and sign-off configuration (`signoff/nls_fast.toml`). In run R21 (run 8) its layout passed the sign-off's slack, electrical and clock checks, with setup +25.4 ps and hold +13.3 ps, and kept release 1.0's ports, pins, pin order and outline (sign-off `frozen`). The clock-tree check passed with the grade's constraints: insertion at most 339.5 ps, skew within a domain at most 37.9 ps, 33.4 ps at the crossing pairs and 38.8 ps for TCK in the shift mode. SLVT cells are 7.2% of the cells, and the static drop is 1.31% on VDD and 1.71% on VSS. No whole sign-off of the grade has been run. Run records R20 and R21 give the trial, the runs and what was left unchecked.
+
 ## Closed and open
 
 Closed in this release: one layout for one commit (8 threads pinned for every stage, a repair stage with one input, and run R12's layout rebuilt byte for byte by R13), hand-off views from the same rebuild (routed database and DEF, GDS, LEF abstract opened over the keep-out and at its pins, Liberty of both modes at SS and FF, netlist, SPEF, stand-alone constraints of each mode and corner, clock report, crossing table, and their list), a chip-level trial of those views, the crossing table on the sign-off's own extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees.
@@ -104,6 +108,10 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 | `make ir-alignments`, `make drc-draws` | the drop at other bump alignments, and the DRC deck on four more draws |
 | `make images`, `make image-hold` | the pictures in `doc/images` |
 | `make eqcheck` | equivalence of the newest netlist with the RTL |
+| `make fast-synth`, `fast-place`, `fast-eco` | the 1.45 GHz speed grade in `build/fast`: the patched RTL synthesized at the grade's clocks, its placement, and its layout to GDS with the repair stage |
+| `make fast-slack FAST_RUN=N`, `make fast-ir FAST_RUN=N` | the grade's slack, electrical and clock checks, and its static drop, each in a sign-off folder of its own |
+| `make fast-groups`, `fast-groups-final`, `fast-groups-release` | worst setup slack by clock relation and of the joint loop's state update, on the grade's placement, its final layout, or release 1.0's layout |
+| `make fast-sdc-diff`, `fast-sdc-diff-fails` | the grade's constraints against release 1.0's outside their clock section, and the same on a planted change |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make xprop`, `make lanes12` | four-state reset check; the workload at 12 lanes |
 
