@@ -288,9 +288,25 @@ proc nls_tree_inputs {net} {
   return $pins
 }
 
-# The divider gates are sinks of the CORE tree. CORE is delayed on the net of
-# the D2 gate, on every branch but the one that leads to the D4 gate, and D4
-# below its gate.
+# nets from a gate's clock pin up to the clock root, each with the tree
+# buffer input on it that leads down toward the gate
+proc nls_nets_above {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  set path [list [list $net ""]]
+  while {1} {
+    set driver [[nls_output_iterm_of_net $net] getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return $path
+    }
+    set branch [get_pins [$driver getName]/A]
+    set net [[$driver findITerm A] getNet]
+    lappend path [list $net $branch]
+  }
+}
+
+# The divider gates are sinks of the CORE tree. CORE is delayed on the lowest
+# net above both gates, on every branch but those that lead to the gates, and
+# D4 below its gate. In release 1.0 that net is the D2 gate's own.
 set gates {}
 foreach inst [$block getInsts] {
   foreach pattern {u_d2_gate u_d4_gate} {
@@ -302,42 +318,43 @@ foreach inst [$block getInsts] {
 if {[dict size $gates] != 2} {
   error "cts: the divider gates were not both found"
 }
-set core_net [[[dict get $gates u_d2_gate] findITerm CLK] getNet]
-set d4_branch ""
-set net [[[dict get $gates u_d4_gate] findITerm CLK] getNet]
-while {$net ne $core_net} {
-  set driver [[nls_output_iterm_of_net $net] getInst]
-  if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
-    error "cts: the D4 gate does not hang below the D2 gate's clock net"
+set d2_path [nls_nets_above [dict get $gates u_d2_gate]]
+set d4_path [nls_nets_above [dict get $gates u_d4_gate]]
+set d4_nets [lmap item $d4_path { lindex $item 0 }]
+set core_net ""
+foreach item $d2_path {
+  lassign $item net d2_branch
+  set found [lsearch -exact $d4_nets $net]
+  if {$found >= 0} {
+    set core_net $net
+    set d4_branch [lindex $d4_path $found 1]
+    break
   }
-  set d4_branch [get_pins [$driver getName]/A]
-  set net [[$driver findITerm A] getNet]
+}
+if {$core_net eq ""} {
+  error "cts: the divider gates share no clock net"
 }
 set core_loads [lmap pin [nls_tree_inputs $core_net] {
-  if {$pin eq $d4_branch} continue
+  if {$pin eq $d2_branch || $pin eq $d4_branch} continue
   set pin
 }]
 set roots [dict create CLK_CORE $core_loads CLK_D4 [nls_tree_inputs [[nls_output_iterm [dict get $gates u_d4_gate]] getNet]]]
 set target [nls_domain_mean CLK_D2]
 set delay_sizes $::env(NLS_ROOT_DELAY_SIZES)
-foreach domain {CLK_CORE CLK_D4} {
-  set loads [dict get $roots $domain]
-  if {[llength $loads] == 0} {
-    error "cts: no tree buffer on the $domain root"
-  }
-  set before [nls_domain_mean $domain]
-  set gap [expr {$target - $before}]
+# up to three buffers in series ahead of the loads, each sized to the gap left
+proc nls_delay_loads {loads domain gap name delay_sizes} {
+  set scene [[lindex [sta::scenes] 0] name]
   set added 0
   while {$gap > 5.0 && $added < 3} {
     set probe [lindex $loads 0]
-    set start [nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]]
+    set start [nls_clock_arrival $probe $domain $scene]
     set delay [insert_buffer -buffer_cell [lindex $delay_sizes 0] -load_pins $loads -load_pins_on_diff_nets \
-      -buffer_name [string tolower $domain]_root_delay -net_name [string tolower $domain]_root_delay]
+      -buffer_name $name -net_name $name]
     set best ""
     foreach size $delay_sizes {
       $delay swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set step [expr {[nls_clock_arrival $probe $domain [[lindex [sta::scenes] 0] name]] - $start}]
+      set step [expr {[nls_clock_arrival $probe $domain $scene] - $start}]
       if {$best eq "" || abs($gap - $step) < abs($gap - [lindex $best 1])} {
         set best [list $size $step]
       }
@@ -347,9 +364,57 @@ foreach domain {CLK_CORE CLK_D4} {
     set gap [expr {$gap - [lindex $best 1]}]
     set loads [list [get_pins [$delay getName]/A]]
     incr added
-    puts [format "cts: %s root delayed by %s, %.1f ps, %.1f ps left to D2's mean" $domain [lindex $best 0] [lindex $best 1] $gap]
+    puts [format "cts: %s delayed by %s, %.1f ps, %.1f ps left to D2's mean" $name [lindex $best 0] [lindex $best 1] $gap]
+  }
+}
+
+set gaps {}
+foreach domain {CLK_CORE CLK_D4} {
+  set loads [dict get $roots $domain]
+  set branches [expr {$domain eq "CLK_CORE" && [info exists ::env(NLS_ROOT_DELAY_BRANCHES)]}]
+  if {[llength $loads] == 0 && !$branches} {
+    error "cts: no tree buffer on the $domain root"
+  }
+  set before [nls_domain_mean $domain]
+  set gap [expr {$target - $before}]
+  dict set gaps $domain $gap
+  if {[llength $loads] > 0} {
+    nls_delay_loads $loads $domain $gap [string tolower $domain]_root_delay $delay_sizes
   }
   puts [format "cts: %s mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $domain $before [nls_domain_mean $domain] $target]
+}
+
+# Where NLS_ROOT_DELAY_BRANCHES is set, every load below the lowest shared
+# net on the branches that lead to the gates is delayed toward D2's mean as
+# well, the gates themselves left out. The grade's gates hang on leaf nets,
+# so those branches carry most of CORE, or all of it where the shared net
+# feeds nothing else.
+if {[info exists ::env(NLS_ROOT_DELAY_BRANCHES)] && [dict get $gaps CLK_CORE] > 5.0} {
+  set gate_pins [lmap gate [dict values $gates] { get_pins [$gate getName]/CLK }]
+  set before [nls_domain_mean CLK_CORE]
+  foreach path [list $d2_path $d4_path] {
+    set nets [lmap item $path { lindex $item 0 }]
+    set below [lsearch -exact $nets $core_net]
+    for {set index 0} {$index < $below} {incr index} {
+      set net [lindex $nets $index]
+      set down [lindex $path $index 1]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne $down && $pin ni $gate_pins} {
+          lappend loads $pin
+        }
+      }
+      if {[llength $loads] > 0} {
+        nls_delay_loads $loads CLK_CORE [dict get $gaps CLK_CORE] clk_core_branch_delay $delay_sizes
+      }
+    }
+  }
+  puts [format "cts: CLK_CORE branches delayed, mean arrival %.1f ps, now %.1f ps; CLK_D2 %.1f ps" $before \
+    [nls_domain_mean CLK_CORE] $target]
 }
 
 detailed_placement
