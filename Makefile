@@ -178,6 +178,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
+FAST_STEPS := signoff-fast signoff-own-fast hold-band-fast ir-alignments-fast handoff-fast chip-trial-fast lef-compare-fast handoff-list-fast
 HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths hold-band image-hold handoff-list-hold eqcheck-hold
 
 signoff:
@@ -194,8 +195,15 @@ signoff:
 	else \
 	  failed="$$failed hold-eco"; \
 	fi; \
+	if $(MAKE) --no-print-directory fast-eco; then \
+	  for step in $(FAST_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed fast-eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "FAIL  make signoff:$$failed"; exit 1; fi; \
-	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS)"
+	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS) fast-eco $(FAST_STEPS)"
 
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -59,7 +59,7 @@ fast-gds: $(FAST)/final.gds
 
 $(FAST)/final.gds: $(FAST)/final.def
 	$(FAST_FLOW) do-gds
-	cp $(FAST_RESULTS)/6_final.gds $@
+	python3 scripts/gds_dates.py $(FAST_RESULTS)/6_final.gds $@
 
 # the repair stage on the routed database, then final and GDS again
 fast-eco: $(FAST)/final.def flow/eco.tcl
@@ -69,7 +69,7 @@ fast-eco: $(FAST)/final.def flow/eco.tcl
 	cp $(FAST_RESULTS)/6_final.v $(FAST)/final.v
 	$(FAST_CLOCKS)
 	$(FAST_FLOW) do-gds
-	cp $(FAST_RESULTS)/6_final.gds $(FAST)/final.gds
+	python3 scripts/gds_dates.py $(FAST_RESULTS)/6_final.gds $(FAST)/final.gds
 
 # worst setup slack of each relation between CORE, D2 and D4 and of the
 # joint loop's state update: the grade's placement with ideal clocks and
@@ -119,9 +119,10 @@ fast-ir: $(FAST)/final.gds
 	signoff run signoff/nls_fast.toml -D fast=$(FAST) --only power,ir --out build/ir-fast-$(FAST_RUN) -j 4
 
 # the grade's constraints equal release 1.0's outside their clock section;
-# the shift mode has no figure that follows CORE and uses release 1.0's file
+# the shift mode holds no figure that follows a period, so its copy is equal
 fast-sdc-diff:
 	python3 scripts/fast_sdc_diff.py constraints/nls_func.sdc $(FAST_SDC)
+	cmp constraints/nls_shift.sdc constraints/nls_fast_shift.sdc && echo "PASS  constraints/nls_fast_shift.sdc equals constraints/nls_shift.sdc"
 
 # a port budget changed outside the clock section must fail the comparison
 fast-sdc-diff-fails:
@@ -131,3 +132,11 @@ fast-sdc-diff-fails:
 	if python3 scripts/fast_sdc_diff.py constraints/nls_func.sdc $(FAST)/check/budget_changed.sdc > $(FAST)/check/sdc_diff.log; \
 	  then echo "a changed port budget passed"; exit 1; fi
 	grep FAIL $(FAST)/check/sdc_diff.log
+
+# the design description of the grade: the patched copy's, with the grade's
+# CORE period, at which the bench and the workload's power run
+FAST_CORE_PERIOD_NS = 0.689655
+
+$(FAST)/design.json: $(HOLD)/design.json scripts/hold_design.py
+	mkdir -p $(FAST)
+	python3 scripts/hold_design.py $(HOLD_SRC)/design.json $(HOLD_SRC) $@ --core-period $(FAST_CORE_PERIOD_NS)

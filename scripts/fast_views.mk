@@ -19,7 +19,7 @@ FAST_LAYOUT = RESULTS=$(FAST_RESULTS) BUILD=$(FAST_BUILD) CHECKS=$(FAST_CHECKS) 
   'CLOCK_INSERTION_LIMITS=$(FAST_INSERTION_LIMITS)' CLOCK_SKEW_LIMIT=$(FAST_SKEW_LIMIT) SLVT_LIMIT=$(FAST_SLVT_LIMIT)
 
 .PHONY: signoff-own-fast signoff-own-fails-fast ir-alignments-fast handoff-fast handoff-list-fast chip-trial-fast \
-  chip-trial-fails-fast lef-compare-fast lef-compare-fast-fails record-fast
+  chip-trial-fails-fast lef-compare-fast lef-compare-fast-fails record-fast signoff-fast hold-band-fast hold-band-fast-fails
 
 # own checks
 signoff-own-fast:
@@ -85,6 +85,21 @@ lef-compare-fast-fails:
 	grep -H '^FAIL  SIZE ' $(FAST_LEF_BAD)/size.log
 	grep -H '^FAIL  abstract comparison: .*missing.lef' $(FAST_LEF_BAD)/missing.log
 
+# the whole sign-off of the grade as a release run, which compares its
+# figures with runs/signoff.csv
+signoff-fast: $(FAST_BUILD)/final.gds $(FAST_BUILD)/design.json
+	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --release
+
+# the HOLD band on the grade's layout, against the grade's band; release
+# 1.1's band must fail there
+FAST_BAND = HOLD=$(FAST_BUILD) HOLD_RESULTS=$(FAST_RESULTS) HOLD_SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) HOLD_BAND_SDC=$(FAST_SDC_PREFIX)func.sdc
+
+hold-band-fast:
+	$(MAKE) --no-print-directory $(FAST_BAND) HOLD_BAND="4.7 1.7" hold-band
+
+hold-band-fast-fails:
+	if $(MAKE) --no-print-directory $(FAST_BAND) HOLD_BAND="4.4 1.5" hold-band; then echo "release 1.1's band passed at the grade"; exit 1; fi
+
 # the grade's recorded figures in runs/signoff.csv, from its whole run
-record-fast:
+record-fast: $(FAST_BUILD)/design.json
 	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --record

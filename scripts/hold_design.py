@@ -15,6 +15,7 @@ def main():
     parser.add_argument("design", help="design.json of the patched copy")
     parser.add_argument("root", help="the copy's folder, from the project's root")
     parser.add_argument("out")
+    parser.add_argument("--core-period", type=float, help="CLK_CORE period in ns, for a speed grade")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -28,6 +29,12 @@ def main():
     bench["data"] = [under(args.root, path) for path in bench["data"]]
     bench["plusargs"] = [f"{entry} +cases={under(args.root, 'tests/cases')}" for entry in bench["plusargs"]]
     design["model"] = under(args.root, design["model"])
+    if args.core_period is not None:
+        core = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+        if len(core) != 1:
+            sys.exit("FAIL  the patched design names no single clk_core")
+        core[0]["period_ns"] = args.core_period
+        core[0]["target_ns"] = args.core_period
 
     for path in design["files"] + bench["files"] + bench["data"] + [design["model"]]:
         if not os.path.exists(path):

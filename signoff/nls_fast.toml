@@ -1,6 +1,6 @@
 include = ["signoff/nls_fast.limits.toml", "signoff/nls_bumps.toml"]
 name = "nls_fast"
-design = "build/hold/design.json"
+design = "$fast/design.json"
 
 # the grade's build folder; a trial in another folder is judged with -D fast=FOLDER
 [vars]
@@ -29,7 +29,7 @@ sdc = ["constraints/nls_fast_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nls_shift.sdc"]
+sdc = ["constraints/nls_fast_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
