@@ -236,7 +236,7 @@ clean:
 CI := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-hold cases-current route-check route-check-fails
+.PHONY: ci ci-hold ci-fast cases-current route-check route-check-fails
 
 ci:
 	python3 model/nls_model.py --selftest
@@ -249,6 +249,7 @@ ci:
 	$(MAKE) --no-print-directory route-check route-check-fails
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory ci-hold
+	$(MAKE) --no-print-directory ci-fast
 
 # The HOLD ECO: the patched model's self-test, the function checks of the
 # patched RTL and testbench, the ECO stage on the database routed above,
@@ -262,6 +263,14 @@ ci-hold:
 	$(MAKE) --no-print-directory $(HOLD)/final.def hold-reference
 	signoff run signoff/nls_hold.toml --only equiv -j $(THREADS) --out $(CI)/hold-equiv
 	$(MAKE) --no-print-directory eqcheck-hold
+
+# The 1.45 GHz grade: its constraints against release 1.0's, the function
+# checks of its design description at the grade's CORE period, and its flow
+# through placement on release 1.0's pins and outline.
+ci-fast:
+	$(MAKE) --no-print-directory fast-sdc-diff fast-sdc-diff-fails $(FAST)/design.json
+	signoff run signoff/nls_fast.toml --only lock,design,bench -j $(THREADS) --out $(CI)/fast-function
+	$(MAKE) --no-print-directory fast-place
 
 # committed cases equal what their generator writes
 cases-current:
