@@ -70,7 +70,7 @@ HOLD_SIGNOFF_OUT := build/signoff-hold
 
 .PHONY: signoff-hold signoff-own-hold handoff-hold chip-trial-hold handoff-list-hold record record-hold changed-paths drc-hold-windows drc-hold-windows-fails image-hold
 
-signoff-hold: $(HOLD)/final.gds $(HOLD)/reference.v
+signoff-hold: $(HOLD)/final.gds $(HOLD)/reference.v $(HOLD)/design.json
 	signoff run signoff/nls_hold.toml --out $(HOLD_SIGNOFF_OUT) -j $(THREADS) --release
 
 # the own checks and the hand-off views, run on the HOLD ECO's layout and its
