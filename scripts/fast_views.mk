@@ -3,7 +3,7 @@
 FAST_BUILD ?= build/fast
 FAST_RESULTS ?= $(FAST_BUILD)/orfs/results/asap7/nls/base
 FAST_SIGNOFF_OUT ?= build/signoff-fast
-FAST_CONFIG ?= signoff/nls_fast.toml
+FAST_SIGNOFF_CONFIG ?= signoff/nls_fast.toml
 FAST_SDC_PREFIX ?= constraints/nls_fast_
 FAST_CHECKS ?= build/checks-fast
 FAST_HANDOFF ?= build/handoff-fast
@@ -30,7 +30,7 @@ signoff-own-fails-fast:
 
 # drop at the half-pitch alignments of run R12, with the grade's macro powers
 ir-alignments-fast:
-	$(MAKE) --no-print-directory BUILD=$(FAST_BUILD) ALIGN=build/ir-align-fast ALIGN_CONFIG=$(FAST_CONFIG) \
+	$(MAKE) --no-print-directory BUILD=$(FAST_BUILD) ALIGN=build/ir-align-fast ALIGN_CONFIG=$(FAST_SIGNOFF_CONFIG) \
 	  -o $(FAST_BUILD)/final.gds ir-alignments
 
 # The release rules would lay out build/fast anew from the RTL, so the grade's
@@ -88,7 +88,7 @@ lef-compare-fast-fails:
 # the whole sign-off of the grade as a release run, which compares its
 # figures with runs/signoff.csv
 signoff-fast: $(FAST_BUILD)/final.gds $(FAST_BUILD)/design.json
-	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --release
+	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --release
 
 # the HOLD band on the grade's layout, against the grade's band; release
 # 1.1's band must fail there
@@ -102,4 +102,4 @@ hold-band-fast-fails:
 
 # the grade's recorded figures in runs/signoff.csv, from its whole run
 record-fast: $(FAST_BUILD)/design.json
-	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --record
+	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) --record
