@@ -12,6 +12,7 @@ copied unchanged.
 import argparse
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -24,27 +25,46 @@ class CaseError(Exception):
     pass
 
 
+# Tcl that runs the constraints with every command but the two below taken
+# as a no-op, so that figures derived in Tcl come out as numbers
+FIGURES_TCL = r"""
+proc unknown {args} { return "" }
+proc source {args} {}
+proc get_clocks {args} { return [lindex $args end] }
+proc create_clock {args} {
+  set name [lindex $args [expr {[lsearch $args -name] + 1}]]
+  set period [lindex $args [expr {[lsearch $args -period] + 1}]]
+  puts "period $name $period"
+}
+proc set_clock_uncertainty {args} {
+  foreach kind {setup hold} {
+    if {[lsearch $args -$kind] >= 0} {
+      foreach clock [lindex $args end] {
+        puts "$kind $clock [lindex $args end-1]"
+      }
+    }
+  }
+}
+"""
+
+
 def clock_figures(path):
-    """Periods and setup and hold uncertainties of the block's clocks, as written."""
-    try:
-        text = Path(path).read_text().replace("\\\n", " ")
-    except OSError as error:
-        raise CaseError(str(error))
+    """Periods and setup and hold uncertainties of the block's clocks, as the constraints set them."""
+    if not Path(path).is_file():
+        raise CaseError(f"{path} cannot be read")
+    script = FIGURES_TCL + f"eval [read [open {{{Path(path).resolve()}}}]]\n"
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise CaseError(f"{path} cannot be read for its clocks: {run.stderr.strip()}")
     figures = {}
-    for line in text.splitlines():
-        line = line.strip()
-        period = re.match(rf"^create_clock -name (\S+) -period ({NUMBER}) ", line)
-        if period and period.group(1) in CLOCKS:
-            figures[("period", period.group(1))] = period.group(2)
-        uncertainty = re.match(rf"^set_clock_uncertainty -(setup|hold) ({NUMBER}) \[get_clocks \{{?([^\]}}]+)\}}?\]$", line)
-        if uncertainty:
-            for clock in uncertainty.group(3).split():
-                if clock in CLOCKS:
-                    figures[(uncertainty.group(1), clock)] = uncertainty.group(2)
+    for line in run.stdout.splitlines():
+        kind, clock, value = line.split()
+        if clock in CLOCKS and re.fullmatch(NUMBER, value):
+            figures[(kind, clock)] = value
     missing = [f"{kind} of {clock}" for kind in ("period", "setup", "hold") for clock in CLOCKS
                if (kind, clock) not in figures and not (kind == "period" and clock in ("CLK_D2", "CLK_D4"))]
     if missing:
-        raise CaseError(f"{path} gives no literal {', '.join(missing)}")
+        raise CaseError(f"{path} gives no {', '.join(missing)}")
     return figures
 
 
