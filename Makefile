@@ -24,7 +24,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 PNR := $(PNR_EXE) -no_splash -exit -threads $(THREADS)
 
 .PHONY: all signoff synth synth-units floorplan place cts route final gds eco eqcheck check-floorplan check-floorplan-fails early \
-  signoff-slack signoff-full signoff-grade handoff-list bumps clean
+  signoff-slack signoff-full signoff-grade grade-steps handoff-list bumps clean
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -195,14 +195,23 @@ signoff:
 	else \
 	  failed="$$failed hold-eco"; \
 	fi; \
+	$(MAKE) --no-print-directory grade-steps || failed="$$failed grade"; \
 	if [ -n "$$failed" ]; then echo "FAIL  make signoff:$$failed"; exit 1; fi; \
-	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS)"
+	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS) fast-eco $(FAST_STEPS)"
 
-# The 1.45 GHz grade on release 1.0's final DEF, which gives its pins: its
-# layout to GDS with the repair stage, its release run, own checks, HOLD band,
-# drop at the bump alignments, views, trial and abstract comparison.
+# The 1.45 GHz grade alone: release 1.0's layout, whose final DEF gives the
+# grade's pins, with its sign-off and abstract, then the grade's steps.
 signoff-grade:
+	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-full
+	$(MAKE) --no-print-directory $(HANDOFF)/nls_top.lef
+	$(MAKE) --no-print-directory grade-steps
+
+# the grade's layout to GDS with the repair stage, its release run, own
+# checks, HOLD band, drop at the bump alignments, views, trial, abstract
+# comparison and list of views
+grade-steps:
 	@failed=""; \
 	if $(MAKE) --no-print-directory fast-eco; then \
 	  for step in $(FAST_STEPS); do \
@@ -211,8 +220,8 @@ signoff-grade:
 	else \
 	  failed="$$failed fast-eco"; \
 	fi; \
-	if [ -n "$$failed" ]; then echo "FAIL  make signoff-grade:$$failed"; exit 1; fi; \
-	echo "PASS  make signoff-grade: fast-eco $(FAST_STEPS)"
+	if [ -n "$$failed" ]; then echo "FAIL  grade:$$failed"; exit 1; fi; \
+	echo "PASS  grade: fast-eco $(FAST_STEPS)"
 
 CHECK := openroad -no_splash -exit scripts/check_floorplan.tcl
 

@@ -16,6 +16,23 @@ nls,setup_slack_ns,0.046411
 nls,synth_cells,80353
 nls,timed_endpoints,59340
 nls,wire_length_um,673368
+nls_fast,bench_lanes,17
+nls_fast,bench_search_block_cycles,88410
+nls_fast,cell_area_um2,13240.8
+nls_fast,core_area_um2,69334.5
+nls_fast,die_area_um2,71693.5
+nls_fast,excepted_endpoints,1616
+nls_fast,exceptions,26
+nls_fast,full_search_cycles,1.7682e+07
+nls_fast,full_search_cycles_12_lanes,2.50495e+07
+nls_fast,hold_slack_ns,0.01331
+nls_fast,max_delays_ns,14.569
+nls_fast,period_ns,0.689655
+nls_fast,power_mw,237.414
+nls_fast,setup_slack_ns,0.02542
+nls_fast,synth_cells,82313
+nls_fast,timed_endpoints,59344
+nls_fast,wire_length_um,704670
 nls_hold,bench_lanes,17
 nls_hold,bench_search_block_cycles,88408
 nls_hold,cell_area_um2,13119.9
