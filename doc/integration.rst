@@ -818,7 +818,49 @@ Equivalence
 
 Release 1.1's gate-level reference is release 1.0's synthesized netlist, taken at its released checksum, with the HOLD change applied by the same script that edits the layout (``make hold-reference``). The sign-off's ``equiv`` proves the layout's netlist equal to that reference, which shows that scan, the clock tree, repair and the ECO's own placement and routing kept its function. The change itself is proved against the patched RTL by the project's own check (``make eqcheck-hold``), which compares the reference with the patched RTL with the joint loop's sums ``next_t``, ``next_f`` and ``next_d`` as free inputs on both sides, and relies on release 1.0's completed proof for the logic of those sums, which the patch does not touch (run record R18). The sign-off's ``rtl`` check proves HOLD, ``corr_valid`` and bit 1 of the read data directly, and leaves the 56 ``corr_word`` bits to random cycles (run record R22).
 
+DRC
+~~~
+
+The sign-off's DRC deck judges 150 of the die's 748 windows of about 10 um a run, drawn by its seed with a strong preference for windows dense with layout. Thirty seeds reach 531 windows, and the other 217 (151 over the SRAMs, 25 in the PLL keep-out, 19 with fill cells only, 3 with routing only and 19 with few logic cells) were drawn by none of them. On release 1.0's GDS (``7f0399bb...``) the decks of seeds 0, 7, 13 and 16 judged 303 of the 531 windows with no judged marker, and 228 reachable windows were not judged, because the cover needs all 30 decks of about 28 minutes each (run record R19). Release 1.1's GDS (``907f9caf...``) differs from release 1.0's in 24 windows, where the HOLD ECO placed a cell, moved a filler or rerouted a net. The decks of seeds 0, 4 and 5 judged the 22 of them that any seed draws, with no judged marker, and windows 27_1 and 30_2, changed only by rerouted wires, were drawn by no seed and not judged. The other windows of release 1.1 are release 1.0's. ``runs/drc_coverage_nls.csv`` and ``runs/drc_coverage_nls_hold.csv`` give each window with the draws that judged it.
+
 Views
 ~~~~~
 
 ``make signoff`` writes release 1.1's views into ``build/handoff-hold`` with the same file names as release 1.0's in ``build/handoff`` and its own list of sizes, checksums and commit (``nls_views.txt``). In run R16 the abstract ``nls_top.lef`` and the stand-alone constraints of the functional mode at SS and FF and of the shift mode at SS are byte for byte release 1.0's. The shift mode's FF copy names another reference register for the ``tck`` ports. The database, DEF, GDS, netlist, SPEF, the four Liberty views, the clock report and the crossing table change with the new cells and wires, and release 1.1's replace release 1.0's of the same name. The chip-level trial passed on both sets of views in run R16. A chip top that has integrated release 1.0 replaces the views and needs no other change.
+
+1.45 GHz grade
+--------------
+
+The grade ``nls_fast`` is release 1.1's function, HOLD included, laid out afresh for a chip whose PLL runs the block at 1.45 GHz. It drops into the same slot: outline, PLL keep-out, pin sides, every pin's place, layer and shape, pin order, bumps and register map are release 1.0's, so a chip top that has integrated release 1.1 changes no floorplan, routing or software. Its own sign-off (``signoff/nls_fast.toml``) keeps release 1.0's ports, pins, pin order and outline as frozen items, and ``make lef-compare-fast`` compares its abstract with release 1.0's pin by pin.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade
+   * - CLK_CORE, CLK_D2 and ``clk_d2_out``, CLK_D4 and ``clk_d4_out``
+     - 740.741, 1,481.5, 2,963.0 ps
+     - 689.655, 1,379.3, 2,758.6 ps
+   * - Setup uncertainty, CORE, D2, D4
+     - 22.2, 44.4, 88.9 ps
+     - 20.69, 41.38, 82.76 ps
+   * - Constraint files
+     - ``constraints/nls_func.sdc``, ``nls_shift.sdc``
+     - ``constraints/nls_fast_func.sdc``, ``nls_fast_shift.sdc``
+   * - Insertion CORE, D2, D4, HCLK at SS (own check, flow extraction)
+     - 349.3, 351.2, 346.5, 75.5 ps
+     - 339.5, 338.5, 314.2, 75.3 ps
+   * - Workload power at SS, with the scaled macro powers
+     - 224.1 mW
+     - 237.4 mW (run R24)
+   * - Static drop, VDD and VSS, the plan's bump alignment
+     - 1.27%, 1.64%
+     - 1.36%, 1.76%
+   * - Static drop with the bumps moved by half a pitch, worst
+     - 1.79%
+     - GRADE_ALIGN
+
+HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, correction 1,480, scan 4 ns) and the chip-side constraints of the section on exceptions are the same. The views have release 1.0's names and are written into ``build/handoff-fast`` by ``make handoff-fast`` from the grade's own constraints and sign-off extraction, each Liberty view in a session with its corner alone. The grade's Liberty, netlist, SPEF, DEF and GDS replace release 1.1's; the LEF abstract has the same size and pins. The HOLD band is restated for the grade in the interface specification (4.7 to 1.7 ``clk_d4_out`` cycles), and ``make hold-band-fast`` places it on the grade's layout.

@@ -182,14 +182,14 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
-   * - R22, gate-level reference of the HOLD ECO
-     - equiv of nls_hold against release 1.0's netlist with the change: every register proved
-     - +46.4 (sign-off, all modes and corners)
-     - 0
-     - +13.4 (sign-off, all modes and corners)
-     - 0
-     - 0
-     - 39,123
+   * - R19, DRC coverage by window
+     - 30 seeds probed; release 1.0: 303 of 531 reachable windows judged; release 1.1: 22 of 24 changed windows judged; no judged marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - R20, placement trial of the 1.45 GHz grade
      - placement
      - -54.3 (CORE, ideal clocks, before repair)
@@ -222,3 +222,27 @@ Each row is one build whose result decided something. The records beside this fi
      - 11 (last report of global routing)
      - 0
      - 39,335 (after routing)
+   * - R22, gate-level reference of the HOLD ECO
+     - equiv of nls_hold against release 1.0's netlist with the change: every register proved
+     - +46.4 (sign-off, all modes and corners)
+     - 0
+     - +13.4 (sign-off, all modes and corners)
+     - 0
+     - 0
+     - 39,123
+   * - R23, release 1.1 signed off, fresh clone of commit a726103
+     - make signoff exit 0: nls and nls_hold SIGNOFF PASS, record compared; own checks, views, trials, equivalence passed
+     - +46.4 (sign-off, all modes and corners, both layouts)
+     - 0
+     - +13.4 (sign-off, all modes and corners, both layouts)
+     - 0
+     - 0
+     - 39,120 and 39,123
+   * - R24, whole sign-off of the 1.45 GHz grade
+     - nls_fast SIGNOFF PASS (record written); own checks, HOLD band, views, trial, abstract comparison passed
+     - +25.4 (sign-off, all modes and corners)
+     - 0
+     - +13.3 (sign-off, all modes and corners)
+     - -
+     - 0
+     - -
