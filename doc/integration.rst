@@ -855,12 +855,12 @@ What differs for the chip:
      - 339.5, 338.5, 314.2, 75.3 ps
    * - Workload power at SS, with the scaled macro powers
      - 224.1 mW
-     - 237.4 mW (run R24)
+     - 237.4 mW (runs R24, R25)
    * - Static drop, VDD and VSS, the plan's bump alignment
      - 1.27%, 1.64%
      - 1.36%, 1.76%
    * - Static drop with the bumps moved by half a pitch, worst
      - 1.79%
-     - GRADE_ALIGN
+     - 1.91% (VSS, moved in y; run R25)
 
 HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, correction 1,480, scan 4 ns) and the chip-side constraints of the section on exceptions are the same. The views have release 1.0's names and are written into ``build/handoff-fast`` by ``make handoff-fast`` from the grade's own constraints and sign-off extraction, each Liberty view in a session with its corner alone. The grade's Liberty, netlist, SPEF, DEF and GDS replace release 1.1's; the LEF abstract has the same size and pins. The HOLD band is restated for the grade in the interface specification (4.7 to 1.7 ``clk_d4_out`` cycles), and ``make hold-band-fast`` places it on the grade's layout.

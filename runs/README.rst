@@ -246,3 +246,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - 0
      - -
+   * - R25, release run of the 1.45 GHz grade, fresh clone of commit a73e6dd
+     - make signoff-grade exit 0: nls_fast SIGNOFF PASS with record compared; own checks, HOLD band, drop at the alignments, views, trial, abstract passed
+     - +25.4 (sign-off, all modes and corners)
+     - 0
+     - +13.3 (sign-off, all modes and corners)
+     - -
+     - 0
+     - -

@@ -8,7 +8,7 @@ Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of tha
 
 Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. The change is written once (`flow/hold_change.tcl`) and applied both to the layout and to release 1.0's synthesized netlist, which gives the gate-level reference that the sign-off's `equiv` compares the layout with. `make signoff` in a fresh clone of commit a726103 (run R23) rebuilt release 1.0 unchanged, with SIGNOFF PASS and `record` comparing, then the HOLD ECO on its database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged). The release run of `nls_hold` ended SIGNOFF PASS (30 checks passed), the project's proof of the change against the patched RTL ended equivalent, and the own checks, HOLD band, views, chip-level trial and list passed, so the target ended with exit 0. Release 1.1 is signed off.
 
-The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks, and its whole sign-off (run R24) ended SIGNOFF PASS. GRADE_RELEASE
+The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks, and its whole sign-off (run R24) ended SIGNOFF PASS. Its steps in a fresh clone of commit a73e6dd (`make signoff-grade`, run R25) ended with exit 0: the grade's release run ended SIGNOFF PASS with `record` comparing, and its own checks, HOLD band, drop at the bump alignments, views, chip-level trial, abstract comparison (byte for byte release 1.0's abstract) and list passed. The grade has not yet run inside a whole `make signoff` with both releases.
 
 ![The HOLD ECO's region: its 23 new cells filled red over the routed metal](doc/images/nls_hold_eco.png)
 
@@ -61,21 +61,23 @@ All figures are from run R23, `make signoff` in a fresh clone of commit a726103,
 
 ### 1.45 GHz speed grade (nls_fast)
 
-Figures are from run R21 (run 8, the layout) and run R24 (its whole sign-off and own checks, on the same layout rebuilt by `make fast-eco`, final DEF `2f79bf44...`). The grade is not yet part of `make signoff`; `make signoff-grade` runs its steps.
+Figures are from run R25, `make signoff-grade` in a fresh clone of commit a73e6dd, which rebuilt the layout of run R21 (run 8) bit for bit (final DEF `2f79bf44...`). `make signoff` runs the same steps after both releases, which no fresh clone has done yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Whole sign-off of `nls_fast` | SIGNOFF PASS | GRADE_VERDICT | sign-off |
+| Sign-off of `nls_fast`, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `record` comparing (19 of 19) | sign-off `--release` (run R25) |
 | Setup, both modes, SS, TT and FF | >= 0 | +25.4 ps worst (func, SS) | sign-off |
 | Hold, both modes, SS, TT and FF | >= 0 | +13.3 ps worst (FF) | sign-off |
-| Ports, pins, pin order, outline | release 1.0's | unchanged; abstract with 323 of 323 pins at the same places and layers | sign-off (frozen); `make lef-compare-fast` |
+| Ports, pins, pin order, outline | release 1.0's | unchanged; the abstract equals release 1.0's byte for byte (323 of 323 pins) | sign-off (frozen); `make lef-compare-fast` |
 | Insertion delay CORE / HCLK | <= 380 ps | 339.5 / 75.3 ps | own check |
 | Insertion delay D2 / D4 | <= 450 ps | 338.5 / 314.2 ps | own check |
 | Skew within CORE / D2 / D4 / HCLK | <= 60 ps | 26.7 / 37.9 / 9.7 / 1.9 ps | own check |
 | Skew across CORE, D2 and D4 at crossing register pairs, SRAM pins included | <= 60 ps | 33.4 ps | own check |
 | Skew of TCK in the shift mode | <= 60 ps | 38.8 ps | own check |
 | SLVT share of cells | <= 28% | 7.2% | own check |
+| HOLD band on the layout, SS and FF | inside 4.7 to 1.7 `clk_d4_out` cycles | 4.59 to 2.78 cycles at SS, 4.55 to 2.74 at FF | `make hold-band-fast` |
 | Static IR drop per rail, workload at 1.45 GHz | <= 2% | VDD 1.36%, VSS 1.76% (237.4 mW) | sign-off (power, ir) |
+| The same with the bumps moved by half a pitch, and without the bumps over the keep-out | <= 2% | 1.91% worst (VSS, moved in y) | `make ir-alignments-fast` |
 | Full search of one 20 ms period, and scaled to 12 lanes | <= 29.0 M CORE cycles | 17.68 M and 25.05 M | sign-off goals |
 | Die area | <= 71,694 um2 | 71,693 um2 (release 1.0's outline) | sign-off goals |
 
@@ -88,7 +90,7 @@ Release 1.0 closed one layout for one commit, hand-off views and a chip-level tr
 Open items and known weaknesses:
 
 - DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows, and covering those needs all 30 decks of about 28 minutes each. Release 1.0 has 303 of the 531 judged and release 1.1 its 22 drawn changed windows, all with no judged marker. The other windows were not checked (run R19).
-- The 1.45 GHz grade is not part of `make signoff`, and no fresh-clone rebuild has run it. Its DRC coverage beyond the whole run's draw was not run.
+- The 1.45 GHz grade has passed in a fresh clone by `make signoff-grade` (run R25), but no fresh clone has run `make signoff` with both releases and the grade together. Its DRC coverage beyond the release run's draw was not run, and no project proof of its netlist against the patched RTL was run; `rtl` leaves 1,142 compare points to random cycles there.
 - The project's proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on the cones' equality with release 1.0's netlist and on release 1.0's proof, not on a proof of each net (run R18).
 - Mutants that survive: six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
 - Power and drop are upper estimates from abstract SRAM models, on a 50 um bump pitch at four alignments (run R12). The SRAM timing views are typical only and carry a 10% derate.
