@@ -106,7 +106,7 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 
 | Target | Result |
 |---|---|
-| `make signoff` | the whole rebuild: release 1.0's layout to GDS with the repair stage, its sign-off run compared with the recorded figures, its own checks and crossing table, hand-off views, chip-level trial, pictures and list of views; then the HOLD ECO on that database, its release run of `nls_hold`, DRC windows of its new cells, own checks, views, trial, slack of the changed paths, HOLD band, picture, list of views and equivalence check |
+| `make signoff` | the whole rebuild: release 1.0's layout to GDS with the repair stage, its sign-off run compared with the recorded figures, its own checks and crossing table, hand-off views, chip-level trial, pictures and list of views; then the HOLD ECO on that database, its release run of `nls_hold`, DRC windows of its new cells, own checks, views, trial, slack of the changed paths, HOLD band, picture, list of views and equivalence check; then the grade's steps as in `make signoff-grade` |
 | `make signoff-grade` | the 1.45 GHz grade: its layout to GDS with the repair stage, its release run, own checks, HOLD band, drop at the bump alignments, views in `build/handoff-fast`, chip-level trial at the grade's clocks, abstract against release 1.0's and list of views |
 | `make record`, `make record-hold`, `make record-fast` | whole sign-off runs that write their figures into `runs/signoff.csv`, after a change that moves them |
 | `make synth` | synthesized netlist at SS |
