@@ -821,7 +821,7 @@ Release 1.1's gate-level reference is release 1.0's synthesized netlist, taken a
 DRC
 ~~~
 
-The sign-off's DRC deck judges 150 of the die's 748 windows of about 10 um a run, drawn by its seed with a strong preference for windows dense with layout. Thirty seeds reach 531 windows, and the other 217 (151 over the SRAMs, 25 in the PLL keep-out, 19 with fill cells only, 3 with routing only and 19 with few logic cells) were drawn by none of them. On release 1.0's GDS (``7f0399bb...``) the decks of seeds 0, 2, 7, 13, 16 and 20 judged 349 of the 531 windows with no judged marker, and 182 reachable windows were not judged, because the cover needs all 30 decks of about 28 minutes each (run record R19). Release 1.1's GDS (``907f9caf...``) differs from release 1.0's in 24 windows, where the HOLD ECO placed a cell, moved a filler or rerouted a net. The decks of seeds 0, 4 and 5 judged the 22 of them that any seed draws, with no judged marker, and windows 27_1 and 30_2, changed only by rerouted wires, were drawn by no seed and not judged. The other windows of release 1.1 are release 1.0's. ``runs/drc_coverage_nls.csv`` and ``runs/drc_coverage_nls_hold.csv`` give each window with the draws that judged it.
+The sign-off's DRC deck judges 150 of the die's 748 windows of about 10 um a run, drawn by its seed with a strong preference for windows dense with layout. Thirty seeds reach 531 windows, and the other 217 (151 over the SRAMs, 25 in the PLL keep-out, 19 with fill cells only, 3 with routing only and 19 with few logic cells) were drawn by none of them. On release 1.0's GDS (``7f0399bb...``) the decks of seeds 0, 2, 6, 7, 13, 16, 18 and 20 judged 386 of the 531 windows with no judged marker, and 145 reachable windows were not judged, because the cover needs all 30 decks of about 28 minutes each (run record R19). Release 1.1's GDS (``907f9caf...``) differs from release 1.0's in 24 windows, where the HOLD ECO placed a cell, moved a filler or rerouted a net. The decks of seeds 0, 4 and 5 judged the 22 of them that any seed draws, with no judged marker, and windows 27_1 and 30_2, changed only by rerouted wires, were drawn by no seed and not judged. The other windows of release 1.1 are release 1.0's. ``runs/drc_coverage_nls.csv`` and ``runs/drc_coverage_nls_hold.csv`` give each window with the draws that judged it.
 
 Views
 ~~~~~

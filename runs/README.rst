@@ -183,7 +183,7 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
    * - R19, DRC coverage by window
-     - 30 seeds probed; release 1.0: 349 of 531 reachable windows judged; release 1.1: 22 of 24 changed windows judged; no judged marker
+     - 30 seeds probed; release 1.0: 386 of 531 reachable windows judged; release 1.1: 22 of 24 changed windows judged; no judged marker
      - -
      - -
      - -

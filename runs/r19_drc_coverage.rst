@@ -168,7 +168,7 @@ The fifth bad input is release 1.1's GDS compared with release 1.0's DEF on both
 Not run and open
 ----------------
 
-- Release 1.0 is not covered: the cover of the 531 windows reached needs the decks of all 30 probed seeds. Seeds 0 and 13 ran first, and later calls of ``make drc-coverage`` ran seeds 7 and 16 (1,586 and 1,598 s) and seeds 2 and 20 (1,531 and 1,545 s), all with no judged marker. ``runs/drc_coverage_nls.csv`` now records 349 of the 531 windows judged, and 182 unjudged. ``make drc-coverage`` keeps the decks already judged on the same GDS and runs the rest (``DRC_DECKS`` bounds the new decks of one call). Until then the full check of release 1.1's file fails on its unchanged windows too.
+- Release 1.0 is not covered: the cover of the 531 windows reached needs the decks of all 30 probed seeds. Seeds 0 and 13 ran first, and later calls of ``make drc-coverage`` ran seeds 7 and 16 (1,586 and 1,598 s) seeds 2 and 20 (1,531 and 1,545 s) and seeds 6 and 18 (1,515 and 1,524 s), all with no judged marker. ``runs/drc_coverage_nls.csv`` now records 386 of the 531 windows judged, and 145 unjudged. ``make drc-coverage`` keeps the decks already judged on the same GDS and runs the rest (``DRC_DECKS`` bounds the new decks of one call). Until then the full check of release 1.1's file fails on its unchanged windows too.
 - 217 windows were drawn by none of the 30 seeds, among them the changed windows 27_1 and 30_2. They are listed in both files with their contents and are not judged by the deck.
 - A window is taken as changed when a differing shape or instance touches its box. A change within the deck's halo of about 0.6 um but outside the box leaves the neighbouring window unmarked.
 - The draw's dependence on the seed alone and on the window's contents was seen on the layouts of this die only. The 1.45 GHz layout in ``build/fast`` was not probed, and ``make drc-coverage DRC_LAYOUT=build/fast DRC_CONFIG=signoff/nls_fast.toml DRC_NAME=nls_fast`` reuses the probe lists only if its die is the same.

@@ -89,7 +89,7 @@ Release 1.0 closed one layout for one commit, hand-off views and a chip-level tr
 
 Open items and known weaknesses:
 
-- DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows, and covering those needs all 30 decks of about 28 minutes each. Release 1.0 has 349 of the 531 judged and release 1.1 its 22 drawn changed windows, all with no judged marker. The other windows were not checked (run R19).
+- DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows, and covering those needs all 30 decks of about 28 minutes each. Release 1.0 has 386 of the 531 judged and release 1.1 its 22 drawn changed windows, all with no judged marker. The other windows were not checked (run R19).
 - The 1.45 GHz grade has passed in a fresh clone by `make signoff-grade` (run R25), but no fresh clone has run `make signoff` with both releases and the grade together. Its DRC coverage beyond the release run's draw was not run, and no project proof of its netlist against the patched RTL was run; `rtl` leaves 1,142 compare points to random cycles there.
 - The project's proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on the cones' equality with release 1.0's netlist and on release 1.0's proof, not on a proof of each net (run R18).
 - Mutants that survive: six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
