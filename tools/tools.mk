@@ -160,6 +160,42 @@ eqcheck-hold-fails: $(BUILD)/synth.v $(HOLD)/reference.v $(HOLD)/final.def $(HOL
 	$(call eqcheck_hold_fault,read,1)
 	$(call eqcheck_hold_fault,word,1 2)
 
+# The grade's newest netlist (routed, else placed) against release 1.1's
+# patched RTL, with the grade's synthesis stages as hints, as make eqcheck
+# does for release 1.0.
+# eqcheck-fast-fails plants a fault in the read-back of HOLD in the grade's
+# netlist (tools/fast_fault.py), which must end with any verdict but
+# equivalent; only exit 0 passes, and a real fault may end with no answer.
+EQCHECK_FAST_DIR = $(realpath $(FAST))/eqcheck
+EQCHECK_FAST_THREADS = 4
+EQCHECK_FAST_NEWEST = $(firstword $(wildcard $(FAST)/final.v $(FAST)/placed.v) $(FAST)/synth.v)
+
+.PHONY: eqcheck-fast eqcheck-fast-fails
+
+eqcheck-fast: EQCHECK_THREADS = $(EQCHECK_FAST_THREADS)
+eqcheck-fast: $(FAST)/synth.v
+	$(MAKE) --no-print-directory hold-copy
+	$(call eqcheck_run,$(EQCHECK_FAST_DIR)/layout,$(HOLD_RTL),$(EQCHECK_FAST_NEWEST),$(FAST)/synth)
+
+eqcheck-fast-fails: EQCHECK_THREADS = $(EQCHECK_FAST_THREADS)
+eqcheck-fast-fails: $(FAST)/synth.v
+	$(MAKE) --no-print-directory hold-copy
+	rm -rf $(EQCHECK_FAST_DIR)/fault && mkdir -p $(EQCHECK_FAST_DIR)/fault
+	python3 tools/fast_fault.py $(EQCHECK_FAST_NEWEST) $(EQCHECK_FAST_DIR)/fault/faulty.v $(EQCHECK_FAST_DIR)/fault/planted.txt
+	$(MAKE) --no-print-directory eqcheck-fast-run EQCHECK_FAST_NETLIST=$(EQCHECK_FAST_DIR)/fault/faulty.v \
+	  EQCHECK_FAST_RUN=$(EQCHECK_FAST_DIR)/fault/check; status=$$?; \
+	  log=$(EQCHECK_FAST_DIR)/fault/check/eqcheck.log; planted=$$(cat $(EQCHECK_FAST_DIR)/fault/planted.txt); \
+	  grep -E "Verdict|Found difference|suspect: $$planted " $$log | cut -c 1-240; \
+	  test -f $$log || { echo "FAIL  the check wrote no log"; exit 1; }; \
+	  test $$status -ne 0 && grep -q "Verdict:" $$log && ! grep -q "Verdict: EQUIVALENT" $$log \
+	    || { echo "FAIL  the planted fault was not refused"; exit 1; }; \
+	  if grep -q -F "suspect: $$planted " $$log; then echo "the checker names the planted cell $$planted"; \
+	    else echo "the checker does not name the planted cell $$planted"; fi; \
+	  echo "PASS  the planted read-back fault at $$planted failed the grade's equivalence check"
+
+eqcheck-fast-run:
+	$(call eqcheck_run,$(EQCHECK_FAST_RUN),$(HOLD_RTL),$(EQCHECK_FAST_NETLIST),$(FAST)/synth)
+
 # Hand-off views of the chip top, from the final layout and the extraction of
 # the whole sign-off run. laypnr names each reference register of the port
 # budgets in a copy of the constraints for each mode and corner, writes the
