@@ -178,7 +178,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
-FAST_STEPS := signoff-fast signoff-own-fast hold-band-fast ir-alignments-fast handoff-fast chip-trial-fast lef-compare-fast handoff-list-fast
+FAST_STEPS := signoff-fast signoff-own-fast hold-band-fast ir-alignments-fast handoff-fast chip-trial-fast lef-compare-fast handoff-list-fast eqcheck-fast
 HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths hold-band image-hold handoff-list-hold eqcheck-hold
 
 signoff:
@@ -210,7 +210,7 @@ signoff-grade:
 
 # the grade's layout to GDS with the repair stage, its release run, own
 # checks, HOLD band, drop at the bump alignments, views, trial, abstract
-# comparison and list of views
+# comparison, list of views and the proof of its netlist against the patched RTL
 grade-steps:
 	@failed=""; \
 	if $(MAKE) --no-print-directory fast-eco; then \
@@ -283,12 +283,14 @@ ci-hold:
 	$(MAKE) --no-print-directory eqcheck-hold
 
 # The 1.45 GHz grade: its constraints against release 1.0's, the function
-# checks of its design description at the grade's CORE period, and its flow
-# through placement on release 1.0's pins and outline.
+# checks of its design description at the grade's CORE period, its flow
+# through placement on release 1.0's pins and outline, and the proof of its
+# placed netlist against the patched RTL.
 ci-fast:
 	$(MAKE) --no-print-directory fast-sdc-diff fast-sdc-diff-fails $(FAST)/design.json
 	signoff run signoff/nls_fast.toml --only lock,design,bench -j $(THREADS) --out $(CI)/fast-function
 	$(MAKE) --no-print-directory fast-place
+	$(MAKE) --no-print-directory eqcheck-fast
 
 # committed cases equal what their generator writes
 cases-current:
