@@ -1,7 +1,6 @@
 # DRC coverage: every window that the probed seeds draw, judged by the
 # fewest of them, on one layout. Another layout is named by DRC_LAYOUT,
-# DRC_CONFIG and DRC_NAME, for example
-# make drc-coverage DRC_LAYOUT=build/fast DRC_CONFIG=signoff/nls_fast.toml DRC_NAME=nls_fast
+# DRC_CONFIG and DRC_NAME, as drc-coverage-fast does for the grade.
 DRC_CONFIG ?= signoff/nls.toml
 DRC_LAYOUT ?= $(BUILD)
 DRC_NAME ?= nls
@@ -25,7 +24,7 @@ DRC_BASE_LAYOUT ?= $(BUILD)
 DRC_CHANGES = $(DRC_WORK)/changes.csv
 DRC_BASE_ARGS = $(if $(DRC_BASE),--base $(DRC_BASE) --changes $(DRC_CHANGES))
 
-.PHONY: drc-coverage drc-coverage-hold drc-coverage-check drc-coverage-fails
+.PHONY: drc-coverage drc-coverage-hold drc-coverage-fast drc-coverage-check drc-coverage-fails
 
 # The layout is not a prerequisite, so a copied layout is judged as it is
 # and the flow's rules are never started from here.
@@ -41,12 +40,17 @@ drc-coverage-hold:
 	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_hold.toml DRC_LAYOUT=$(HOLD) DRC_NAME=nls_hold \
 	  DRC_BASE=runs/drc_coverage_nls.csv
 
+# the 1.45 GHz grade, a layout of its own on release 1.0's die
+drc-coverage-fast:
+	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_fast.toml DRC_LAYOUT=$(FAST) DRC_NAME=nls_fast
+
 # the committed files against the layouts in build/
 drc-coverage-check:
 	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls.csv $(BUILD)/final.gds
 	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_hold.csv $(HOLD)/final.gds --changed-only
 	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_hold.csv $(HOLD)/final.gds \
 	  --base runs/drc_coverage_nls.csv
+	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_fast.csv $(FAST)/final.gds
 
 # Each bad copy of release 1.1's file must fail the check of its changed
 # windows, which the file itself passes: a judged marker, a changed window
