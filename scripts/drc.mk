@@ -6,7 +6,9 @@ DRC_LAYOUT ?= $(BUILD)
 DRC_NAME ?= nls
 DRC_COVERAGE = runs/drc_coverage_$(DRC_NAME).csv
 DRC_WORK = build/drc-coverage/$(DRC_NAME)
-DRC_PROBES = build/drc-coverage/probes
+# window lists of the probed seeds; release 1.1 shares release 1.0's, and
+# the grade, a layout of its own, has its own
+DRC_PROBES ?= build/drc-coverage/probes
 DRC_PROBE_SEEDS ?= 0-29
 DRC_JOBS ?= 2
 DRC_THREADS ?= 3
@@ -42,7 +44,8 @@ drc-coverage-hold:
 
 # the 1.45 GHz grade, a layout of its own on release 1.0's die
 drc-coverage-fast:
-	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_fast.toml DRC_LAYOUT=$(FAST) DRC_NAME=nls_fast
+	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_fast.toml DRC_LAYOUT=$(FAST) DRC_NAME=nls_fast \
+	  DRC_PROBES=build/drc-coverage/probes-nls_fast
 
 # the committed files against the layouts in build/
 drc-coverage-check:

@@ -196,9 +196,12 @@ def clip_windows(folder, grid):
 def probe(config, seed, probes, grid, expected, threads):
     """The windows of one seed's draw, from its clips; the deck is stopped once they are written.
 
-    A seed draws the same windows on every layout of one die (seen on four GDS
-    files of nls), so the lists are kept by die, and each deck run to its end
-    is held to its probe's list again.
+    A seed drew the same windows on four GDS files of release 1.0 and release
+    1.1, which differ in 24 windows, but other windows on the grade's layout of
+    the same die (its deck of seed 19 drew 21 windows outside release 1.0's
+    list). The lists are kept by die in a folder that the caller names for a
+    layout and the layouts derived from it, and each deck run to its end is
+    held to its probe's list again.
     """
     die = f"# die {grid.width:.3f} x {grid.height:.3f} um"
     listing = probes / f"seed{seed}.txt"
