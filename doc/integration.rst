@@ -821,7 +821,7 @@ Release 1.1's gate-level reference is release 1.0's synthesized netlist, taken a
 DRC
 ~~~
 
-The sign-off's DRC deck judges 150 of the die's 748 windows of about 10 um a run, drawn by its seed with a strong preference for windows dense with layout. Thirty seeds reach 531 windows, and the other 217 (151 over the SRAMs, 25 in the PLL keep-out, 19 with fill cells only, 3 with routing only and 19 with few logic cells) were drawn by none of them. On release 1.0's GDS (``7f0399bb...``) the decks of seeds 0, 2, 6, 7, 13, 16, 18 and 20 judged 386 of the 531 windows with no judged marker, and 145 reachable windows were not judged, because the cover needs all 30 decks of about 28 minutes each (run record R19). Release 1.1's GDS (``907f9caf...``) differs from release 1.0's in 24 windows, where the HOLD ECO placed a cell, moved a filler or rerouted a net. The decks of seeds 0, 4 and 5 judged the 22 of them that any seed draws, with no judged marker, and windows 27_1 and 30_2, changed only by rerouted wires, were drawn by no seed and not judged. The other windows of release 1.1 are release 1.0's. ``runs/drc_coverage_nls.csv`` and ``runs/drc_coverage_nls_hold.csv`` give each window with the draws that judged it.
+The sign-off's DRC deck judges 150 of the die's 748 windows of about 10 um a run, drawn by its seed with a strong preference for windows dense with layout. Thirty seeds reach 531 windows of release 1.0's layout, and the other 217 (151 over the SRAMs, 25 in the PLL keep-out, 19 with fill cells only, 3 with routing only and 19 with few logic cells) were drawn by none of them and were not judged. On release 1.0's GDS (``7f0399bb...``) the decks of all 30 seeds judged every one of the 531 windows, with no judged marker (run records R19 and R28). Release 1.1's GDS (``907f9caf...``) differs from release 1.0's in 24 windows, where the HOLD ECO placed a cell, moved a filler or rerouted a net. The decks of seeds 0, 4 and 5 judged the 22 of them that any seed draws, with no judged marker; windows 27_1 and 30_2, changed only by rerouted wires, were drawn by no seed and not judged. Release 1.1's other 509 reachable windows equal release 1.0's and carry its judgement. ``runs/drc_coverage_nls.csv`` and ``runs/drc_coverage_nls_hold.csv`` give each window with the draws that judged it.
 
 Views
 ~~~~~
@@ -864,3 +864,7 @@ What differs for the chip:
      - 1.91% (VSS, moved in y; run R25)
 
 HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, correction 1,480, scan 4 ns) and the chip-side constraints of the section on exceptions are the same. The views have release 1.0's names and are written into ``build/handoff-fast`` by ``make handoff-fast`` from the grade's own constraints and sign-off extraction, each Liberty view in a session with its corner alone. The grade's Liberty, netlist, SPEF, DEF and GDS replace release 1.1's; the LEF abstract has the same size and pins. The HOLD band is restated for the grade in the interface specification (4.7 to 1.7 ``clk_d4_out`` cycles), and ``make hold-band-fast`` places it on the grade's layout.
+
+The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of run R26 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``).
+
+DRC on the grade's layout draws other windows than on release 1.0's, so it has window lists of its own: 30 seeds reach 530 windows, and 218 of the same sparse kinds are drawn by none. The decks of 12 seeds judged 423 of the 530 with no judged marker; 107 reachable windows are not yet judged (run record R28, ``runs/drc_coverage_nls_fast.csv``).

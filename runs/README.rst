@@ -254,3 +254,27 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - 0
      - -
+   * - R26, releases 1.0 and 1.1 and the 1.45 GHz grade, fresh clone of commit 7385320
+     - make signoff exit 0: nls, nls_hold and nls_fast SIGNOFF PASS with record compared (nls_hold and nls_fast with --release); own checks, views, trials, HOLD bands, drop at the alignments, abstract and equivalence passed
+     - +46.4 (releases 1.0 and 1.1), +25.4 (grade); sign-off, all modes and corners
+     - 0
+     - +13.4 (releases 1.0 and 1.1), +13.3 (grade)
+     - 0
+     - 0
+     - 39,120 and 39,123 (releases)
+   * - R27, equivalence of the 1.45 GHz grade's netlist with the patched RTL
+     - final and placed netlists proved equivalent in 35 and 41 s; a planted read-back fault refused
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R28, DRC coverage by window of release 1.0, release 1.1 and the grade
+     - release 1.0: 531 of 531 reachable windows judged by 30 decks; release 1.1: 22 of 24 changed windows; grade: own probes, 423 of 530 judged by 12 decks; no judged marker
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -6,9 +6,9 @@
 
 Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of that commit, with an empty `build/` and nothing run by hand (run R13), rebuilt the block from its RTL to GDS with the repair stage, ended the whole sign-off with SIGNOFF PASS (28 checks passed, 6 not applicable), passed the project's own checks, wrote and read back every hand-off view, passed the chip-level trial of the views and listed the views with their checksums. RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`.
 
-Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. The change is written once (`flow/hold_change.tcl`) and applied both to the layout and to release 1.0's synthesized netlist, which gives the gate-level reference that the sign-off's `equiv` compares the layout with. `make signoff` in a fresh clone of commit a726103 (run R23) rebuilt release 1.0 unchanged, with SIGNOFF PASS and `record` comparing, then the HOLD ECO on its database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged). The release run of `nls_hold` ended SIGNOFF PASS (30 checks passed), the project's proof of the change against the patched RTL ended equivalent, and the own checks, HOLD band, views, chip-level trial and list passed, so the target ended with exit 0. Release 1.1 is signed off.
+Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. The change is written once (`flow/hold_change.tcl`) and applied both to the layout and to release 1.0's synthesized netlist, which gives the gate-level reference that the sign-off's `equiv` compares the layout with. `make signoff` in a fresh clone of commit a726103 (run R23) rebuilt release 1.0 unchanged, with SIGNOFF PASS and `record` comparing, then the HOLD ECO on its database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged). The release run of `nls_hold` ended SIGNOFF PASS (30 checks passed), the project's proof of the change against the patched RTL ended equivalent, and the own checks, HOLD band, views, chip-level trial and list passed, so the target ended with exit 0. Release 1.1 is signed off. Run R26, `make signoff` in a fresh clone of commit 7385320, rebuilt both releases again with the same checksums and the same results.
 
-The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks, and its whole sign-off (run R24) ended SIGNOFF PASS. Its steps in a fresh clone of commit a73e6dd (`make signoff-grade`, run R25) ended with exit 0: the grade's release run ended SIGNOFF PASS with `record` comparing, and its own checks, HOLD band, drop at the bump alignments, views, chip-level trial, abstract comparison (byte for byte release 1.0's abstract) and list passed. The grade has not yet run inside a whole `make signoff` with both releases.
+The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks. `make signoff` in a fresh clone of commit 7385320 (run R26) rebuilt release 1.0 and release 1.1 unchanged and then the grade, and ended with exit 0: `nls`, `nls_hold` and `nls_fast` ended SIGNOFF PASS with `record` comparing (`nls_hold` and `nls_fast` in `--release` runs), and the grade's own checks, HOLD band, drop at the bump alignments, views, chip-level trial, abstract comparison (byte for byte release 1.0's abstract) and list passed. The project's proof of the grade's netlist against the patched RTL (`make eqcheck-fast`, run R27) came after that commit; it ran on R26's layout and ended equivalent.
 
 ![The HOLD ECO's region: its 23 new cells filled red over the routed metal](doc/images/nls_hold_eco.png)
 
@@ -35,6 +35,7 @@ All figures are from run R13 unless the row says otherwise. Own checks read the 
 | The search run at 12 lanes | fits 27.0 M | 24.59 M (200 x 122,963) | `make lanes12`, on the release commit's RTL and bench |
 | Synthesized cells | about 80,000 | 79,922 logic cells | sign-off (size) |
 | Die area, outline frozen at RTL freeze | <= 71,694 um2 | 71,693 um2 (338.688 x 211.680 um) | sign-off goals |
+| DRC, every window that a probed draw reaches | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds, no judged marker; the 217 windows that no seed drew were not judged (run R28) | `make drc-coverage` |
 
 ### Release 1.1 (HOLD ECO)
 
@@ -56,16 +57,17 @@ All figures are from run R23, `make signoff` in a fresh clone of commit a726103,
 | HOLD band on the layout, SS and FF | inside 4.4 to 1.5 `clk_d4_out` cycles | 4.25 to 2.56 cycles at SS, 4.23 to 2.54 at FF, with a synchronizer one HCLK cycle late | `make hold-band` |
 | Static IR drop per rail | <= 2% | VDD 1.27%, VSS 1.64% | sign-off (power, ir) |
 | Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | 99.1% lines, 97.9% branches; 96.7% and 100% (default draw) | sign-off |
-| DRC, windows where release 1.1 differs from release 1.0 | each judged | 22 of 24 judged with no judged marker; 27_1 and 30_2 drawn by none of 30 seeds (run R19) | `make drc-coverage-hold` |
+| DRC, windows where release 1.1 differs from release 1.0 | each judged | 22 of 24 judged with no judged marker; 27_1 and 30_2 drawn by none of 30 seeds; the other 509 reachable windows equal release 1.0's and are judged there (runs R19, R28) | `make drc-coverage-hold` |
 | Hand-off views and chip-level trial | written, listed, trial passes | 17 views listed; trial passed; the abstract is release 1.0's byte for byte | `make handoff-hold`, `chip-trial-hold` |
 
 ### 1.45 GHz speed grade (nls_fast)
 
-Figures are from run R25, `make signoff-grade` in a fresh clone of commit a73e6dd, which rebuilt the layout of run R21 (run 8) bit for bit (final DEF `2f79bf44...`). `make signoff` runs the same steps after both releases, which no fresh clone has done yet.
+Figures are from run R26, `make signoff` in a fresh clone of commit 7385320, which rebuilt the layout of run R21 (run 8) bit for bit (final DEF `2f79bf44...`, GDS `dd36153a...`), as run R25 had done by `make signoff-grade` at commit a73e6dd with the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of `nls_fast`, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `record` comparing (19 of 19) | sign-off `--release` (run R25) |
+| Sign-off of `nls_fast`, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `record` comparing (19 of 19) | sign-off `--release` (run R26) |
+| Layout netlist against the patched RTL | proved | equivalent, every register and output, with `scan_en` held low (run R27, on R26's layout); a planted read-back fault is refused | `make eqcheck-fast`, `eqcheck-fast-fails` |
 | Setup, both modes, SS, TT and FF | >= 0 | +25.4 ps worst (func, SS) | sign-off |
 | Hold, both modes, SS, TT and FF | >= 0 | +13.3 ps worst (FF) | sign-off |
 | Ports, pins, pin order, outline | release 1.0's | unchanged; the abstract equals release 1.0's byte for byte (323 of 323 pins) | sign-off (frozen); `make lef-compare-fast` |
@@ -80,17 +82,18 @@ Figures are from run R25, `make signoff-grade` in a fresh clone of commit a73e6d
 | The same with the bumps moved by half a pitch, and without the bumps over the keep-out | <= 2% | 1.91% worst (VSS, moved in y) | `make ir-alignments-fast` |
 | Full search of one 20 ms period, and scaled to 12 lanes | <= 29.0 M CORE cycles | 17.68 M and 25.05 M | sign-off goals |
 | Die area | <= 71,694 um2 | 71,693 um2 (release 1.0's outline) | sign-off goals |
+| DRC, every window that a probed draw reaches | each judged, no judged marker | 423 of 530 judged by the decks of 12 seeds, no judged marker; 107 not yet judged, and 218 drawn by no seed (run R28) | `make drc-coverage-fast` |
 
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
 
 ## Closed and open
 
-Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout.
+Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout. The DRC decks of 30 seeds judged every window that they reach on release 1.0 and every reachable window where release 1.1 differs. The 1.45 GHz grade closed at its clocks on release 1.0's outline and pins, and ran with both releases in one `make signoff` (run R26), with its netlist proved against the patched RTL (run R27).
 
 Open items and known weaknesses:
 
-- DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows, and covering those needs all 30 decks of about 28 minutes each. Release 1.0 has 386 of the 531 judged and release 1.1 its 22 drawn changed windows, all with no judged marker. The other windows were not checked (run R19).
-- The 1.45 GHz grade has passed in a fresh clone by `make signoff-grade` (run R25), but no fresh clone has run `make signoff` with both releases and the grade together. Its DRC coverage beyond the release run's draw was not run, and no project proof of its netlist against the patched RTL was run; `rtl` leaves 1,142 compare points to random cycles there.
+- DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows of release 1.0, all judged with no judged marker, and release 1.1's 22 drawn changed windows are judged on its own layout. The 217 windows that no seed drew (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 among them, were not checked (runs R19, R28).
+- The 1.45 GHz grade's DRC coverage by window is not complete: its own probes reach 530 windows, and the decks of 12 of the 30 seeds it needs judged 423 of them with no judged marker; 107 reachable windows and the 218 windows that no seed drew are not checked (run R28).
 - The project's proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on the cones' equality with release 1.0's netlist and on release 1.0's proof, not on a proof of each net (run R18).
 - Mutants that survive: six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
 - Power and drop are upper estimates from abstract SRAM models, on a 50 um bump pitch at four alignments (run R12). The SRAM timing views are typical only and carry a 10% derate.
@@ -102,19 +105,19 @@ Open items and known weaknesses:
 
 ## Using the repository
 
-The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing with the floorplan and route checks, the early sign-off of the placed layout and the equivalence check. For release 1.1 it then applies the HOLD ECO's patches, runs the patched model's self-test and the function checks of `nls_hold`, runs the HOLD ECO stage on the database it routed, which has not been through the repair stage, builds the gate-level reference, and proves the layout against it (`equiv`) and the reference against the patched RTL (`make eqcheck-hold`). For the grade it compares the constraints with release 1.0's, runs the design, lock and bench checks at 689.655 ps, and lays the grade out through placement. CI leaves out everything after routing, which `make signoff` and `make signoff-grade` run: the repair stage, the whole sign-off runs, the own checks on the routed layouts, the hand-off views, the chip-level trials and the pictures. Other targets:
+The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the sign-off's function checks (lock, design, bench, coverage, mutants), the four-state reset check, the flow at full size through detailed routing with the floorplan and route checks, the early sign-off of the placed layout and the equivalence check. For release 1.1 it then applies the HOLD ECO's patches, runs the patched model's self-test and the function checks of `nls_hold`, runs the HOLD ECO stage on the database it routed, which has not been through the repair stage, builds the gate-level reference, and proves the layout against it (`equiv`) and the reference against the patched RTL (`make eqcheck-hold`). For the grade it compares the constraints with release 1.0's, runs the design, lock and bench checks at 689.655 ps, lays the grade out through placement and proves the placed netlist against the patched RTL (`make eqcheck-fast`). CI leaves out everything after routing, which `make signoff` and `make signoff-grade` run: the repair stage, the whole sign-off runs, the own checks on the routed layouts, the hand-off views, the chip-level trials and the pictures. Other targets:
 
 | Target | Result |
 |---|---|
 | `make signoff` | the whole rebuild: release 1.0's layout to GDS with the repair stage, its sign-off run compared with the recorded figures, its own checks and crossing table, hand-off views, chip-level trial, pictures and list of views; then the HOLD ECO on that database, its release run of `nls_hold`, DRC windows of its new cells, own checks, views, trial, slack of the changed paths, HOLD band, picture, list of views and equivalence check; then the grade's steps as in `make signoff-grade` |
-| `make signoff-grade` | the 1.45 GHz grade: its layout to GDS with the repair stage, its release run, own checks, HOLD band, drop at the bump alignments, views in `build/handoff-fast`, chip-level trial at the grade's clocks, abstract against release 1.0's and list of views |
+| `make signoff-grade` | the 1.45 GHz grade: its layout to GDS with the repair stage, its release run, own checks, HOLD band, drop at the bump alignments, views in `build/handoff-fast`, chip-level trial at the grade's clocks, abstract against release 1.0's, list of views and the proof of its netlist against the patched RTL |
 | `make record`, `make record-hold`, `make record-fast` | whole sign-off runs that write their figures into `runs/signoff.csv`, after a change that moves them |
 | `make synth` | synthesized netlist at SS |
 | `make place`, `cts`, `route`, `final`, `gds`, `eco` | the layout flow, stage by stage, in `build/nls` |
 | `make hold-copy`, `make hold-eco`, `make hold-reference` | the patched copy of the RTL, model, cases and testbench in `build/hold/src`; the HOLD ECO on release 1.0's database, in `build/hold`; its gate-level reference |
 | `make signoff-hold`, `make eqcheck-hold`, `make changed-paths`, `make hold-band`, `make drc-hold-windows` | the release run of `nls_hold`; the proof of the reference against the patched RTL and of the layout against the reference; slack at the endpoints the ECO changed; the HOLD band on the layout; the DRC windows that judged its new cells |
 | `make eqcheck-hold-fails`, `make hold-band-fails` | the same checks on planted faults and on a band too narrow |
-| `make drc-coverage`, `make drc-coverage-hold`, `make drc-coverage-fails` | the DRC deck over every window that 30 seeds draw, on release 1.0 and on the windows where release 1.1 differs, recorded in `runs/drc_coverage_*.csv`; and its bad inputs |
+| `make drc-coverage`, `make drc-coverage-hold`, `make drc-coverage-fast`, `make drc-coverage-check`, `make drc-coverage-fails` | the DRC deck over every window that 30 seeds draw, on release 1.0, on the windows where release 1.1 differs and on the grade, recorded in `runs/drc_coverage_*.csv`; the committed files against the layouts; and bad inputs |
 | `make signoff-own`, `make signoff-own-hold`, `make signoff-own-fast` | the own checks of each layout: clock tree, SLVT share, utilization, clock slew, scan shift, crossing table |
 | `make handoff`, `make handoff-hold`, `make handoff-fast`, and their `handoff-list` targets | the hand-off views in `build/handoff`, `build/handoff-hold` and `build/handoff-fast`, and their lists `nls_views.txt` |
 | `make chip-trial`, `make chip-trial-hold`, `make chip-trial-fast`, `make chip-trial-fails` | the chip-level trial of each set of views, and its bad views |
@@ -122,6 +125,7 @@ The test command is `make ci`; `.ci/run` installs what it uses and calls it. It 
 | `make fast-slack FAST_RUN=N`, `make fast-ir FAST_RUN=N` | the grade's slack, electrical and clock checks, and its static drop, each in a sign-off folder of its own |
 | `make fast-groups`, `fast-groups-final`, `fast-groups-release` | worst setup slack by clock relation and of the joint loop's state update, on the grade's placement, its final layout, or release 1.0's layout |
 | `make fast-sdc-diff`, `lef-compare-fast`, `hold-band-fast` | the grade's constraints against release 1.0's outside their clock section, its abstract against release 1.0's, and its HOLD band; each has a `-fails` target |
+| `make eqcheck-fast`, `make eqcheck-fast-fails` | the grade's newest netlist against the patched RTL, and the same proof on a planted read-back fault |
 | `make pipeline-fault`, `make hold-fails` | the pipelined AHB run on a planted slave fault; the HOLD run on the released RTL and on a planted fault |
 | `make ir-alignments`, `make ir-alignments-fast`, `make drc-draws` | the drop at other bump alignments, and the DRC deck on four more draws |
 | `make images`, `make image-hold` | the pictures in `doc/images` |
