@@ -31,4 +31,4 @@ What the proof covers
 
 With this proof the grade's final netlist is proved against the patched RTL at every register and output, so the 1,142 points that ``rtl`` leaves to random cycles are covered, under the job's assumptions: ``scan_en`` held low (the shift mode is covered by the scan shift check), glitches on clocks and resets not looked for, and the SRAMs compared at their pins. The sign-off's ``equiv`` proves the layout's netlist against the grade's synthesized netlist, as before.
 
-``make signoff`` runs ``eqcheck-fast`` among the grade's steps, and CI runs it on the placed netlist, from the commit after run R26's. Run R26 did not run it; it ran on R26's layout afterwards (run record R26).
+From commit a382b30 on, ``make signoff`` runs ``eqcheck-fast`` among the grade's steps and CI runs it on the placed netlist (CI of commit 6e01ee6 proved the placed netlist equivalent). Run R26, at an earlier commit, did not run it; it ran afterwards in R26's build folder, on R26's layout (final netlist ``2a49c21f...``, the same as the development build's), and ended equivalent in 34 s.
