@@ -6,7 +6,7 @@ Run R19 found that 30 probed seeds reach 531 of the die's 748 windows and that c
 How it ran
 ----------
 
-Each deck ran on 3 threads with a bound of 5,400 s, started by ``make drc-coverage`` (``make drc-coverage-fast`` for the grade's later ones) with the seed list cut to its one seed (``DRC_PROBE_SEEDS=N``), so that a queue outside the repository could start them one at a time, two to five side by side. Release 1.0's ran from 07:42 to 11:35. The grade's decks followed from 10:45, and its file was written at 12:44 from the decks ended by then. They shared the machine with run R26 (from 09:40 at the lowest scheduling share) and CI; a deck took 1,515 to 3,052 s, the longer ones while the machine was loaded. Each such call writes a coverage file of its one seed, which fails; those files were thrown away. The committed files were then written by the targets themselves over seeds 0 to 29 from the kept decks (``make drc-coverage DRC_DECKS=-1``, ``make drc-coverage-hold DRC_DECKS=-1``, ``make drc-coverage-fast DRC_DECKS=-1``), which check each kept deck against its GDS checksum and its probe's window list.
+Each deck ran on 3 threads with a bound of 5,400 s, started by ``make drc-coverage`` (``make drc-coverage-fast`` for the grade's later ones) with the seed list cut to its one seed (``DRC_PROBE_SEEDS=N``), so that a queue outside the repository could start them one at a time, two to five side by side. Release 1.0's ran from 07:42 to 11:35. The grade's decks followed from 10:45, and its file was written at 13:09 from the decks ended by then. They shared the machine with run R26 (from 09:40 at the lowest scheduling share) and CI; a deck took 1,515 to 3,052 s, the longer ones while the machine was loaded. Each such call writes a coverage file of its one seed, which fails; those files were thrown away. The committed files were then written by the targets themselves over seeds 0 to 29 from the kept decks (``make drc-coverage DRC_DECKS=-1``, ``make drc-coverage-hold DRC_DECKS=-1``, ``make drc-coverage-fast DRC_DECKS=-1``), which check each kept deck against its GDS checksum and its probe's window list.
 
 Release 1.0
 -----------
@@ -38,12 +38,12 @@ The grade
 
 A seed's draw is not the same on every layout of the die, as run R19 had concluded from four GDS files of release 1.0 and release 1.1, which differ in 24 windows only. On the grade's GDS (``dd36153a...``) the deck of seed 19 drew 21 windows, and that of seed 16 28, outside release 1.0's list of the same seed, and the coverage check failed with "deck of seed 19 drew other windows than its probe". The grade therefore has probe lists of its own (``build/drc-coverage/probes-nls_fast``, ``make drc-coverage-fast``), and its reach and cover follow from them.
 
-The 30 probes on the grade's GDS reach 530 windows, 218 are drawn by none (157 holding SRAM, 24 wholly in the keep-out, 3 with routing only and 34 with fill cells and few or no logic cells), and the cover again needs all 30 seeds, each of which draws 1 to 10 windows that no other does. The decks of seeds 1, 2, 5, 7, 8, 13, 16, 18, 19, 20, 25 and 29 ran to their end on the grade's GDS, each drawing exactly its probe's windows, with no judged marker (151,318 to 157,018 stock markers a deck, 1,716 to 2,656 s). They judged 423 of the 530 reachable windows. The decks of seeds 0, 3, 4, 6, 9, 10, 11, 12, 14, 15, 17, 21, 22, 23, 24, 26, 27, 28 were not run to their end within this run, so 107 reachable windows of the grade are not judged, and ``make drc-coverage-fast`` ends with a failure that lists them; ``runs/drc_coverage_nls_fast.csv`` gives each window's state. The kept decks let a later call resume where this one ended.
+The 30 probes on the grade's GDS reach 530 windows, 218 are drawn by none (157 holding SRAM, 24 wholly in the keep-out, 3 with routing only and 34 with fill cells and few or no logic cells), and the cover again needs all 30 seeds, each of which draws 1 to 10 windows that no other does. The decks of seeds 1, 2, 3, 5, 6, 7, 8, 12, 13, 16, 17, 18, 19, 20, 25, 28 and 29 ran to their end on the grade's GDS, each drawing exactly its probe's windows, with no judged marker (151,318 to 158,251 stock markers a deck, 1,716 to 2,656 s). They judged 474 of the 530 reachable windows. The decks of seeds 0, 4, 9, 10, 11, 14, 15, 21, 22, 23, 24, 26 and 27 were not run to their end within this run, so 56 reachable windows of the grade are not judged, and ``make drc-coverage-fast`` ends with a failure that lists them; ``runs/drc_coverage_nls_fast.csv`` gives each window's state. The kept decks let a later call resume where this one ended.
 
 .. code-block:: text
 
    218 windows never drawn; written to runs/drc_coverage_nls_fast.csv
-   FAIL  runs/drc_coverage_nls_fast.csv: 87 more failures
-   FAIL  18 deck runs failed, found judged markers or were not run
+   FAIL  runs/drc_coverage_nls_fast.csv: 36 more failures
+   FAIL  13 deck runs failed, found judged markers or were not run
 
-The check names 20 of the unjudged windows, one line each, and counts the other 87.
+The check names 20 of the unjudged windows, one line each, and counts the other 36.
