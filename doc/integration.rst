@@ -867,4 +867,4 @@ HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, corr
 
 The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of run R26 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``).
 
-DRC on the grade's layout draws other windows than on release 1.0's, so it has window lists of its own: 30 seeds reach 530 windows, and 218 of the same sparse kinds are drawn by none. The decks of 17 seeds judged 474 of the 530 with no judged marker; 56 reachable windows are not yet judged (run record R28, ``runs/drc_coverage_nls_fast.csv``).
+DRC on the grade's layout draws other windows than on release 1.0's, so it has window lists of its own: 30 seeds reach 530 windows, and 218 of the same sparse kinds are drawn by none. The decks of all 30 seeds judged every one of the 530 with no judged marker, on the grade's GDS (``dd36153a...``); the 218 that no seed drew were not judged (run record R28, ``runs/drc_coverage_nls_fast.csv``).

@@ -271,7 +271,7 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
    * - R28, DRC coverage by window of release 1.0, release 1.1 and the grade
-     - release 1.0: 531 of 531 reachable windows judged by 30 decks; release 1.1: 22 of 24 changed windows; grade: own probes, 474 of 530 judged by 17 decks; no judged marker
+     - release 1.0: 531 of 531 reachable windows judged by 30 decks; release 1.1: 22 of 24 changed windows; grade: own probes, 530 of 530 reachable windows judged by 30 decks; no judged marker
      - -
      - -
      - -

@@ -82,18 +82,18 @@ Figures are from run R26, `make signoff` in a fresh clone of commit 7385320, whi
 | The same with the bumps moved by half a pitch, and without the bumps over the keep-out | <= 2% | 1.91% worst (VSS, moved in y) | `make ir-alignments-fast` |
 | Full search of one 20 ms period, and scaled to 12 lanes | <= 29.0 M CORE cycles | 17.68 M and 25.05 M | sign-off goals |
 | Die area | <= 71,694 um2 | 71,693 um2 (release 1.0's outline) | sign-off goals |
-| DRC, every window that a probed draw reaches | each judged, no judged marker | 474 of 530 judged by the decks of 17 seeds, no judged marker; 56 not yet judged, and 218 drawn by no seed (run R28) | `make drc-coverage-fast` |
+| DRC, every window that a probed draw reaches | each judged, no judged marker | 530 of 530 judged by the decks of 30 seeds, no judged marker; the 218 windows that no seed drew were not judged (run R28) | `make drc-coverage-fast` |
 
 Runs are named after their records in `runs/`, which also hold the table of every run. Figures that rest on the SRAMs come from abstract, typical-only models and are estimates.
 
 ## Closed and open
 
-Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout. The DRC decks of 30 seeds judged every window that they reach on release 1.0 and every reachable window where release 1.1 differs. The 1.45 GHz grade closed at its clocks on release 1.0's outline and pins, and ran with both releases in one `make signoff` (run R26), with its netlist proved against the patched RTL (run R27).
+Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout. The DRC decks of 30 seeds judged every window that they reach on release 1.0 and every reachable window where release 1.1 differs. The 1.45 GHz grade closed at its clocks on release 1.0's outline and pins, and ran with both releases in one `make signoff` (run R26), with its netlist proved against the patched RTL (run R27) and every window that 30 seeds reach on its layout judged by DRC (run R28).
 
 Open items and known weaknesses:
 
 - DRC by window. The deck judges 150 windows a draw, and its draws favour dense windows: 30 seeds reach 531 of the 748 windows of release 1.0, all judged with no judged marker, and release 1.1's 22 drawn changed windows are judged on its own layout. The 217 windows that no seed drew (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 among them, were not checked (runs R19, R28).
-- The 1.45 GHz grade's DRC coverage by window is not complete: its own probes reach 530 windows, and the decks of 17 of the 30 seeds it needs judged 474 of them with no judged marker; 56 reachable windows and the 218 windows that no seed drew are not checked (run R28).
+- The 1.45 GHz grade's draws differ from release 1.0's, so it has probes of its own: 30 seeds reach 530 of its windows, all judged with no judged marker. The 218 windows that no seed drew (over the SRAMs, in the keep-out, with routing only or with fill and few cells) were not checked (run R28).
 - The project's proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on the cones' equality with release 1.0's netlist and on release 1.0's proof, not on a proof of each net (run R18).
 - Mutants that survive: six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
 - Power and drop are upper estimates from abstract SRAM models, on a 50 um bump pitch at four alignments (run R12). The SRAM timing views are typical only and carry a 10% derate.
