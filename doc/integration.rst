@@ -865,6 +865,6 @@ What differs for the chip:
 
 HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, correction 1,480, scan 4 ns) and the chip-side constraints of the section on exceptions are the same. The views have release 1.0's names and are written into ``build/handoff-fast`` by ``make handoff-fast`` from the grade's own constraints and sign-off extraction, each Liberty view in a session with its corner alone. The grade's Liberty, netlist, SPEF, DEF and GDS replace release 1.1's; the LEF abstract has the same size and pins. The HOLD band is restated for the grade in the interface specification (4.7 to 1.7 ``clk_d4_out`` cycles), and ``make hold-band-fast`` places it on the grade's layout.
 
-The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of run R26 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``).
+The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of runs R26 and R29 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``); run R29 also ran ``make eqcheck-fast`` within ``make signoff``, and it ended equivalent.
 
 DRC on the grade's layout draws other windows than on release 1.0's, so it has window lists of its own: 30 seeds reach 530 windows, and 218 of the same sparse kinds are drawn by none. The decks of all 30 seeds judged every one of the 530 with no judged marker, on the grade's GDS (``dd36153a...``); the 218 that no seed drew were not judged (run record R28, ``runs/drc_coverage_nls_fast.csv``).

@@ -278,3 +278,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R29, releases 1.0 and 1.1 and the 1.45 GHz grade, fresh clone of commit 571ec54
+     - make signoff exit 0: nls, nls_hold and nls_fast SIGNOFF PASS with record compared (nls_hold and nls_fast with --release); own checks, views, trials, HOLD bands, drop at the alignments, abstract and the equivalence proofs of release 1.1 and the grade passed; every layout and view as in R26
+     - +46.4 (releases 1.0 and 1.1), +25.4 (grade); sign-off, all modes and corners
+     - 0
+     - +13.4 (releases 1.0 and 1.1), +13.3 (grade)
+     - 0
+     - 0
+     - 39,120 and 39,123 (releases)

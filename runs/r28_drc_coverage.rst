@@ -1,12 +1,12 @@
 R28: DRC coverage of release 1.0, release 1.1 and the grade
 ============================================================
 
-Run R19 found that 30 probed seeds reach 531 of the die's 748 windows and that covering them takes every one of the 30 decks, and judged 386 of them on release 1.0 with eight decks. This run ran the other 22 decks on release 1.0's GDS and all 30 of the grade's, in two parts on two days.
+Run R19 found that 30 probed seeds reach 531 of the die's 748 windows and that covering them takes every one of the 30 decks, and judged 386 of them on release 1.0 with eight decks. This run ran the other 22 decks on release 1.0's GDS and all 30 of the grade's, in two parts.
 
 How it ran
 ----------
 
-Each deck ran on 3 threads with a bound of 5,400 s, started by ``make drc-coverage`` (``make drc-coverage-fast`` for the grade's later ones) with the seed list cut to its one seed (``DRC_PROBE_SEEDS=N``), so that a queue outside the repository could start them one at a time, two to five side by side. Release 1.0's ran from 07:42 to 11:35. The grade's decks followed from 10:45, and a first file was written at 13:09 from the 17 decks ended by then; the other 13 ran the next day from 13:28 to 14:56 in a checkout of commit 548a700 (whose coverage script and make targets are those of commit 21fe762, where the grade got its own probes), five side by side on an otherwise idle machine, and the file was written again at 14:59. On the first day the decks shared the machine with run R26 (from 09:40 at the lowest scheduling share) and CI; a deck took 1,515 to 3,052 s, the longer ones while the machine was loaded. Each such call writes a coverage file of its one seed, which passes or fails on that seed's probe alone; those files were thrown away. The committed files were then written by the targets themselves over seeds 0 to 29 from the kept decks (``make drc-coverage DRC_DECKS=-1``, ``make drc-coverage-hold DRC_DECKS=-1``, ``make drc-coverage-fast DRC_DECKS=-1``), which check each kept deck against its GDS checksum and its probe's window list.
+Each deck ran on 3 threads with a bound of 5,400 s, started by ``make drc-coverage`` (``make drc-coverage-fast`` for the grade's later ones) with the seed list cut to its one seed (``DRC_PROBE_SEEDS=N``), so that a queue outside the repository could start them one at a time, two to five side by side. Release 1.0's ran from 07:42 to 11:35. The grade's decks followed from 10:45, and a first file was written at 13:09 from the 17 decks ended by then; the other 13 ran in a second part from 13:28 to 14:56 in a checkout of commit 548a700 (whose coverage script and make targets are those of commit 21fe762, where the grade got its own probes), five side by side on an otherwise idle machine, and the file was written again at 14:59. In the first part the decks shared the machine with run R26 (from 09:40 at the lowest scheduling share) and CI; a deck took 1,515 to 3,052 s, the longer ones while the machine was loaded. Each such call writes a coverage file of its one seed, which passes or fails on that seed's probe alone; those files were thrown away. The committed files were then written by the targets themselves over seeds 0 to 29 from the kept decks (``make drc-coverage DRC_DECKS=-1``, ``make drc-coverage-hold DRC_DECKS=-1``, ``make drc-coverage-fast DRC_DECKS=-1``), which check each kept deck against its GDS checksum and its probe's window list.
 
 Release 1.0
 -----------
@@ -38,7 +38,7 @@ The grade
 
 A seed's draw is not the same on every layout of the die, as run R19 had concluded from four GDS files of release 1.0 and release 1.1, which differ in 24 windows only. On the grade's GDS (``dd36153a...``) the deck of seed 19 drew 21 windows, and that of seed 16 28, outside release 1.0's list of the same seed, and the coverage check failed with "deck of seed 19 drew other windows than its probe". The grade therefore has probe lists of its own (``build/drc-coverage/probes-nls_fast``, ``make drc-coverage-fast``), and its reach and cover follow from them.
 
-The 30 probes on the grade's GDS reach 530 windows, 218 are drawn by none (157 holding SRAM, 24 wholly in the keep-out, 3 with routing only and 34 with fill cells and few or no logic cells), and the cover again needs all 30 seeds, each of which draws 1 to 10 windows that no other does. On the first day the decks of seeds 1, 2, 3, 5, 6, 7, 8, 12, 13, 16, 17, 18, 19, 20, 25, 28 and 29 ran to their end and judged 474 of the 530 reachable windows; the 56 others were left unjudged, and ``make drc-coverage-fast`` failed and listed them. On the second day the decks of seeds 0, 4, 9, 10, 11, 14, 15, 21, 22, 23, 24, 26 and 27 ran on the same GDS, and ``make drc-coverage-fast DRC_DECKS=-1`` then checked all 30 kept decks against the GDS checksum and their probes and wrote the file. Every deck drew exactly its probe's 150 windows and found no judged marker (151,318 to 160,881 stock markers a deck, 1,556 to 2,656 s):
+The 30 probes on the grade's GDS reach 530 windows, 218 are drawn by none (157 holding SRAM, 24 wholly in the keep-out, 3 with routing only and 34 with fill cells and few or no logic cells), and the cover again needs all 30 seeds, each of which draws 1 to 10 windows that no other does. In the first part the decks of seeds 1, 2, 3, 5, 6, 7, 8, 12, 13, 16, 17, 18, 19, 20, 25, 28 and 29 ran to their end and judged 474 of the 530 reachable windows; the 56 others were left unjudged, and ``make drc-coverage-fast`` failed and listed them. In the second part the decks of seeds 0, 4, 9, 10, 11, 14, 15, 21, 22, 23, 24, 26 and 27 ran on the same GDS, and ``make drc-coverage-fast DRC_DECKS=-1`` then checked all 30 kept decks against the GDS checksum and their probes and wrote the file. Every deck drew exactly its probe's 150 windows and found no judged marker (151,318 to 160,881 stock markers a deck, 1,556 to 2,656 s):
 
 .. code-block:: text
 

@@ -6,9 +6,9 @@
 
 Release 1.0 is built from commit 5c67886. `make signoff` in a fresh clone of that commit, with an empty `build/` and nothing run by hand (run R13), rebuilt the block from its RTL to GDS with the repair stage, ended the whole sign-off with SIGNOFF PASS (28 checks passed, 6 not applicable), passed the project's own checks, wrote and read back every hand-off view, passed the chip-level trial of the views and listed the views with their checksums. RTL freeze is declared at commit 9dab1c9, the last change to `rtl/`.
 
-Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. The change is written once (`flow/hold_change.tcl`) and applied both to the layout and to release 1.0's synthesized netlist, which gives the gate-level reference that the sign-off's `equiv` compares the layout with. `make signoff` in a fresh clone of commit a726103 (run R23) rebuilt release 1.0 unchanged, with SIGNOFF PASS and `record` comparing, then the HOLD ECO on its database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged). The release run of `nls_hold` ended SIGNOFF PASS (30 checks passed), the project's proof of the change against the patched RTL ended equivalent, and the own checks, HOLD band, views, chip-level trial and list passed, so the target ended with exit 0. Release 1.1 is signed off. Run R26, `make signoff` in a fresh clone of commit 7385320, rebuilt both releases again with the same checksums and the same results.
+Release 1.1 is release 1.0's layout with the HOLD ECO, a scripted change on its routed database that adds LOOP_CTRL bit 1 (HOLD): the joint loop keeps measuring while no correction is sent. Its RTL, model and testbench changes are patches in `eco/`, and its own sign-off configuration is `signoff/nls_hold.toml`. The change is written once (`flow/hold_change.tcl`) and applied both to the layout and to release 1.0's synthesized netlist, which gives the gate-level reference that the sign-off's `equiv` compares the layout with. `make signoff` in a fresh clone of commit a726103 (run R23) rebuilt release 1.0 unchanged, with SIGNOFF PASS and `record` comparing, then the HOLD ECO on its database (23 cells added, none moved, 66 nets rerouted, every frozen item unchanged). The release run of `nls_hold` ended SIGNOFF PASS (30 checks passed), the project's proof of the change against the patched RTL ended equivalent, and the own checks, HOLD band, views, chip-level trial and list passed, so the target ended with exit 0. Release 1.1 is signed off. Runs R26 and R29, `make signoff` in fresh clones of commits 7385320 and 571ec54, rebuilt both releases again with the same checksums and the same results.
 
-The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks. `make signoff` in a fresh clone of commit 7385320 (run R26) rebuilt release 1.0 and release 1.1 unchanged and then the grade, and ended with exit 0: `nls`, `nls_hold` and `nls_fast` ended SIGNOFF PASS with `record` comparing (`nls_hold` and `nls_fast` in `--release` runs), and the grade's own checks, HOLD band, drop at the bump alignments, views, chip-level trial, abstract comparison (byte for byte release 1.0's abstract) and list passed. The project's proof of the grade's netlist against the patched RTL (`make eqcheck-fast`, run R27) came after that commit; it ran on R26's layout and ended equivalent.
+The 1.45 GHz speed grade (`nls_fast`) lays out release 1.1's function afresh with CLK_CORE at 1.45 GHz and its divided clocks at 725 and 362.5 MHz, on release 1.0's outline, keep-out and pins, with its own constraints, flow settings and sign-off configuration. Its layout (run R21) meets every timing, clock and drop limit at the grade's clocks. `make signoff` in a fresh clone of commit 571ec54 (run R29) rebuilt release 1.0 and release 1.1 unchanged and then the grade, and ended with exit 0: `nls`, `nls_hold` and `nls_fast` ended SIGNOFF PASS with `record` comparing (`nls_hold` and `nls_fast` in `--release` runs), and the grade's own checks, HOLD band, drop at the bump alignments, views, chip-level trial, abstract comparison (byte for byte release 1.0's abstract), list and the project's proof of its netlist against the patched RTL (`make eqcheck-fast`) passed. Every layout and view equals that of run R26 at commit 7385320, which ran the same steps without the proof (run R27 ran it afterwards on R26's layout). The DRC deck judged every window that 30 probed draws reach on the grade's layout, with no judged marker (run R28). The 1.45 GHz grade is signed off at commit 571ec54.
 
 ![The HOLD ECO's region: its 23 new cells filled red over the routed metal](doc/images/nls_hold_eco.png)
 
@@ -62,12 +62,12 @@ All figures are from run R23, `make signoff` in a fresh clone of commit a726103,
 
 ### 1.45 GHz speed grade (nls_fast)
 
-Figures are from run R26, `make signoff` in a fresh clone of commit 7385320, which rebuilt the layout of run R21 (run 8) bit for bit (final DEF `2f79bf44...`, GDS `dd36153a...`), as run R25 had done by `make signoff-grade` at commit a73e6dd with the same figures.
+Figures are from run R29, `make signoff` in a fresh clone of commit 571ec54, which rebuilt the layout of run R21 (run 8) bit for bit (final DEF `2f79bf44...`, GDS `dd36153a...`), as runs R25 (`make signoff-grade` at commit a73e6dd) and R26 (`make signoff` at commit 7385320) had done with the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off of `nls_fast`, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `record` comparing (19 of 19) | sign-off `--release` (run R26) |
-| Layout netlist against the patched RTL | proved | equivalent, every register and output, with `scan_en` held low (run R27, on R26's layout); a planted read-back fault is refused | `make eqcheck-fast`, `eqcheck-fast-fails` |
+| Sign-off of `nls_fast`, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `record` comparing (19 of 19) | sign-off `--release` (runs R26, R29) |
+| Layout netlist against the patched RTL | proved | equivalent, every register and output, with `scan_en` held low (run R29 in `make signoff`; run R27 on R26's layout); a planted read-back fault is refused | `make eqcheck-fast`, `eqcheck-fast-fails` |
 | Setup, both modes, SS, TT and FF | >= 0 | +25.4 ps worst (func, SS) | sign-off |
 | Hold, both modes, SS, TT and FF | >= 0 | +13.3 ps worst (FF) | sign-off |
 | Ports, pins, pin order, outline | release 1.0's | unchanged; the abstract equals release 1.0's byte for byte (323 of 323 pins) | sign-off (frozen); `make lef-compare-fast` |
@@ -88,7 +88,7 @@ Runs are named after their records in `runs/`, which also hold the table of ever
 
 ## Closed and open
 
-Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout. The DRC decks of 30 seeds judged every window that they reach on release 1.0 and every reachable window where release 1.1 differs. The 1.45 GHz grade closed at its clocks on release 1.0's outline and pins, and ran with both releases in one `make signoff` (run R26), with its netlist proved against the patched RTL (run R27) and every window that 30 seeds reach on its layout judged by DRC (run R28).
+Release 1.0 closed one layout for one commit, hand-off views and a chip-level trial from the same rebuild, the crossing table on the sign-off's extraction, a power grid that meets the drop limit at every bump alignment studied, and the root balance of the clock trees. Release 1.1 closed HOLD in the specification, model, RTL and testbench, the HOLD ECO as a scripted stage with its own bounds and frozen items, its gate-level reference, the proof of the change against the patched RTL, and the HOLD band on the layout. The DRC decks of 30 seeds judged every window that they reach on release 1.0 and every reachable window where release 1.1 differs. The 1.45 GHz grade closed at its clocks on release 1.0's outline and pins, and ran with both releases in one `make signoff` (runs R26, R29), with its netlist proved against the patched RTL (runs R27, R29) and every window that 30 seeds reach on its layout judged by DRC (run R28).
 
 Open items and known weaknesses:
 
