@@ -94,9 +94,11 @@ proc domain_of {flop} {
   return $clock_domains($net)
 }
 
+source [file join [file dirname [info script]] flow_config.tcl]
+
 proc run_checks {def_file config_file} {
   # targets of the floorplan
-  set utilization_target 62.0
+  set utilization_target [utilization_target $config_file]
   set utilization_band 2.0
   set keepout_width 0.25
   set keepout_height 0.30
@@ -156,7 +158,7 @@ proc run_checks {def_file config_file} {
   set plan [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_core)}]
   set signoff [expr {100 * ($cell_area + $macro_area) / $core_area}]
   check [expr {abs($plan - $utilization_target) <= $utilization_band}] \
-    [format "utilization %.1f%% over the core outside the keep-out (target %.0f +- %.0f); %.1f%% over the whole core as sign-off counts it" \
+    [format "utilization %.1f%% over the core outside the keep-out (target %.1f +- %.0f); %.1f%% over the whole core as sign-off counts it" \
       $plan $utilization_target $utilization_band $signoff]
   check [expr {[llength $intruders] == 0}] "no cell or macro in the keep-out ([llength $intruders] found[expr {[llength $intruders] ? {: } : {}}][lrange $intruders 0 2])"
 
@@ -298,9 +300,10 @@ proc run_checks {def_file config_file} {
     "every scan flop in one chain, no synchronizer stage in any ($left_out left out, [llength $synchronizers] synchronizer stages)"
 
   # flow settings
-  set text [read [open $config_file]]
   set top ""
-  regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> top
+  if {[dict exists [flow_settings $config_file] MAX_ROUTING_LAYER]} {
+    set top [dict get [flow_settings $config_file] MAX_ROUTING_LAYER]
+  }
   check [expr {$top eq "M7"}] "MAX_ROUTING_LAYER is M7 in [file tail $config_file] (found '$top')"
 }
 

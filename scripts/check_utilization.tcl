@@ -1,5 +1,6 @@
-# NLS_DB names a placed or later layout (.odb or .def)
-set target 62.0
+# NLS_DB names a placed or later layout (.odb or .def), NLS_CHECK_CONFIG the
+# level's flow configuration, which holds its utilization target
+source [file join [file dirname [info script]] flow_config.tcl]
 set band 2.0
 set keepout_width 0.25
 set keepout_height 0.30
@@ -71,13 +72,17 @@ proc measure {} {
   return $plan
 }
 
+if {![info exists ::env(NLS_CHECK_CONFIG)] || [catch {utilization_target $::env(NLS_CHECK_CONFIG)} target]} {
+  puts "FAIL  no utilization target: [expr {[info exists target] ? $target : {NLS_CHECK_CONFIG is not set}}]"
+  exit 1
+}
 if {[catch {measure} result]} {
   puts "FAIL  utilization could not be measured: $result"
   exit 1
 }
 if {abs($result - $target) > $band} {
-  puts [format "FAIL  utilization %.2f%% outside the keep-out, target %.0f +- %.0f%%" $result $target $band]
+  puts [format "FAIL  utilization %.2f%% outside the keep-out, target %.1f +- %.0f%%" $result $target $band]
   exit 1
 }
-puts [format "PASS  utilization %.2f%% outside the keep-out, target %.0f +- %.0f%%" $result $target $band]
+puts [format "PASS  utilization %.2f%% outside the keep-out, target %.1f +- %.0f%%" $result $target $band]
 exit 0

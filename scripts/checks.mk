@@ -12,6 +12,8 @@ CHECK_SPEF = $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_fin
 CHECK_CLOCKS = $(if $(filter %3_place.odb,$(CHECK_DB)),ideal,propagated)
 CHECK_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
 CHECK_SDC = $(SDC_PREFIX)func.sdc $(SDC_PREFIX)shift.sdc
+# the level's flow configuration, which holds its utilization target
+LEVEL_CONFIG = flow/config.mk
 # limits of the clock tree in ps and of the SLVT share in percent
 CLOCK_INSERTION_LIMITS = CLK_CORE 380 CLK_D2 450 CLK_D4 450 HCLK 380
 CLOCK_SKEW_LIMIT = 60
@@ -79,16 +81,16 @@ check-slvt-fails:
 # utilization outside the PLL keep-out and over the whole core
 check-utilization:
 	@mkdir -p $(CHECKS)
-	@NLS_DB=$(CHECK_DB) $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	@NLS_DB=$(CHECK_DB) NLS_CHECK_CONFIG=$(LEVEL_CONFIG) $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
 	  status=$$?; $(CHECK_REPORT) $(CHECKS)/utilization.log; exit $$status
 
 # the floorplan before the scan swap lies below the band
 check-utilization-fails:
 	@mkdir -p $(CHECKS)
-	NLS_DB=$(RESULTS)/2_1_floorplan.odb $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_fails.log 2>&1; \
+	NLS_DB=$(RESULTS)/2_1_floorplan.odb NLS_CHECK_CONFIG=$(LEVEL_CONFIG) $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_fails.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "the floorplan before the scan swap passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/utilization_fails.log
-	NLS_DB=$(CHECKS)/missing.odb $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_missing.log 2>&1; \
+	NLS_DB=$(CHECKS)/missing.odb NLS_CHECK_CONFIG=$(LEVEL_CONFIG) $(CHECK_PNR) scripts/check_utilization.tcl > $(CHECKS)/utilization_missing.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/utilization_missing.log
 
