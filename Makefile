@@ -14,7 +14,7 @@ RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
--include scripts/trial.mk scripts/images.mk scripts/hold.mk scripts/fast.mk scripts/fast_views.mk scripts/drc.mk
+-include scripts/trial.mk scripts/images.mk scripts/hold.mk scripts/fast.mk scripts/fast_views.mk scripts/drc.mk scripts/compact.mk
 
 PLACE_HOOKS := $(addprefix flow/,nls_util.tcl floorplan_size.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl scan_stitch.tcl write_def.tcl)
 FLOW_FILES := flow/config.mk flow/nls_flow.sdc $(PLACE_HOOKS) constraints/nls_func.sdc
@@ -108,19 +108,23 @@ signoff/nls_bumps.toml: $(BUILD)/floorplan.def flow/bump_sources.py
 # side by side
 ALIGN := build/ir-align
 ALIGN_CONFIG := signoff/nls.toml
+ALIGN_BUMPS := signoff/nls_bumps.toml
 ALIGN_THREADS := 3
 ALIGNMENTS := x:25:0 y:0:25 xy:25:25 keepout:0:0:--skip-keepout
-ALIGN_NAMES := $(foreach alignment,$(ALIGNMENTS),$(firstword $(subst :, ,$(alignment))))
+ALIGN_NAMES = $(foreach alignment,$(ALIGNMENTS),$(firstword $(subst :, ,$(alignment))))
+# the layout under analysis, and settings of the sign-off configuration
+ALIGN_NEEDS = $(BUILD)/final.gds
+ALIGN_DEFINES =
 
 .PHONY: ir-alignments drc-draws
 
-ir-alignments: $(BUILD)/final.gds
+ir-alignments: $(ALIGN_NEEDS)
 	runs=""; for alignment in $(ALIGNMENTS); do \
 	  set -- $$(echo $$alignment | tr : ' '); mkdir -p $(ALIGN)/$$1; \
 	  python3 flow/bump_sources.py $(BUILD)/floorplan.def $(ALIGN)/$$1/bumps.toml --shift $$2 $$3 $$4 || exit 1; \
-	  sed "s|signoff/nls_bumps.toml|$(ALIGN)/$$1/bumps.toml|" $(ALIGN_CONFIG) > $(ALIGN)/$$1/nls.toml; \
-	  grep -q "$(ALIGN)/$$1/bumps.toml" $(ALIGN)/$$1/nls.toml || { echo "FAIL  $(ALIGN_CONFIG) does not include signoff/nls_bumps.toml"; exit 1; }; \
-	  signoff run $(ALIGN)/$$1/nls.toml --only power,ir --out $(ALIGN)/$$1/out -j $(ALIGN_THREADS) > $(ALIGN)/$$1.log 2>&1 & \
+	  sed "s|$(ALIGN_BUMPS)|$(ALIGN)/$$1/bumps.toml|" $(ALIGN_CONFIG) > $(ALIGN)/$$1/nls.toml; \
+	  grep -q "$(ALIGN)/$$1/bumps.toml" $(ALIGN)/$$1/nls.toml || { echo "FAIL  $(ALIGN_CONFIG) does not include $(ALIGN_BUMPS)"; exit 1; }; \
+	  signoff run $(ALIGN)/$$1/nls.toml $(ALIGN_DEFINES) --only power,ir --out $(ALIGN)/$$1/out -j $(ALIGN_THREADS) > $(ALIGN)/$$1.log 2>&1 & \
 	  runs="$$runs $$!:$$1"; \
 	done; \
 	failed=""; for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \

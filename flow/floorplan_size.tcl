@@ -44,7 +44,7 @@ set margin $::env(NLS_CORE_MARGIN)
 
 # the macro rows set a least width: keep-out, clock root, two stream groups
 # and two power clusters along the north edge
-if {[llength [nls_masters_of fakeram_256x64]] > 0} {
+if {[llength [nls_masters_of fakeram_256x64]] > 0 && ![info exists ::env(NLS_DIE_HEIGHT)]} {
   lassign [nls_macro_size fakeram_256x64] bank_width bank_height
   lassign [nls_macro_size fakeram7_256x32] power_width power_height
   set north_row [expr {$::env(NLS_ROOT_GAP) + [nls_pair_row_width $bank_width 4] \
@@ -55,7 +55,8 @@ if {[llength [nls_masters_of fakeram_256x64]] > 0} {
   puts "floorplan: macro rows need a die of at least [format %.1f $least_width] um wide"
 }
 
-# A speed grade keeps the release's outline, whatever its cell count.
+# A speed grade keeps the release's outline and the compact derivative has
+# its own, whatever the cell count.
 if {[info exists ::env(NLS_DIE_HEIGHT)]} {
   set height $::env(NLS_DIE_HEIGHT)
   puts "floorplan: die height pinned at $height um"

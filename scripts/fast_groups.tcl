@@ -46,3 +46,12 @@ if {[llength $state] == 0} {
   worst_of joint_state [find_timing_paths -path_delay max -to $state -group_path_count 1000000 -endpoint_path_count 1]
   report_checks -path_delay max -to $state -format full_clock_expanded -digits 1
 }
+
+# the lane array's registers
+set lanes [get_pins -quiet {u_lane_array.*/D}]
+puts "lane array pins: [llength $lanes]"
+if {[llength $lanes] == 0} {
+  puts "FAIL  group $::env(NLS_LABEL) lane_array: no lane array register found"
+} else {
+  worst_of lane_array [find_timing_paths -path_delay max -to $lanes -group_path_count 1000000 -endpoint_path_count 1]
+}
