@@ -777,6 +777,10 @@ Release 1.1 is release 1.0's routed layout with one scripted change, the HOLD EC
 
 No port, pin, pin shape, pin order, outline, placement of a release 1.0 cell or wire on M8 and M9 changed (sign-off ``frozen`` of the HOLD ECO against release 1.0's DEF). The change adds 23 cells beside their loads in the south-east of the die near the AHB registers and the joint loop, and routes 66 nets again (run record R15). The HOLD register is a scan flop on the CORE clock and lengthens scan chain 6 from 815 to 816 flops, which the scan-shift simulation of the HOLD ECO's netlist shifts through.
 
+.. figure:: images/nls_hold_eco.png
+
+   The HOLD ECO's region, with its 23 new cells filled red over the routed metal (``make image-hold``, run R23).
+
 Figures that moved
 ~~~~~~~~~~~~~~~~~~
 
