@@ -9,6 +9,18 @@ proc check {ok text} {
   }
 }
 
+# the wires behind the figures, named on the check line
+proc parasitics_source {} {
+  if {![info exists ::env(NLS_SPEF)] || $::env(NLS_SPEF) eq ""} {
+    return "wires estimated from placement"
+  }
+  set spef $::env(NLS_SPEF)
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "extraction $spef is missing or empty"
+  }
+  return "parasitics of $spef"
+}
+
 proc instance_of {pin_name} {
   regsub {/[^/]*$} $pin_name {}
 }
@@ -42,9 +54,10 @@ proc skew_limit {} {
 }
 
 proc run_checks {mode} {
+  set parasitics [parasitics_source]
   set ::env(NLS_CORNER) SS
   source [file join [file dirname [info script]] sta_setup.tcl]
-  puts "check: clock tree of $::env(NLS_DB), $mode mode"
+  puts "check: clock tree of $::env(NLS_DB), $mode mode, $parasitics"
 
   # domains with their insertion limits in ps (none for the scan clock)
   if {$mode eq "func"} {

@@ -7,8 +7,6 @@ CHECK_THREADS = 3
 CHECK_PNR = $(PNR_EXE) -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_STAGES = $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb
 CHECK_DB = $(lastword $(wildcard $(CHECK_STAGES)))
-CHECK_TREE_DB = $(lastword $(wildcard $(filter-out %3_place.odb,$(CHECK_STAGES))))
-CHECK_SPEF = $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(RESULTS)/6_final.spef))
 CHECK_CLOCKS = $(if $(filter %3_place.odb,$(CHECK_DB)),ideal,propagated)
 CHECK_NETLIST = $(firstword $(wildcard $(RESULTS)/6_final.v) $(BUILD)/placed.v)
 CHECK_SDC = $(SDC_PREFIX)func.sdc $(SDC_PREFIX)shift.sdc
@@ -41,21 +39,40 @@ signoff-own-fails:
 	if [ -n "$$failed" ]; then echo "FAIL  bad inputs not refused:$$failed"; exit 1; fi; \
 	echo "PASS  every own check refused its bad input"
 
-# clock insertion and skew at SS, after the clock tree
+# The clock checks time the final database on the sign-off run's own SS
+# extraction. Either one missing or empty stops the check, so that it never
+# falls back to estimated wires.
+CLOCK_DB = $(RESULTS)/6_final.odb
+CLOCK_SPEF = $(SIGNOFF_OUT)/parasitics/SS.spef
+
+define clock_inputs
+	@for input in $(CLOCK_DB) $(CLOCK_SPEF); do \
+	  if [ ! -s $$input ]; then echo "FAIL  $(1): $$input is missing or empty"; exit 1; fi; \
+	done
+endef
+
+# a sign-off folder without an extraction, and an empty extraction
+CLOCK_BAD_SIGNOFF = $(CHECKS)/no-extraction
+CLOCK_EMPTY_SPEF = $(CHECKS)/empty.spef
+CHECK_AGAIN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# clock insertion and skew at SS
 check-clock-tree:
 	@mkdir -p $(CHECKS)
-	@if [ -z "$(CHECK_TREE_DB)" ]; then echo "FAIL  clock tree check: no database with a clock tree in $(RESULTS)"; exit 1; fi
+	$(call clock_inputs,clock tree check)
 	@failed=0; \
 	for mode in func shift; do \
-	  NLS_MODE=$$mode NLS_DB=$(CHECK_TREE_DB) NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)$$mode.sdc NLS_SPEF=$(CHECK_SPEF) $(CLOCK_TREE_LIMITS) \
+	  NLS_MODE=$$mode NLS_DB=$(CLOCK_DB) NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)$$mode.sdc NLS_SPEF=$(CLOCK_SPEF) $(CLOCK_TREE_LIMITS) \
 	    $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_$$mode.log 2>&1 || failed=1; \
 	  $(CHECK_REPORT) $(CHECKS)/clock_tree_$$mode.log; \
 	done; \
 	exit $$failed
 
-# the placed database has no tree yet, so every clock misses its limits
+# The placed database has no tree yet, so every clock misses its limits on
+# estimated wires. A missing database, a missing extraction and an empty one
+# must each stop the check.
 check-clock-tree-fails:
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(CHECKS) $(CLOCK_BAD_SIGNOFF)
 	NLS_MODE=func NLS_DB=$(RESULTS)/3_place.odb NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)func.sdc $(CLOCK_TREE_LIMITS) \
 	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_fails.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "a layout without a clock tree passed"; exit 1; fi
@@ -64,6 +81,14 @@ check-clock-tree-fails:
 	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_missing.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/clock_tree_missing.log
+	if $(CHECK_AGAIN) check-clock-tree SIGNOFF_OUT=$(CLOCK_BAD_SIGNOFF) > $(CHECKS)/clock_tree_no_spef.log 2>&1; \
+	  then echo "a sign-off run without an extraction passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_tree_no_spef.log
+	: > $(CLOCK_EMPTY_SPEF)
+	NLS_MODE=func NLS_DB=$(CLOCK_DB) NLS_CORNER=SS NLS_SDC=$(SDC_PREFIX)func.sdc NLS_SPEF=$(CLOCK_EMPTY_SPEF) $(CLOCK_TREE_LIMITS) \
+	  $(CHECK_PNR) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_empty_spef.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "an empty extraction passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_tree_empty_spef.log
 
 # SLVT share of the final netlist
 check-slvt:
@@ -92,16 +117,18 @@ check-utilization-fails:
 	  if [ $$? -eq 0 ]; then echo "a missing database passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/utilization_missing.log
 
-# clock-pin slew, where the constraints limit it
+# clock-pin slew at SS, judged where the constraints limit it
 check-clock-slew:
 	@mkdir -p $(CHECKS)
-	@NLS_SDC="$(CHECK_SDC)" NLS_DB=$(CHECK_DB) NLS_CLOCKS=propagated NLS_SPEF=$(CHECK_SPEF) \
+	$(call clock_inputs,clock slew check)
+	@NLS_SDC="$(CHECK_SDC)" NLS_DB=$(CLOCK_DB) NLS_CLOCKS=propagated NLS_SPEF=$(CLOCK_SPEF) \
 	  $(CHECK_PNR) scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew.log 2>&1; \
 	  status=$$?; $(CHECK_REPORT) $(CHECKS)/clock_slew.log; exit $$status
 
-# a 60 ps limit on the placed database, which has no tree, and a limit that cannot be read
+# A 60 ps limit on the placed database, which has no tree, a limit that
+# cannot be read, a missing extraction and an empty one
 check-clock-slew-fails:
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(CHECKS) $(CLOCK_BAD_SIGNOFF)
 	cp $(SDC_PREFIX)func.sdc $(CHECKS)/slew_limited.sdc
 	echo 'set_max_transition -clock_path 60 [all_clocks]' >> $(CHECKS)/slew_limited.sdc
 	cp $(SDC_PREFIX)func.sdc $(CHECKS)/slew_unread.sdc
@@ -112,6 +139,13 @@ check-clock-slew-fails:
 	NLS_SDC=$(CHECKS)/slew_unread.sdc $(CHECK_PNR) scripts/check_clock_slew.tcl > $(CHECKS)/clock_slew_unread.log 2>&1; \
 	  if [ $$? -eq 0 ]; then echo "an unread slew limit passed"; exit 1; fi
 	grep '^FAIL' $(CHECKS)/clock_slew_unread.log
+	if $(CHECK_AGAIN) check-clock-slew SIGNOFF_OUT=$(CLOCK_BAD_SIGNOFF) > $(CHECKS)/clock_slew_no_spef.log 2>&1; \
+	  then echo "a sign-off run without an extraction passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_slew_no_spef.log
+	: > $(CLOCK_EMPTY_SPEF)
+	NLS_SDC="$(CHECK_SDC)" NLS_DB=$(CLOCK_DB) NLS_SPEF=$(CLOCK_EMPTY_SPEF) $(CHECK_PNR) scripts/check_clock_slew.tcl \
+	  > $(CHECKS)/clock_slew_empty_spef.log 2>&1; if [ $$? -eq 0 ]; then echo "an empty extraction passed"; exit 1; fi
+	grep '^FAIL' $(CHECKS)/clock_slew_empty_spef.log
 
 # crossing table from the final database, on the extraction of the whole sign-off run
 
