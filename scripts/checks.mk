@@ -1,8 +1,9 @@
 # the project's own checks, beside the sign-off command
 
 CHECKS = build/checks
-# the generated crossing table of the layout under check
+# the generated crossing table of the layout under check, and a comment line to put above it
 CROSSINGS_TABLE = doc/crossings.rst
+CROSSINGS_NOTE =
 CHECK_THREADS = 3
 CHECK_PNR = $(PNR_EXE) -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_STAGES = $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb
@@ -166,6 +167,7 @@ crossings:
 	$(call crossing_slacks,crossings,$(SDC_PREFIX)func.sdc)
 	python3 scripts/crossings_table.py --own $(CHECKS)/crossings_SS.tsv $(CHECKS)/crossings_FF.tsv \
 	  --sdc $(SDC_PREFIX)func.sdc --out $(CROSSINGS_TABLE)
+	$(if $(CROSSINGS_NOTE),sed -i '1i .. $(CROSSINGS_NOTE)\n' $(CROSSINGS_TABLE))
 
 # a multicycle path from D4 to CORE, and a sign-off table that cannot be read
 crossings-fails:
