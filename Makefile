@@ -178,7 +178,7 @@ handoff-list:
 # release run, own checks, views and trial, and the slack of the paths it
 # changed. Every step after a layout runs even where one before it failed.
 SIGNOFF_STEPS := signoff-full signoff-own handoff chip-trial images handoff-list
-FAST_STEPS := signoff-fast signoff-own-fast hold-band-fast ir-alignments-fast handoff-fast chip-trial-fast lef-compare-fast handoff-list-fast eqcheck-fast
+FAST_STEPS := signoff-fast signoff-own-fast hold-band-fast ir-alignments-fast handoff-fast chip-trial-fast lef-compare-fast image-fast handoff-list-fast eqcheck-fast
 HOLD_STEPS := signoff-hold drc-hold-windows signoff-own-hold handoff-hold chip-trial-hold changed-paths hold-band image-hold handoff-list-hold eqcheck-hold
 
 signoff:

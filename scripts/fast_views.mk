@@ -9,6 +9,8 @@ FAST_CHECKS ?= build/checks-fast
 FAST_HANDOFF ?= build/handoff-fast
 FAST_TRIAL ?= build/trial-fast
 FAST_CROSSINGS_TABLE ?= doc/crossings_fast.rst
+FAST_PLACEMENT_IMAGE ?= doc/images/nls_fast_placement.png
+FAST_IMAGE_LAYOUT ?= 1.45 GHz grade, final layout
 
 # the plan's clock tree and SLVT limits, which the grade keeps at its faster clocks
 FAST_INSERTION_LIMITS = CLK_CORE 380 CLK_D2 450 CLK_D4 450 HCLK 380
@@ -25,7 +27,8 @@ FAST_LAYOUT = RESULTS=$(FAST_RESULTS) BUILD=$(FAST_BUILD) CHECKS=$(FAST_CHECKS) 
   SLVT_LIMIT=$(FAST_SLVT_LIMIT)
 
 .PHONY: signoff-own-fast signoff-own-fails-fast ir-alignments-fast handoff-fast handoff-list-fast chip-trial-fast \
-  chip-trial-fails-fast lef-compare-fast lef-compare-fast-fails record-fast signoff-fast hold-band-fast hold-band-fast-fails
+  chip-trial-fails-fast lef-compare-fast lef-compare-fast-fails record-fast signoff-fast hold-band-fast hold-band-fast-fails \
+  image-fast
 
 # own checks
 signoff-own-fast:
@@ -33,6 +36,11 @@ signoff-own-fast:
 
 signoff-own-fails-fast:
 	$(MAKE) --no-print-directory $(FAST_LAYOUT) signoff-own-fails
+
+# placement picture of the grade's final DEF, read in a folder of its own
+image-fast:
+	$(MAKE) --no-print-directory IMAGE_DEF=$(FAST_BUILD)/final.def IMAGE_BUILD=$(FAST_CHECKS)/images \
+	  'IMAGE_LAYOUT=$(FAST_IMAGE_LAYOUT)' IMAGE_PLACEMENT=$(FAST_PLACEMENT_IMAGE) $(FAST_PLACEMENT_IMAGE)
 
 # drop at the half-pitch alignments of run R12, with the grade's macro powers
 ir-alignments-fast:

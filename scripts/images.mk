@@ -6,6 +6,7 @@ IMAGE_LAYOUT ?= final layout
 IMAGE_RUN ?= full sign-off run
 IMAGE_SUPPLY ?= 0.63
 IMAGE_BUILD = build/images
+IMAGE_PLACEMENT = doc/images/nls_placement.png
 IMAGE_LAYOUT_FILE = $(IMAGE_BUILD)/$(notdir $(basename $(IMAGE_DEF))).npz
 IMAGE_DOMAINS = CORE=clk_core D2=u_clkrst.u_d2_gate.u_icg D4=u_clkrst.u_d4_gate.u_icg HCLK=hclk
 IMAGE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
@@ -18,7 +19,7 @@ IMAGE_DRAW = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/image_draw.
 IMAGE_SUMMARY = grep -E '^(clock domain|units|routing|FAIL)'
 
 IMAGE_CLOCKS = $(foreach domain,$(IMAGE_DOMAINS),doc/images/nls_clock_$(shell echo $(firstword $(subst =, ,$(domain))) | tr A-Z a-z).png)
-IMAGES = doc/images/nls_placement.png doc/images/nls_routed.png $(IMAGE_CLOCKS) \
+IMAGES = $(IMAGE_PLACEMENT) doc/images/nls_routed.png $(IMAGE_CLOCKS) \
   doc/images/nls_ir_vdd.png doc/images/nls_ir_vss.png
 
 .PHONY: images images-fails
@@ -32,7 +33,7 @@ $(IMAGE_LAYOUT_FILE): $(abspath $(IMAGE_DEF)) scripts/image_layout.py
 	$(IMAGE_READ) --def $(IMAGE_DEF) --out $@ > $(IMAGE_LAYOUT_FILE:.npz=.log) 2>&1 || { tail -5 $(IMAGE_LAYOUT_FILE:.npz=.log); exit 1; }
 	$(IMAGE_SUMMARY) $(IMAGE_LAYOUT_FILE:.npz=.log)
 
-doc/images/nls_placement.png: $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
+$(IMAGE_PLACEMENT): $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
 	$(IMAGE_DRAW) -rd picture=placement -rd layout_file=$< -rd out=$@
 
 doc/images/nls_routed.png: $(IMAGE_LAYOUT_FILE) scripts/image_draw.py
