@@ -850,9 +850,9 @@ What differs for the chip:
    * - Constraint files
      - ``constraints/nls_func.sdc``, ``nls_shift.sdc``
      - ``constraints/nls_fast_func.sdc``, ``nls_fast_shift.sdc``
-   * - Insertion CORE, D2, D4, HCLK at SS (own check, flow extraction)
-     - 349.3, 351.2, 346.5, 75.5 ps
-     - 339.5, 338.5, 314.2, 75.3 ps
+   * - Insertion CORE, D2, D4, HCLK at SS (own check on the sign-off extraction, run R30)
+     - 350.8, 356.0, 348.1, 74.4 ps
+     - 340.6, 339.5, 314.5, 74.3 ps
    * - Workload power at SS, with the scaled macro powers
      - 224.1 mW
      - 237.4 mW (runs R24, R25)
@@ -864,6 +864,12 @@ What differs for the chip:
      - 1.91% (VSS, moved in y; run R25)
 
 HCLK, TCK, the port budgets in ps (ingress 590, AHB 1,375 in and 1,250 out, correction 1,480, scan 4 ns) and the chip-side constraints of the section on exceptions are the same. The views have release 1.0's names and are written into ``build/handoff-fast`` by ``make handoff-fast`` from the grade's own constraints and sign-off extraction, each Liberty view in a session with its corner alone. The grade's Liberty, netlist, SPEF, DEF and GDS replace release 1.1's; the LEF abstract has the same size and pins. The HOLD band is restated for the grade in the interface specification (4.7 to 1.7 ``clk_d4_out`` cycles), and ``make hold-band-fast`` places it on the grade's layout.
+
+The grade's crossings between CORE, D2 and D4, with their slacks at SS and FF on its sign-off extraction, are tabled in ``doc/crossings_fast.rst``, which ``make signoff-own-fast`` writes beside release 1.0's table. Its placement is drawn by ``make image-fast``.
+
+.. figure:: images/nls_fast_placement.png
+
+   Placement of ``nls_fast`` by unit on the layout of run R29, with the SRAMs and the PLL keep-out.
 
 The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of runs R26 and R29 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``); run R29 also ran ``make eqcheck-fast`` within ``make signoff``, and it ended equivalent.
 
