@@ -286,3 +286,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120 and 39,123 (releases)
+   * - R30, own clock checks on the sign-off run's SS extraction, releases 1.0 and 1.1 and the 1.45 GHz grade
+     - own clock checks only, on run R29's layouts: every insertion, skew and crossing-pair figure within its limit (closest, TCK skew 53.2 of 60 ps); SRAM clock-pin slew up to 165.4 ps, not limited; a missing or empty extraction refused
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
