@@ -504,12 +504,8 @@ def drop_map():
             grid[top_row[0]:bottom_row[0] + 1, left[0]:right[0] + 1] = drop[within].max()
     top = max(drop.max(), 1e-3)
     scale = nice_ceiling(top)
-    # a stepped scale, so that a colour reads as one band of drop
-    stops = np.array([rgb(colour) for colour in VIRIDIS])
     steps = 20
-    position = np.linspace(0, len(stops) - 1, steps)
-    lower = np.floor(position).astype(int).clip(0, len(stops) - 2)
-    band_colours = stops[lower] * (1 - (position - lower))[:, None] + stops[lower + 1] * (position - lower)[:, None]
+    band_colours = stepped_colours(steps)
     band = np.clip((np.nan_to_num(grid, neginf=0) / scale * steps).astype(int), 0, steps - 1)
     colours = band_colours[band]
     colours[~np.isfinite(grid)] = rgb("#f2f2f2")
@@ -519,7 +515,25 @@ def drop_map():
     canvas.outline()
 
     worst = int(np.argmax(drop))
-    wx, wy = canvas.x(x[worst]), canvas.y(y[worst])
+    mark_worst(canvas, x[worst], y[worst], f"worst {drop[worst]:.2f} mV at ({x[worst]:.1f}, {y[worst]:.1f}) um")
+    colour_bar(canvas, band_colours, scale, "mV", drop[worst])
+
+    canvas.text(canvas.left, canvas.top + canvas.map_height + 22,
+                f"{len(drop):,} {rail} points of cells and macros, mean drop {drop.mean():.2f} mV. "
+                f"A macro is one point and takes its colour whole. Grey: no point.", size=11)
+    canvas.save(out)
+
+
+def stepped_colours(steps):
+    """A stepped scale, so that a colour reads as one band of the value."""
+    stops = np.array([rgb(colour) for colour in VIRIDIS])
+    position = np.linspace(0, len(stops) - 1, steps)
+    lower = np.floor(position).astype(int).clip(0, len(stops) - 2)
+    return stops[lower] * (1 - (position - lower))[:, None] + stops[lower + 1] * (position - lower)[:, None]
+
+
+def mark_worst(canvas, x, y, label):
+    wx, wy = canvas.x(x), canvas.y(y)
     painter = canvas.painter
     painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
     painter.setPen(pen("#ffffff", 3.5))
@@ -528,14 +542,16 @@ def drop_map():
     painter.drawEllipse(pya.QRectF(wx - 9, wy - 9, 18, 18))
     painter.drawLine(pya.QLineF(wx - 14, wy, wx - 4, wy))
     painter.drawLine(pya.QLineF(wx + 4, wy, wx + 14, wy))
-    label = f"worst {drop[worst]:.2f} mV at ({x[worst]:.1f}, {y[worst]:.1f}) um"
     metrics = pya.QFontMetrics(font(11, True))
     label_x = wx + 16 if wx + 16 + metrics.horizontalAdvance(label) < canvas.left + canvas.map_width else \
         wx - 16 - metrics.horizontalAdvance(label)
     label_y = wy - 12 if wy - 12 > canvas.top + 14 else wy + 22
     canvas.text(label_x, label_y, label, size=11, colour="#a00000", bold=True, backing="#ffffff")
 
-    # colour scale
+
+def colour_bar(canvas, band_colours, scale, unit, worst):
+    painter = canvas.painter
+    steps = len(band_colours)
     bar_left = canvas.left + canvas.map_width + 24
     bar_top = canvas.top + 10
     bar_height = canvas.map_height - 20
@@ -546,20 +562,77 @@ def drop_map():
     painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
     painter.setPen(pen("#333333", 0.8))
     painter.drawRect(pya.QRectF(bar_left, bar_top, 18, bar_height))
-    ticks = tick_values(scale)
-    for value in ticks:
+    for value in tick_values(scale):
         tick_y = bar_top + (1 - value / scale) * bar_height
         painter.setPen(pen("#333333", 0.8))
         painter.drawLine(pya.QLineF(bar_left + 18, tick_y, bar_left + 23, tick_y))
         canvas.text(bar_left + 26, tick_y + 4, f"{value:g}", size=10)
-    canvas.text(bar_left - 4, bar_top - 4, "mV", size=11, bold=True)
-    worst_y = bar_top + (1 - drop[worst] / scale) * bar_height
+    canvas.text(bar_left - 4, bar_top - 4, unit, size=11, bold=True)
+    worst_y = bar_top + (1 - worst / scale) * bar_height
     painter.setPen(pen("#d40000", 2.0))
     painter.drawLine(pya.QLineF(bar_left - 5, worst_y, bar_left + 23, worst_y))
 
+
+def congestion_map():
+    if not os.path.isfile(demand):
+        fail(f"no demand file {demand}")
+    sources.append(demand)
+    with open(demand, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows:
+        fail(f"no gcells in {demand}")
+    names = ["x1_um", "y1_um", "x2_um", "y2_um", "horizontal_demand", "horizontal_capacity",
+             "vertical_demand", "vertical_capacity", "usage_pct"]
+    try:
+        table = np.array([[float(row[name]) for name in names] for row in rows])
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"unreadable gcell in {demand}: {error}")
+    boxes = table[:, :4]
+    usage = table[:, 8]
+    layout = load_layout()
+
+    canvas = Canvas(layout["die"], WIDTH - 2 * MARGIN - 96, 40, right=96)
+    canvas.title(f"nls_top routing congestion after global route, {layout_name}")
+    # Each pixel takes the worst gcell that touches it, and each 3 x 3 pixel
+    # tile its worst pixel. A gcell is about a pixel wide on the whole die, so
+    # a lone hot gcell would otherwise be lost.
+    top_row, left = canvas.pixels(boxes[:, 0], boxes[:, 3])
+    bottom_row, right = canvas.pixels(boxes[:, 2] - 1e-6, boxes[:, 1] + 1e-6)
+    grid = np.full((canvas.map_height, canvas.map_width), -np.inf)
+    for row_offset in range(int((bottom_row - top_row).max()) + 1):
+        for column_offset in range(int((right - left).max()) + 1):
+            inside = (top_row + row_offset <= bottom_row) & (left + column_offset <= right)
+            np.maximum.at(grid, (top_row[inside] + row_offset, left[inside] + column_offset), usage[inside])
+    tile = 3
+    rows_t = (canvas.map_height + tile - 1) // tile
+    columns_t = (canvas.map_width + tile - 1) // tile
+    padded = np.full((rows_t * tile, columns_t * tile), -np.inf)
+    padded[:canvas.map_height, :canvas.map_width] = grid
+    worst_tile = padded.reshape(rows_t, tile, columns_t, tile).max(axis=(1, 3))
+    grid = np.repeat(np.repeat(worst_tile, tile, axis=0), tile, axis=1)[:canvas.map_height, :canvas.map_width]
+    # bands of 5%, with 100% always on the scale
+    scale = max(100, 10 * math.ceil(usage.max() / 10))
+    band_colours = stepped_colours(int(scale / 5))
+    band = np.clip((np.nan_to_num(grid, neginf=0) / 5).astype(int), 0, len(band_colours) - 1)
+    colours = band_colours[band]
+    colours[~np.isfinite(grid)] = rgb("#f2f2f2")
+    canvas.raster(colours)
+    canvas.macros(layout, fill=False, labels=False)
+    canvas.keepouts(layout["keepouts"], label=False)
+    canvas.outline()
+
+    worst = int(np.argmax(usage))
+    horizontal = table[worst, 4] / max(table[worst, 5], 1) >= table[worst, 6] / max(table[worst, 7], 1)
+    nets, tracks = table[worst, 4:6] if horizontal else table[worst, 6:8]
+    x = (boxes[worst, 0] + boxes[worst, 2]) / 2
+    y = (boxes[worst, 1] + boxes[worst, 3]) / 2
+    mark_worst(canvas, x, y, f"worst {usage[worst]:.0f}% at ({x:.1f}, {y:.1f}) um, "
+                             f"{nets:.0f} {'horizontal' if horizontal else 'vertical'} nets on {tracks:.0f} tracks")
+    colour_bar(canvas, band_colours, scale, "%", usage[worst])
+
     canvas.text(canvas.left, canvas.top + canvas.map_height + 22,
-                f"{len(drop):,} {rail} points of cells and macros, mean drop {drop.mean():.2f} mV. "
-                f"A macro is one point and takes its colour whole. Grey: no point.", size=11)
+                f"Nets per gcell over tracks per gcell, from the global route guides, the larger of the two "
+                f"directions. {len(usage):,} gcells, mean {usage.mean():.1f}%.", size=11)
     canvas.save(out)
 
 
@@ -583,7 +656,7 @@ try:
     picture
 except NameError:
     picture = "unknown"
-    fail("no picture given (-rd picture=placement|routed|clock|drop)")
+    fail("no picture given (-rd picture=placement|routed|clock|drop|congestion)")
 layout_file = globals().get("layout_file", "")
 layout_name = globals().get("layout_name", "")
 sources = []
@@ -603,5 +676,8 @@ elif picture == "drop":
     supply = globals().get("supply", "0")
     run = globals().get("run", "")
     drop_map()
+elif picture == "congestion":
+    demand = globals().get("demand", "")
+    congestion_map()
 else:
     fail(f"unknown picture {picture}")
