@@ -68,7 +68,7 @@ define eqcheck_run
 	python3 tools/drop_output.py $(3) scan_out $(1)/in/net.v
 	cp -r $(4)/stages $(1)/in/stages
 	$(call eqcheck_job,$(1),true,'in/stages',$(EQCHECK_THREADS))
-	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	cd $(1) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; echo $$status > status.txt; tail -5 eqcheck.log; exit $$status
 endef
 
 EQCHECK_THREADS ?= $(THREADS)
@@ -163,9 +163,6 @@ eqcheck-hold-fails: $(BUILD)/synth.v $(HOLD)/reference.v $(HOLD)/final.def $(HOL
 # The grade's newest netlist (routed, else placed) against release 1.1's
 # patched RTL, with the grade's synthesis stages as hints, as make eqcheck
 # does for release 1.0.
-# eqcheck-fast-fails plants a fault in the read-back of HOLD in the grade's
-# netlist (tools/fast_fault.py), which must end with any verdict but
-# equivalent; only exit 0 passes, and a real fault may end with no answer.
 EQCHECK_FAST_DIR = $(realpath $(FAST))/eqcheck
 EQCHECK_FAST_THREADS = 4
 EQCHECK_FAST_NEWEST = $(firstword $(wildcard $(FAST)/final.v $(FAST)/placed.v) $(FAST)/synth.v)
@@ -177,21 +174,28 @@ eqcheck-fast: $(FAST)/synth.v
 	$(MAKE) --no-print-directory hold-copy
 	$(call eqcheck_run,$(EQCHECK_FAST_DIR)/layout,$(HOLD_RTL),$(EQCHECK_FAST_NEWEST),$(FAST)/synth)
 
-eqcheck-fast-fails: EQCHECK_THREADS = $(EQCHECK_FAST_THREADS)
+# Faults planted in the grade's netlist by tools/fast_fault.py. The word fault
+# (an inverter before the D pin of corr_word[0]) must end not equivalent
+# (exit 1) with the difference at corr_word[0]. The read-back fault (HOLD's
+# read data bit taken from bit 2) must end with exit 1 or 2; it ends with no
+# answer (exit 2) once the budget's share is spent, about 19 minutes.
+EQCHECK_FAST_FAULT_DIR = $(EQCHECK_FAST_DIR)/fault
+
+# $(1) fault
+define eqcheck_fast_fault
+	mkdir -p $(EQCHECK_FAST_FAULT_DIR)/$(1)
+	python3 tools/fast_fault.py $(1) $(EQCHECK_FAST_NEWEST) $(EQCHECK_FAST_FAULT_DIR)/$(1)/faulty.v \
+	  $(EQCHECK_FAST_FAULT_DIR)/$(1)/planted.txt
+	-$(MAKE) --no-print-directory eqcheck-fast-run EQCHECK_FAST_NETLIST=$(EQCHECK_FAST_FAULT_DIR)/$(1)/faulty.v \
+	  EQCHECK_FAST_RUN=$(EQCHECK_FAST_FAULT_DIR)/$(1)/check EQCHECK_THREADS=$(EQCHECK_FAST_THREADS)
+	python3 tools/fast_fault.py judge $(1) $(EQCHECK_FAST_FAULT_DIR)/$(1)/check $(EQCHECK_FAST_FAULT_DIR)/$(1)/planted.txt
+endef
+
 eqcheck-fast-fails: $(FAST)/synth.v
 	$(MAKE) --no-print-directory hold-copy
-	rm -rf $(EQCHECK_FAST_DIR)/fault && mkdir -p $(EQCHECK_FAST_DIR)/fault
-	python3 tools/fast_fault.py $(EQCHECK_FAST_NEWEST) $(EQCHECK_FAST_DIR)/fault/faulty.v $(EQCHECK_FAST_DIR)/fault/planted.txt
-	$(MAKE) --no-print-directory eqcheck-fast-run EQCHECK_FAST_NETLIST=$(EQCHECK_FAST_DIR)/fault/faulty.v \
-	  EQCHECK_FAST_RUN=$(EQCHECK_FAST_DIR)/fault/check; status=$$?; \
-	  log=$(EQCHECK_FAST_DIR)/fault/check/eqcheck.log; planted=$$(cat $(EQCHECK_FAST_DIR)/fault/planted.txt); \
-	  grep -E "Verdict|Found difference|suspect: $$planted " $$log | cut -c 1-240; \
-	  test -f $$log || { echo "FAIL  the check wrote no log"; exit 1; }; \
-	  test $$status -ne 0 && grep -q "Verdict:" $$log && ! grep -q "Verdict: EQUIVALENT" $$log \
-	    || { echo "FAIL  the planted fault was not refused"; exit 1; }; \
-	  if grep -q -F "suspect: $$planted " $$log; then echo "the checker names the planted cell $$planted"; \
-	    else echo "the checker does not name the planted cell $$planted"; fi; \
-	  echo "PASS  the planted read-back fault at $$planted failed the grade's equivalence check"
+	rm -rf $(EQCHECK_FAST_FAULT_DIR)
+	$(call eqcheck_fast_fault,word)
+	$(call eqcheck_fast_fault,read)
 
 eqcheck-fast-run:
 	$(call eqcheck_run,$(EQCHECK_FAST_RUN),$(HOLD_RTL),$(EQCHECK_FAST_NETLIST),$(FAST)/synth)
