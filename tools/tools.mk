@@ -178,7 +178,7 @@ eqcheck-fast: $(FAST)/synth.v
 # (an inverter before the D pin of corr_word[0]) must end not equivalent
 # (exit 1) with the difference at corr_word[0]. The read-back fault (HOLD's
 # read data bit taken from bit 2) must end with exit 1 or 2; it ends with no
-# answer (exit 2) once the budget's share is spent, about 19 minutes.
+# answer (exit 2) after 13 to 19 minutes.
 EQCHECK_FAST_FAULT_DIR = $(EQCHECK_FAST_DIR)/fault
 
 # $(1) fault
