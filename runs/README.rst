@@ -286,3 +286,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 39,120 and 39,123 (releases)
+   * - R31, a planted fault that the grade's equivalence proof refutes
+     - an inverter before the D pin of ``corr_word[0]`` refuted (exit 1) in 106 s with the difference at that register; the read-back fault ends with no answer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
