@@ -54,20 +54,27 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# pins of one clock whose edges lie within a channel's width form a channel
+# pins of one clock whose edges lie within a channel's width, on macros of
+# one block, form a channel
 set reach [expr {round(($::env(NLS_PIN_CHANNEL) + 1.0) * $dbu)}]
 set channels {}
 foreach pin [lsort -integer -index 1 [lsort -index 0 $sram_pins]] {
-  lassign $pin net x
-  set last [expr {[llength $channels] - 1}]
-  if {$last >= 0} {
-    lassign [lindex $channels $last] last_net last_x
-    if {$last_net eq $net && $x - $last_x <= $reach} {
-      lset channels $last [concat [lindex $channels $last] [list $pin]]
-      continue
+  lassign $pin net x iterm bottom top
+  set joined 0
+  for {set index [expr {[llength $channels] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $channels $index] last_net last_x
+    set members [lrange [lindex $channels $index] 2 end]
+    set block_bottom [tcl::mathfunc::min {*}[lmap member $members { lindex $member 3 }]]
+    set block_top [tcl::mathfunc::max {*}[lmap member $members { lindex $member 4 }]]
+    if {$last_net eq $net && $x - $last_x <= $reach && $bottom <= $block_top + $dbu && $top >= $block_bottom - $dbu} {
+      lset channels $index [concat [lindex $channels $index] [list $pin]]
+      set joined 1
+      break
     }
   }
-  lappend channels [list $net $x $pin]
+  if {!$joined} {
+    lappend channels [list $net $x $pin]
+  }
 }
 
 # Each channel's mouth is the end that faces the band between the macro rows.
@@ -142,7 +149,8 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set name [$bterm getName]
-  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered \
+  set plain [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net $name -buffer_name ${plain}_buffer -net_name ${plain}_buffered \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   puts "cts: $name given a port buffer"
 }
