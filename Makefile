@@ -8,6 +8,7 @@ HOLD_SRC := $(HOLD)/src
 # constraint files of the layout under check or hand-off: func.sdc and shift.sdc after this
 SDC_PREFIX := constraints/nls_
 FAST := build/fast
+COMPACT ?= build/compact
 FAST_SDC := constraints/nls_fast_func.sdc
 RTL := rtl/nls_pkg.sv $(filter-out rtl/nls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -173,7 +174,7 @@ $(HANDOFF)/nls_crossings.rst: $(CROSSINGS_TABLE)
 
 # the list of the hand-off views with their sizes, checksums and commit
 handoff-list:
-	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) --written doc/crossings.rst runs/signoff.csv 'doc/images/*'
+	python3 scripts/handoff_list.py $(HANDOFF) $(notdir $(HANDOFF_VIEWS)) --written 'doc/crossings*.rst' runs/signoff.csv 'doc/images/*'
 
 # The whole rebuild from the RTL: release 1.0's layout to GDS with the repair
 # stage, its sign-off run, the own checks with the crossing table on the
@@ -200,8 +201,9 @@ signoff:
 	  failed="$$failed hold-eco"; \
 	fi; \
 	$(MAKE) --no-print-directory grade-steps || failed="$$failed grade"; \
+	$(MAKE) --no-print-directory compact-steps || failed="$$failed compact"; \
 	if [ -n "$$failed" ]; then echo "FAIL  make signoff:$$failed"; exit 1; fi; \
-	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS) fast-eco $(FAST_STEPS)"
+	echo "PASS  make signoff: $(SIGNOFF_STEPS) hold-eco $(HOLD_STEPS) fast-eco $(FAST_STEPS) compact-eco $(COMPACT_STEPS)"
 
 # The 1.45 GHz grade alone: release 1.0's layout, whose final DEF gives the
 # grade's pins, with its sign-off and abstract, then the grade's steps.
@@ -253,12 +255,12 @@ clean:
 # continuous integration
 # Function checks of the sign-off, the own RTL checks, the flow at full
 # size through detailed routing, equivalence of its netlist, the early
-# sign-off of the placed layout and the floorplan check, then the HOLD ECO's
-# checks, in that order.
+# sign-off of the placed layout and the floorplan check, then the checks of
+# the HOLD ECO, the grade and the compact derivative, in that order.
 CI := build/ci
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-hold ci-fast cases-current route-check route-check-fails
+.PHONY: ci ci-hold ci-fast ci-compact cases-current route-check route-check-fails
 
 ci:
 	python3 model/nls_model.py --selftest
@@ -272,6 +274,7 @@ ci:
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory ci-hold
 	$(MAKE) --no-print-directory ci-fast
+	$(MAKE) --no-print-directory ci-compact
 
 # The HOLD ECO: the patched model's self-test, the function checks of the
 # patched RTL and testbench, the ECO stage on the database routed above,
@@ -295,6 +298,11 @@ ci-fast:
 	signoff run signoff/nls_fast.toml --only lock,design,bench -j $(THREADS) --out $(CI)/fast-function
 	$(MAKE) --no-print-directory fast-place
 	$(MAKE) --no-print-directory eqcheck-fast
+
+# The compact derivative: its flow through placement in its own outline and
+# its floorplan check, which must fail on a macro and a cell in the keep-out.
+ci-compact:
+	$(MAKE) --no-print-directory compact-place check-floorplan-compact check-floorplan-fails-compact
 
 # committed cases equal what their generator writes
 cases-current:

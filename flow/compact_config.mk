@@ -11,9 +11,13 @@ export NLS_PINS_ORDER_FROM = $(NLS_ROOT)/build/nls/final.def
 
 # macros
 export MACRO_PLACEMENT_TCL = $(NLS_FLOW)compact_macros.tcl
-export NLS_ARRANGEMENT ?= south
+export NLS_ARRANGEMENT ?= southeast
 
 # clock tree
 # As in the grade, the tree hangs both divider gates on leaf nets, so the
 # branches above them carry most of CORE and take the root delay as well.
 export NLS_ROOT_DELAY_BRANCHES = 1
+
+# the chip's bump plan: pitch and footprint in um, VDD's first bump at half a pitch
+export NLS_BUMP_PITCH = 50
+export NLS_BUMP_SIZE = 16

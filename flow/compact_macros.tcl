@@ -8,8 +8,8 @@ set margin $::env(NLS_CORE_MARGIN)
 set gap $::env(NLS_CLUSTER_GAP)
 set arrangement $::env(NLS_ARRANGEMENT)
 lassign [nls_keepout] keepout_x1 keepout_y1 keepout_x2 keepout_y2
-if {$arrangement ni {plan south corner north}} {
-  error "macros: arrangement '$arrangement' is not plan, south, corner or north"
+if {$arrangement ni {plan south corner southeast north}} {
+  error "macros: arrangement '$arrangement' is not plan, south, corner, southeast or north"
 }
 
 # sample buffers, by stream group and bank
@@ -68,8 +68,10 @@ foreach inst [nls_masters_of fakeram7_128x64] {
 # plan: one at the east end of the north row, one in the south row beside
 # the reference memories. south: both in the south row, where bump rows of
 # both supplies lie within 25 um at every alignment. corner: one at the east
-# end of the north row, one in the south-east corner. north: both at the east
-# end of the north row.
+# end of the north row, one in the south-east corner. southeast: as corner,
+# with the south cluster centred under the easternmost column of VDD bumps at
+# the plan's alignment, which has VSS columns 25 um to either side. north:
+# both at the east end of the north row.
 set powers [nls_masters_of fakeram7_256x32]
 if {[llength $powers] != 8} {
   error "macros: [llength $powers] power memories, 8 expected"
@@ -88,6 +90,12 @@ switch $arrangement {
   corner {
     nls_place_block [lrange $powers 0 3] $north_end $cluster_y
     nls_place_block [lrange $powers 4 7] [expr {$core_east - $cluster_width}] $margin
+  }
+  southeast {
+    set pitch $::env(NLS_BUMP_PITCH)
+    set column [expr {$pitch / 2 + $pitch * floor(($width - $::env(NLS_BUMP_SIZE) / 2 - $pitch / 2) / $pitch)}]
+    nls_place_block [lrange $powers 0 3] $north_end $cluster_y
+    nls_place_block [lrange $powers 4 7] [expr {round(($column - $cluster_width / 2) / 0.048) * 0.048}] $margin
   }
   north {
     nls_place_block [lrange $powers 0 3] $north_end $cluster_y

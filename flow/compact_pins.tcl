@@ -60,6 +60,11 @@ set south [list [expr {$references_end + 10}] [expr {$width - $margin - 4}]]
 switch $::env(NLS_ARRANGEMENT) {
   plan { set south [list [expr {$references_end + $cluster + 4}] [expr {$width - $margin - 4}]] }
   south { set south [list [expr {$references_end + 2 * $cluster + 4}] [expr {$width - $margin - 4}]] }
+  southeast {
+    set pitch $::env(NLS_BUMP_PITCH)
+    set column [expr {$pitch / 2 + $pitch * floor(($width - $::env(NLS_BUMP_SIZE) / 2 - $pitch / 2) / $pitch)}]
+    set south [list [expr {$references_end + 10}] [expr {$column - [nls_pair_row_width $power_width 1] / 2 - 4}]]
+  }
   corner {
     set east [list [expr {$margin + $row_height + 4}] [expr {$height - $margin - 4}]]
     set south [list [expr {$references_end + 10}] [expr {$width - $margin - $cluster + $::env(NLS_CLUSTER_GAP) - 4}]]
