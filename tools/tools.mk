@@ -200,6 +200,18 @@ eqcheck-fast-fails: $(FAST)/synth.v
 eqcheck-fast-run:
 	$(call eqcheck_run,$(EQCHECK_FAST_RUN),$(HOLD_RTL),$(EQCHECK_FAST_NETLIST),$(FAST)/synth)
 
+# The compact derivative's newest netlist against release 1.1's patched RTL,
+# with its synthesis stages as hints, as for the grade.
+EQCHECK_COMPACT_DIR = $(realpath $(COMPACT))/eqcheck
+EQCHECK_COMPACT_NEWEST = $(firstword $(wildcard $(COMPACT)/final.v $(COMPACT)/placed.v) $(COMPACT)/synth.v)
+
+.PHONY: eqcheck-compact
+
+eqcheck-compact: EQCHECK_THREADS = $(EQCHECK_FAST_THREADS)
+eqcheck-compact: $(COMPACT)/synth.v
+	$(MAKE) --no-print-directory hold-copy
+	$(call eqcheck_run,$(EQCHECK_COMPACT_DIR)/layout,$(HOLD_RTL),$(EQCHECK_COMPACT_NEWEST),$(COMPACT)/synth)
+
 # Hand-off views of the chip top, from the final layout and the extraction of
 # the whole sign-off run. laypnr names each reference register of the port
 # budgets in a copy of the constraints for each mode and corner, writes the
