@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), and F1 to F5 from the review of the release 1.1 sign-off and the 1.45 GHz speed grade, in each case the findings that touch the design.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), F1 to F5 from the review of the release 1.1 sign-off and the 1.45 GHz speed grade, and G1 to G5 from the review of the compact derivative, in each case the findings that touch the design.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - medium
      - The interface specification restates the band for the grade (4.7 to 1.7 cycles) and says which band the testbench checks.
      - Interface specification, section Hold; ``make hold-band`` on each layout.
+   * - G1
+     - No outline under the derivative's area goal can start at the specification's 62% utilization: the macros and cells give 73.5% at 311.04 x 194.40 um, and the floorplan and utilization checks held 62% +- 2 for every level, so both fail on the derivative.
+     - high
+     - The derivative's outline replaces the starting utilization for ``nls_compact`` (67.7% on release 1.0's cell area), while 62% stays the target of ``nls``. Both checks read each level's target from its flow configuration (``NLS_UTILIZATION``).
+     - ``make check-floorplan-compact`` in CI (67.4% against 67.7 +- 2), release 1.0's check at 62%, ``make check-floorplan-fails-compact``, and the utilization own check on the derivative's layout.
+   * - G2
+     - Below 208 um of die height one supply loses a bump row at each alignment (VSS 18 bumps against 24 at the plan's), so its current a bump rises by a third and release 1.0's grid scales to about 2.2%; the strip above 158 um has no VSS row under the north macros.
+     - high
+     - The drop is budgeted from each supply's bump count at each alignment, and macro places and grid are chosen together, with the drop of the trials at every alignment as the gate before closure.
+     - Drop of the routed trials at five alignments (run record R32); ``make ir-alignments-compact`` on the derivative's layout.
+   * - G3
+     - Keeping release 1.0's absolute keep-out (84.672 x 63.504 um) departs from the specification's rule, costs 816 um2 and fails the floorplan check, which wants CLK_CORE within 5 um of a quarter of the width.
+     - medium
+     - The derivative keeps the rule, a quarter of the width by 30% of the height (80.352 x 60.264 um).
+     - ``make check-floorplan-compact``.
+   * - G4
+     - Counted over placeable rows rather than the free core, 311.04 x 194.40 um leaves about 18,800 um2 of rows, which puts the cells at 70 to 76%, above the flow's placement density of 0.72.
+     - medium
+     - The goal is 64,600 um2 (321.408 x 200.880 um), and the plan derives the rows and the density from the floorplan: 22,710 um2 of rows, 57% after placement.
+     - The plan's section on the derivative; the placement trials (run record R32).
+   * - G5
+     - The ingress pins lie between the LTE groups and the keep-out, not along the whole west edge below it: 36.7 um at the smaller outline, not 130.9 um.
+     - low
+     - 46.3 um and about 0.35 um a pin at the chosen outline, in release 1.0's order; the ingress strip is part of the congestion trial.
+     - Pin spacing in the plan; ``make check-floorplan-compact``; the trials' congestion maps (run record R32).

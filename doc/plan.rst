@@ -365,3 +365,90 @@ Scan
 ----
 
 Sixteen chains of mux-D scan flip-flops are inserted after the floorplan and stitched by location after global placement, each inside one clock domain, so no lock-up latch is needed, with lengths within 10% of each other in a domain. Reset and crossing synchronizers stay out of the chains. ``scan_en`` selects shift, and ``scan_mode`` selects TCK, opens every clock gate and holds every reset inactive.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``nls_compact``, is release 1.1's function (the HOLD ECO's patched RTL, ``LANES`` 17) at the specification's clocks and targets, laid out afresh for a cost-reduced chip in an outline of at most 64,600 um2, about 10% below release 1.0's 71,694 um2. Its constraints are release 1.0's ``constraints/nls_func.sdc`` and ``constraints/nls_shift.sdc``, since no figure in them follows the outline. Its flow is release 1.0's with the settings of ``flow/compact_config.mk``, its sign-off configuration ``signoff/nls_compact.toml``, and its build folder ``build/compact``.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 1.6:1 on whole 8-row steps of 2.16 um. The largest such die under the goal is 321.408 x 200.880 um, and the keep-out keeps the specification's rule, a quarter of the width by 30% of the height (80.352 x 60.264 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - Die, 321.408 x 200.880 um
+     - 64,565
+   * - Core, 317.088 x 196.560 um inside 2.16 um margins
+     - 62,327
+   * - Keep-out inside the core, 78.192 x 58.104 um
+     - 4,543
+   * - Macros (32 x 16.72 x 42.0, 8 x 8.36 x 42.0, 2 x 16.72 x 21.6)
+     - 26,003
+   * - Rows left for standard cells (the flow's rows after the macros and the keep-out)
+     - 22,710
+   * - Standard cells after placement (67.4% outside the keep-out)
+     - 12,940
+
+The outline replaces the specification's starting utilization of 62% for this level, which stays the target of ``nls``. The derivative starts at what its outline gives: 67.7% outside the keep-out on release 1.0's cell area, the target that ``flow/compact_config.mk`` sets in ``NLS_UTILIZATION`` and that the floorplan and utilization checks read, with the same band of 2 points. Counted over the rows, the standard cells after placement fill 57% of the 22,710 um2 (release 1.0: 44% of 29,066 um2), so the flow's placement density of 0.72 leaves room in every region. A smaller outline of 311.04 x 194.40 um would leave about 18,800 um2 of rows and put the cells at 70 to 76%, above that density.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's north row (root gap, NR groups and both power clusters) needs 336.3 um from the keep-out's boundary and does not fit. The derivative's arrangement (``NLS_ARRANGEMENT`` ``southeast``) was chosen by the placement trials of run R32 from five candidates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (lower left, um)
+     - Orientation
+   * - Stream groups 0 and 1 (LTE)
+     - 2.160 and 85.840, on the south margin
+     - lower row MY and R0, upper row R180 and MX
+   * - Stream groups 2 and 3 (NR)
+     - 100.352 and 184.032, against the north margin (y 114.600)
+     - as the LTE groups
+   * - Reference memories
+     - 169.520, stacked across the ground bump row at 50 um
+     - MY, pins facing east
+   * - Power memories 0 to 3
+     - 267.712, at the east end of the north row
+     - as the stream groups
+   * - Power memories 4 to 7
+     - 262.464, on the south margin, centred under the easternmost VDD bump column (275 um)
+     - as the stream groups
+
+A group is 83.68 x 84.12 um, two pairs with an 8.4 um pin channel each, and a power cluster 25.12 x 84.12 um. Every gap beside a macro is 0 or at least 14 um: the root gap is 20 um, NR group 3 abuts the north cluster, 26.4 um of rows remain east of it and 31.7 um east of the south cluster, and 76.2 um lie between the reference memories and the south cluster. The band between the rows is 28.3 um high (release 1.0: 39.1 um). The south-east region between the reference memories and the south cluster takes the lane array's overflow from the band, as release 1.0's open south-east did, and the power unit lies between its two clusters along the east edge, beside the frequency estimator and the correction pins.
+
+Pins
+~~~~
+
+Each edge keeps release 1.0's pins in release 1.0's order (``flow/compact_pins.tcl``), scaled from release 1.0's free span of the edge to the derivative's and put on tracks at least two tracks apart. The ingress pins (133) lie on M4 between the LTE groups and the keep-out, from 90.252 to 136.572 um, about 0.35 um a pin. The correction pins (58) lie on the east edge from 24.54 to 30.01 um, the AHB and scan pins (128) on the south edge from 196.28 to 258.35 um, between the reference memories and the south cluster, and ``clk_core`` and ``rst_n`` on the north edge at 81.32 and 83.20 um, 1 and 3 um east of the keep-out.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's (``flow/pdn.tcl``). Below 208 um of die height one supply loses a bump row at each alignment: at the plan's alignment VDD has rows at 25, 75, 125 and 175 um (24 bumps) and VSS at 50, 100 and 150 um (18 bumps, against 24 in release 1.0), and at the alignments moved by half a pitch in y the two change places. The bump map ``signoff/nls_compact_bumps.toml`` is generated from the derivative's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment
+     - VDD bumps
+     - VSS bumps
+   * - plan's, and moved in x
+     - 24
+     - 18
+   * - moved in y, and in x and y
+     - 18
+     - 24
+   * - plan's, without the bumps over the keep-out
+     - 22
+     - 17
+
+The rail with fewer bumps carries a third more current a bump, so the macro places were chosen with the drop at every alignment in view. The power memories, 2.5 mW each on 8.4 um of width, sit where a bump row of each supply lies within 25 um at every alignment: the south cluster under the VDD column at 275 um with VSS columns 25 um to either side, the north cluster across the rows at 125 to 175 um. No dense load is left in the strip above 158 um but the upper row of the north cluster, which lies over a bump row at 175 um of one supply and 7 to 49 um above a row at 150 um of the other at every alignment. With release 1.0's grid, the routed trial of this arrangement read at most 1.69% on VDD and 1.67% on VSS over the plan's alignment, the three half-pitch alignments and the plan's without the keep-out's bumps (run R32), so the derivative keeps that grid: M5 and M6 straps on a 5.4 um pitch, M7 on 10.8 um (2.7 um over the power memories) and the 2 um M8 and M9 straps on 6 um.

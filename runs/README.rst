@@ -302,3 +302,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R32, placement trials of the compact derivative (five macro arrangements)
+     - global route for all five, routing and drop for three; southeast chosen: placed D2 to CORE +21.5, lane array -15.8, drop at most 1.69% (VDD) and 1.67% (VSS) over five alignments
+     - -15.8 to +43.9 routed (corner, southeast, north)
+     - -
+     - +12.6 to +13.7
+     - 0
+     - 0
+     - 64,565 (321.408 x 200.880 um)

@@ -26,7 +26,7 @@ DRC_BASE_LAYOUT ?= $(BUILD)
 DRC_CHANGES = $(DRC_WORK)/changes.csv
 DRC_BASE_ARGS = $(if $(DRC_BASE),--base $(DRC_BASE) --changes $(DRC_CHANGES))
 
-.PHONY: drc-coverage drc-coverage-hold drc-coverage-fast drc-coverage-check drc-coverage-fails
+.PHONY: drc-coverage drc-coverage-hold drc-coverage-fast drc-coverage-compact drc-coverage-check drc-coverage-fails
 
 # The layout is not a prerequisite, so a copied layout is judged as it is
 # and the flow's rules are never started from here.
@@ -46,6 +46,11 @@ drc-coverage-hold:
 drc-coverage-fast:
 	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_fast.toml DRC_LAYOUT=$(FAST) DRC_NAME=nls_fast \
 	  DRC_PROBES=build/drc-coverage/probes-nls_fast
+
+# the compact derivative, a layout of its own on its own die
+drc-coverage-compact:
+	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/nls_compact.toml DRC_LAYOUT=$(COMPACT) DRC_NAME=nls_compact \
+	  DRC_PROBES=build/drc-coverage/probes-nls_compact
 
 # the committed files against the layouts in build/
 drc-coverage-check:
