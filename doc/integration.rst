@@ -878,3 +878,54 @@ The grade's crossings between CORE, D2 and D4, with their slacks at SS and FF on
 The grade's sign-off ``equiv`` proves its layout netlist against its own synthesized netlist, and the project's ``make eqcheck-fast`` proves the layout netlist against release 1.1's patched RTL at every register and output, with ``scan_en`` held low (run record R27). The grade's views of runs R26 and R29 come from the same layout as run R25's (final DEF ``2f79bf44...``, GDS ``dd36153a...``); run R29 also ran ``make eqcheck-fast`` within ``make signoff``, and it ended equivalent.
 
 DRC on the grade's layout draws other windows than on release 1.0's, so it has window lists of its own: 30 seeds reach 530 windows, and 218 of the same sparse kinds are drawn by none. The decks of all 30 seeds judged every one of the 530 with no judged marker, on the grade's GDS (``dd36153a...``); the 218 that no seed drew were not judged (run record R28, ``runs/drc_coverage_nls_fast.csv``).
+
+Compact derivative
+------------------
+
+The compact derivative ``nls_compact`` is release 1.1's function, HOLD included, at the specification's clocks, laid out afresh for a cost-reduced chip in a smaller outline. Its function, register map, clocks, modes, port budgets and constraint files (``constraints/nls_func.sdc`` and ``nls_shift.sdc``) are release 1.1's, and so are the ports, the edge of every pin, the order of the pins on each edge and the keep-out rule, a quarter of the width by 30% of the height in the northwest corner with CLK_CORE at its east boundary. Its own sign-off (``signoff/nls_compact.toml``) holds ports and pin order to release 1.0's as frozen items. The chip floorplans the block anew, because the outline, the pins' places and the bumps over it change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Compact derivative
+   * - Outline (die area)
+     - 338.688 x 211.680 um (71,693 um2)
+     - 321.408 x 200.880 um (64,564 um2)
+   * - PLL keep-out
+     - 84.672 x 63.504 um
+     - 80.352 x 60.264 um
+   * - ``clk_core`` and ``rst_n``, north edge
+     - 85.69 and 87.66 um
+     - 81.32 and 83.20 um
+   * - Ingress and ``clk_d2_out``, west edge (133 pins, M4)
+     - 90.25 to 144.11 um
+     - 90.25 to 136.57 um
+   * - Correction and ``clk_d4_out``, east edge (58 pins, M4)
+     - 26.41 to 31.88 um
+     - 24.54 to 30.01 um
+   * - AHB and scan, south edge (128 pins, M5)
+     - 196.33 to 332.36 um
+     - 196.28 to 258.35 um
+   * - Bumps of VDD and VSS over the block, the plan's alignment
+     - 28 and 24
+     - 24 and 18 (18 and 24 with the bumps moved in y)
+   * - Workload power at SS, and over the die
+     - 224.1 mW, 3.1 W/mm2
+     - 221.3 mW, 3.4 W/mm2
+   * - Static drop, VDD and VSS, the plan's alignment
+     - 1.27%, 1.64%
+     - 1.28%, 1.66%
+   * - Static drop with the bumps moved by half a pitch, worst
+     - 1.79% (VSS, moved in y)
+     - 1.69% (VDD, moved in x and y; run R33)
+   * - Insertion CORE, D2, D4, HCLK at SS (own check on the sign-off extraction)
+     - 350.8, 356.0, 348.1, 74.4 ps
+     - 364.3, 380.7, 347.2, 74.0 ps
+
+The abstract is written by ``make handoff-compact`` into ``build/handoff-compact`` with release 1.0's file names, from the derivative's layout and sign-off extraction, with its list of sizes and checksums, and ``make chip-trial-compact`` runs the chip-level trial on it. In run R33 the trial's layout step passed at the new size, but the shift-mode SS view was 7.8 ps optimistic on ``scan_in`` setup against the trial's 5 ps bound (5.2 ns of slack in the block), a listed miss. The derivative's crossings between CORE, D2 and D4, with their slacks at SS and FF on its sign-off extraction, are tabled in ``doc/crossings_compact.rst``, and ``make eqcheck-compact`` proves its layout netlist against release 1.1's patched RTL. The derivative's placement is drawn by ``make image-compact``, and run records R32 and R33 give the trials, the closure and the sign-off.
+
+.. figure:: images/nls_compact_placement.png
+
+   Placement of ``nls_compact`` by unit on the layout of run R33, with the SRAMs and the PLL keep-out.

@@ -304,9 +304,17 @@ Each row is one build whose result decided something. The records beside this fi
      - -
    * - R32, placement trials of the compact derivative (five macro arrangements)
      - global route for all five, routing and drop for three; southeast chosen: placed D2 to CORE +21.5, lane array -15.8, drop at most 1.69% (VDD) and 1.67% (VSS) over five alignments
-     - -15.8 to +43.9 routed (corner, southeast, north)
+     - +30.2, +36.6, +43.9 routed (corner, southeast, north)
      - -
      - +12.6 to +13.7
      - 0
      - 0
      - 64,565 (321.408 x 200.880 um)
+   * - R33, closure and sign-off of the compact derivative
+     - SIGNOFF PASS with ``--record`` (29 passed); own checks, HOLD band, drop at the alignments (worst 1.69%), views and proof passed; chip trial missed by 7.8 ps of model optimism on shift ``scan_in``
+     - +32.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 64,564 (die)

@@ -16,6 +16,23 @@ nls,setup_slack_ns,0.046411
 nls,synth_cells,80353
 nls,timed_endpoints,59340
 nls,wire_length_um,673368
+nls_compact,bench_lanes,17
+nls_compact,bench_search_block_cycles,88408
+nls_compact,cell_area_um2,13200.5
+nls_compact,core_area_um2,62326.8
+nls_compact,die_area_um2,64564.4
+nls_compact,excepted_endpoints,1616
+nls_compact,exceptions,26
+nls_compact,full_search_cycles,1.76816e+07
+nls_compact,full_search_cycles_12_lanes,2.50489e+07
+nls_compact,hold_slack_ns,0.013857
+nls_compact,max_delays_ns,14.7222
+nls_compact,period_ns,0.740741
+nls_compact,power_mw,221.334
+nls_compact,setup_slack_ns,0.032781
+nls_compact,synth_cells,81444
+nls_compact,timed_endpoints,59344
+nls_compact,wire_length_um,715591
 nls_fast,bench_lanes,17
 nls_fast,bench_search_block_cycles,88410
 nls_fast,cell_area_um2,13240.8

@@ -14,7 +14,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 COMPACT_CLOCKS = sed -n '/^clock report/,/clk_d4_out/p' $(COMPACT_LOGS)/6_report.log | tail -18 > $(COMPACT)/final_clocks.txt
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-gds \
-  compact-eco compact-groups compact-trial compact-trial-images compact-bumps check-floorplan-compact check-floorplan-fails-compact
+  compact-eco compact-groups compact-groups-final compact-trial compact-trial-images compact-bumps check-floorplan-compact check-floorplan-fails-compact
 
 compact-synth: $(COMPACT)/synth.v
 
@@ -96,6 +96,19 @@ compact-groups: $(COMPACT)/placed.def
 	grep -E '^(group|FAIL)' $(COMPACT)/groups/placed.log
 	! grep -q '^FAIL' $(COMPACT)/groups/placed.log
 
+# the same on the final layout and the sign-off run's SS extraction, and on
+# another final layout named by COMPACT_COMPARE_DB and COMPACT_COMPARE_SPEF
+compact-groups-final:
+	mkdir -p $(COMPACT)/groups
+	NLS_LABEL=compact_final NLS_DB=$(COMPACT_RESULTS)/6_final.odb NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	  NLS_SPEF=$(COMPACT_SIGNOFF_OUT)/parasitics/SS.spef $(FAST_GROUPS) > $(COMPACT)/groups/final.log 2>&1 \
+	  || (tail -5 $(COMPACT)/groups/final.log; exit 1)
+	grep -E '^(group|FAIL)' $(COMPACT)/groups/final.log
+	! grep -q '^FAIL' $(COMPACT)/groups/final.log
+	$(if $(COMPACT_COMPARE_DB),NLS_LABEL=compared_final NLS_DB=$(COMPACT_COMPARE_DB) NLS_CORNER=SS NLS_SDC=constraints/nls_func.sdc \
+	  NLS_SPEF=$(COMPACT_COMPARE_SPEF) $(FAST_GROUPS) > $(COMPACT)/groups/compared.log 2>&1 \
+	  || (tail -5 $(COMPACT)/groups/compared.log; exit 1); grep -E '^(group|FAIL)' $(COMPACT)/groups/compared.log)
+
 # A placement trial of one macro arrangement, judged at placement and global
 # route: make compact-trial COMPACT_ARRANGEMENT=plan
 compact-trial:
@@ -154,7 +167,7 @@ COMPACT_LAYOUT = RESULTS=$(COMPACT_RESULTS) BUILD=$(COMPACT) CHECKS=$(COMPACT_CH
   SDC_PREFIX=constraints/nls_ LEVEL_CONFIG=$(COMPACT_CONFIG)
 
 .PHONY: signoff-compact record-compact signoff-own-compact signoff-own-fails-compact ir-alignments-compact handoff-compact \
-  handoff-list-compact chip-trial-compact image-compact compact-steps
+  handoff-list-compact chip-trial-compact image-compact hold-band-compact compact-steps
 
 # the whole sign-off as a release run, against its rows in runs/signoff.csv
 signoff-compact: $(COMPACT)/final.gds
@@ -187,6 +200,10 @@ handoff-list-compact:
 chip-trial-compact:
 	$(MAKE) --no-print-directory TRIAL_VIEWS=$(COMPACT_HANDOFF) TRIAL=$(COMPACT_TRIAL) chip-trial
 
+# the HOLD band of release 1.1 on the derivative's layout
+hold-band-compact:
+	$(MAKE) --no-print-directory HOLD=$(COMPACT) HOLD_RESULTS=$(COMPACT_RESULTS) HOLD_SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) hold-band
+
 image-compact:
 	$(MAKE) --no-print-directory IMAGE_DEF=$(COMPACT)/final.def IMAGE_BUILD=$(COMPACT_CHECKS)/images \
 	  'IMAGE_LAYOUT=compact derivative, final layout' IMAGE_PLACEMENT=$(COMPACT_PLACEMENT_IMAGE) $(COMPACT_PLACEMENT_IMAGE)
@@ -194,8 +211,8 @@ image-compact:
 # the derivative's layout to GDS with the repair stage, its release run, own
 # checks, drop at the alignments, views, trial, picture, list of views and
 # the proof of its netlist against the patched RTL
-COMPACT_STEPS := signoff-compact signoff-own-compact ir-alignments-compact handoff-compact chip-trial-compact \
-  image-compact handoff-list-compact eqcheck-compact
+COMPACT_STEPS := signoff-compact signoff-own-compact hold-band-compact ir-alignments-compact handoff-compact \
+  chip-trial-compact image-compact handoff-list-compact eqcheck-compact
 
 compact-steps:
 	@failed=""; \
