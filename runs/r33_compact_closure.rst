@@ -24,6 +24,16 @@ Sign-off
 
 ``frozen`` holds the derivative to release 1.0's ports and to the edge and order of every pin. The mutant that survives is the one that survives in release 1.0's and release 1.1's default draws (runs R05, R09 and R14), with the same bench. The layout's final DEF is ``8a5aedeb...``, its GDS ``b606e193...`` and its database ``0da1fbdf...`` (SHA-256).
 
+Floorplan check
+---------------
+
+``make check-floorplan-compact`` held the placed layout to the derivative's outline (321.408 x 200.880 um, 1.6:1), its own utilization target (67.4% against 67.7 +- 2), the keep-out and its blockages, the pin edges with ``clk_core`` within 5 um of a quarter of the width, the macro orientations, the 16 chains in their domains and M7 as the top routing layer, and passed. ``make check-floorplan-fails-compact`` moved one power memory, then one standard cell, into the keep-out, and the check failed on each:
+
+.. code-block:: text
+
+   FAIL  no cell or macro in the keep-out (1 found: {u_power_peak.g_power\[0\].u_mem.u_ram})
+   FAIL  no cell or macro in the keep-out (1 found: _089772_)
+
 Own checks
 ----------
 
