@@ -52,6 +52,6 @@ Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off 
 
 ## Using the repository
 
-The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the function and equivalence checks of releases 1.0 and 1.1, lays release 1.0 out through detailed routing with the HOLD ECO on that database, lays the grade out through placement with its proof, and lays the compact derivative out through placement with its floorplan check and that check's failing case. Everything after routing is left to `make signoff`. The flow reads OpenROAD-flow-scripts from `FLOW_HOME`, and every stage runs on 8 threads. Results go to `build/`, which is not committed. `.ci/run` deletes a `build/` folder before it starts, but leaves a `build` link alone.
+The test command is `make ci`; `.ci/run` installs what it uses and calls it. It runs the function and equivalence checks of releases 1.0 and 1.1, lays release 1.0 out through detailed routing with the HOLD ECO on that database, lays the grade out through placement with its proof, and lays the compact derivative out through placement with its floorplan check and that check's failing case. What follows those stages is left to `make signoff`: the repair stage, the whole sign-off runs, the own checks on the routed layouts, the views, the chip-level trials and the pictures; the DRC coverage by window runs apart (`make drc-coverage`). The flow reads OpenROAD-flow-scripts from `FLOW_HOME`, and every stage runs on 8 threads. Results go to `build/`, which is not committed. `.ci/run` deletes a `build/` folder before it starts, but leaves a `build` link alone.
 
 The project needs the installed `signoff` command, which is its sign-off. The tools behind each step and their versions are in `tools/README.rst`. The specification, interface, integration notes, design review and crossing table are in `doc/`, the layout flow and every make target in `flow/README.rst`, the own checks in `scripts/README.rst`, and the runs in `runs/README.rst`.
