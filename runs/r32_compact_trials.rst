@@ -1,7 +1,7 @@
 R32: placement trials of the compact derivative
 ===============================================
 
-The compact derivative ``nls_compact`` lays release 1.1's patched netlist out in 321.408 x 200.880 um (64,565 um2) with release 1.0's flow and constraints (``flow/compact_config.mk``, ``scripts/compact.mk``). Its netlist is the patched RTL synthesized as release 1.0's (81,486 instances after synthesis). Five macro arrangements of ``flow/compact_macros.tcl`` were laid out with ``make compact-trial COMPACT_ARRANGEMENT=NAME`` on 8 threads, each in ``build/compact-trial-NAME``, and judged at placement and global route. Each trial was then routed to GDS without the repair stage and its drop judged by the sign-off's ``power`` and ``ir`` at the plan's bump alignment, the three half-pitch alignments and without the keep-out's bumps (``make ir-alignments`` with the derivative's configuration, on 3 threads each). The figures below are from commit 909a153 with the scripts of the working tree named in each paragraph; the southeast trial was run again at commit a0378ba's clock tree script.
+The compact derivative ``nls_compact`` lays release 1.1's patched netlist out in 321.408 x 200.880 um (64,565 um2) with release 1.0's flow and constraints (``flow/compact_config.mk``, ``scripts/compact.mk``). Its netlist is the patched RTL synthesized as release 1.0's (81,486 instances after synthesis). Five macro arrangements of ``flow/compact_macros.tcl`` were laid out with ``make compact-trial COMPACT_ARRANGEMENT=NAME`` on 8 threads, each in ``build/compact-trial-NAME``, and judged at placement and global route. Each trial was then routed to GDS without the repair stage and its drop judged by the sign-off's ``power`` and ``ir`` at the plan's bump alignment, the three half-pitch alignments and without the keep-out's bumps (``make ir-alignments`` with the derivative's configuration, on 3 threads each). The trials ran between commits 909a153 and f7626f2: the corner, southeast and north arrangements were added to ``flow/compact_macros.tcl`` as the earlier trials were read, and the scripts of all five are those of commit f7626f2. The first runs used the clock tree script of commit 909a153; the southeast trial was run again from its clock tree stage with that of commit a0378ba.
 
 Arrangements
 ------------
