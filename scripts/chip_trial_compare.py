@@ -235,7 +235,7 @@ def compare(results, report, derates):
                     if reference is None:
                         failures.append(f"{label}: {reference_name} does not reach the block's pin")
                         continue
-                    # the chip's worst path at the budget, over the clocks of the group
+                    # the chip's worst path at the budget, over the clocks and edges of the group
                     worst, problem = None, None
                     for chip_path in chip_paths:
                         result = chip_at_budget(label, direction, delay, budget, latency_free, reference,

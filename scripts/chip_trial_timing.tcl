@@ -114,36 +114,46 @@ proc other_clock {path_end direction} {
 # worst path of each group, check and clock at the other end
 # A bound without clock latency is checked in the model against the clock of
 # the register behind each pin, so every clock of a group keeps its own worst path.
+# The chip keeps its worst rising and worst falling path at the block's pins
+# apart. Its own register and buffer make one edge arrive later than the
+# other, while the budget puts both at one time, and the edge that is worst as
+# built need not be the worst at the budget.
 dict for {group spec} [dict get $groups $mode] {
   lassign $spec direction clock pattern other
   set pins [group_pins $pattern]
-  set side [expr {$direction eq "in" ? "-to" : "-through"}]
+  set side [expr {$direction eq "in" ? "to" : "through"}]
+  set options [list -rise_$side -fall_$side]
   if {$design eq "block"} {
-    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    set side [expr {$direction eq "in" ? "from" : "to"}]
+    set options [list -$side]
   }
   foreach delay {max min} {
     set worst [dict create]
     set crpr 0.0
-    foreach path_end [find_timing_paths $side $pins -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
-      set path_clock [other_clock $path_end $direction]
-      if {$other ne "" && $path_clock ne $other} {
-        continue
-      }
-      if {$path_clock eq ""} {
-        set path_clock -
-      }
-      # the block's largest clock reconvergence credit in the group, which the model cannot carry
-      set crpr [expr {max($crpr, abs([$path_end check_crpr]) * 1e12)}]
-      set slack [get_property $path_end slack]
-      if {![dict exists $worst $path_clock] || $slack < [get_property [dict get $worst $path_clock] slack]} {
-        dict set worst $path_clock $path_end
+    foreach option $options {
+      foreach path_end [find_timing_paths $option $pins -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+        set path_clock [other_clock $path_end $direction]
+        if {$other ne "" && $path_clock ne $other} {
+          continue
+        }
+        if {$path_clock eq ""} {
+          set path_clock -
+        }
+        # the block's largest clock reconvergence credit in the group, which the model cannot carry
+        set crpr [expr {max($crpr, abs([$path_end check_crpr]) * 1e12)}]
+        set slack [get_property $path_end slack]
+        set key [list $path_clock $option]
+        if {![dict exists $worst $key] || $slack < [get_property [dict get $worst $key] slack]} {
+          dict set worst $key $path_end
+        }
       }
     }
     if {[dict size $worst] == 0} {
       puts "trial path $group $delay none"
       continue
     }
-    dict for {path_clock path_end} $worst {
+    dict for {key path_end} $worst {
+      set path_clock [lindex $key 0]
       set slack [get_property $path_end slack]
       set start_pin [get_full_name [get_property $path_end startpoint]]
       set end_pin [get_full_name [get_property $path_end endpoint]]
