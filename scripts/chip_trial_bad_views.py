@@ -36,6 +36,28 @@ def drop_arc(text, pin, kind):
     raise SystemExit(f"no {kind} arc on {pin}")
 
 
+def shift_arcs(text, prefix, kind, offset):
+    """Add offset (ps) to every constraint of the kind's arcs on the input pins named prefix[*]."""
+    count = 0
+    for match in reversed(list(re.finditer(rf'pin\("{re.escape(prefix)}\[\d+\]"\)', text))):
+        start = match.start()
+        end = block_end(text, start)
+        for arc in reversed(list(re.finditer(r"timing\(\) \{", text[start:end]))):
+            arc_start = start + arc.start()
+            arc_end = block_end(text, arc_start)
+            body = text[arc_start:arc_end]
+            if f"timing_type : {kind};" not in body:
+                continue
+            body = re.sub(r'values\("(.*?)"\);',
+                          lambda table: re.sub(r"-?\d+(\.\d+)?", lambda value: f"{float(value.group()) + offset:g}",
+                                               table.group()), body, flags=re.S)
+            text = text[:arc_start] + body + text[arc_end:]
+            count += 1
+    if not count:
+        raise SystemExit(f"no {kind} arcs on {prefix}[*]")
+    return text
+
+
 def drop_pin(text, pin):
     match = re.search(rf"^  PIN {re.escape(pin)}\n.*?^  END {re.escape(pin)}\n", text, re.S | re.M)
     if not match:
@@ -89,6 +111,11 @@ def main():
     link_views(args.views, args.out / "shift", "nls_top_shift_ss.lib")
     text = (args.views / "nls_top_shift_ss.lib").read_text()
     (args.out / "shift" / "nls_top_shift_ss.lib").write_text(drop_arc(text, "scan_in[3]", "setup_rising"))
+
+    # every scan input's setup 10 ps short in the SS shift view, on both edges
+    link_views(args.views, args.out / "optimistic", "nls_top_shift_ss.lib")
+    text = (args.views / "nls_top_shift_ss.lib").read_text()
+    (args.out / "optimistic" / "nls_top_shift_ss.lib").write_text(shift_arcs(text, "scan_in", "setup_rising", -10))
 
     # the SS parasitics without the net of one ingress port
     link_views(args.views, args.out / "spef", "nls_top_ss.spef")

@@ -32,14 +32,15 @@ chip-trial:
 	$(call chip_trial,$(TRIAL_VIEWS),$(TRIAL_CLOCKS),$(TRIAL)/run)
 
 # Each bad input must fail the trial with its own line: an ingress pin without
-# its setup arc, a scan input without its setup arc in the shift view, an
-# ingress net without parasitics, correction outputs without the capacitance
-# of their wire, a pin missing from the abstract, a missing FF view, and a
-# clock report line that does not read.
+# its setup arc, a scan input without its setup arc in the shift view, scan
+# inputs whose setup is 10 ps short in the shift view, an ingress net without
+# parasitics, correction outputs without the capacitance of their wire, a pin
+# missing from the abstract, a missing FF view, and a clock report line that
+# does not read.
 chip-trial-fails:
 	rm -rf $(TRIAL)/bad
 	python3 scripts/chip_trial_bad_views.py --views $(TRIAL_VIEWS) --clock-report $(TRIAL_CLOCKS) --out $(TRIAL)/bad
-	set -e; for case in arc shift spef wire pin view report; do \
+	set -e; for case in arc shift optimistic spef wire pin view report; do \
 	  views=$(TRIAL)/bad/$$case; clocks=$(TRIAL_CLOCKS); \
 	  if [ $$case = report ]; then views=$(TRIAL_VIEWS); clocks=$$(ls $(TRIAL)/bad/report/clocks.*); fi; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TRIAL_INCLUDE) TRIAL_VIEWS=$$views TRIAL_CLOCKS=$$clocks TRIAL=$(TRIAL)/bad/$$case chip-trial > $(TRIAL)/bad/$$case.log 2>&1; \
@@ -47,6 +48,7 @@ chip-trial-fails:
 	done
 	grep -H 'no timed path in the chip at ing_valid\[2\]' $(TRIAL)/bad/arc.log
 	grep -H 'shift SS scan_in: no timed path in the chip at scan_in\[3\]' $(TRIAL)/bad/shift.log
+	grep -H 'shift SS scan_in setup: chip .* against block' $(TRIAL)/bad/optimistic.log
 	grep -H 'nls_top_ss.spef does not cover nls_top.v: .*ing_valid\[2\]' $(TRIAL)/bad/spef.log
 	grep -H 'func SS correction hold: chip .* against block' $(TRIAL)/bad/wire.log
 	grep -H 'ahb_hready of nls_top_ss.lib has no pin in the abstract' $(TRIAL)/bad/pin.log
