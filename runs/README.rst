@@ -318,3 +318,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 64,564 (die)
+   * - R34, the edge that the chip trial compares at the budget
+     - trial only, on run R33's views and the grade's: the shift SS ``scan_in`` miss was the trial's, the chip's falling edge against the block's rising one; with both edges kept every row passed (+1.0 ps), and eight of eight bad inputs failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
