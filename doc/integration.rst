@@ -924,7 +924,7 @@ The compact derivative ``nls_compact`` is release 1.1's function, HOLD included,
      - 350.8, 356.0, 348.1, 74.4 ps
      - 364.3, 380.7, 347.2, 74.0 ps
 
-The abstract is written by ``make handoff-compact`` into ``build/handoff-compact`` with release 1.0's file names, from the derivative's layout and sign-off extraction, with its list of sizes and checksums, and ``make chip-trial-compact`` runs the chip-level trial on it. In run R33 the trial's layout step passed at the new size, but the shift-mode SS view was 7.8 ps optimistic on ``scan_in`` setup against the trial's 5 ps bound (5.2 ns of slack in the block), a listed miss. The derivative's crossings between CORE, D2 and D4, with their slacks at SS and FF on its sign-off extraction, are tabled in ``doc/crossings_compact.rst``, and ``make eqcheck-compact`` proves its layout netlist against release 1.1's patched RTL. The derivative's placement is drawn by ``make image-compact``, and run records R32 and R33 give the trials, the closure and the sign-off.
+The abstract is written by ``make handoff-compact`` into ``build/handoff-compact`` with release 1.0's file names, from the derivative's layout and sign-off extraction, with its list of sizes and checksums, and ``make chip-trial-compact`` runs the chip-level trial on it. In run R33 the trial's layout step passed at the new size and its timing missed once, on the shift-mode ``scan_in`` setup at SS; run R34 traced that to the trial comparing the chip's falling edge with the block's rising one, and with both edges kept the trial passed on the same views (+1.0 ps). The derivative's crossings between CORE, D2 and D4, with their slacks at SS and FF on its sign-off extraction, are tabled in ``doc/crossings_compact.rst``, and ``make eqcheck-compact`` proves its layout netlist against release 1.1's patched RTL. The derivative's placement is drawn by ``make image-compact``, and run records R32 and R33 give the trials, the closure and the sign-off.
 
 .. figure:: images/nls_compact_placement.png
 

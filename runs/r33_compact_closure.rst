@@ -113,8 +113,8 @@ Drop at the alignments, HOLD band, views and proof
 
    Verdict: EQUIVALENT (exit 0)
 
-Miss: the chip-level trial
---------------------------
+Chip-level trial
+----------------
 
 ``make chip-trial-compact`` failed on one port group. The layout step passed (the block placed in the trial's chip top at its new size, its supply pins on M9, all 321 signal pins reachable, M1 to M5 open over the keep-out), and so did every other group of both modes and corners. In the shift mode at SS the chip with the block's Liberty view sees 7.8 ps more setup slack on ``scan_in`` than the block itself, against a bound of 5 ps for an optimistic model:
 
@@ -123,7 +123,7 @@ Miss: the chip-level trial
    shift  SS     scan_in         setup    9516.5    5224.7    5216.9      7.8      5.0  disagrees
    FAIL  chip trial timing: 1 misses
 
-The path is ``scan_in[12]`` to the first flop of a D2 chain in the ingress strip, about 200 um from the pin on the south edge, through a port buffer and four inverters of the flow's repair, with a slew of 165 ps at the flop; release 1.0's same port reaches its chain over a shorter path, and its trial agreed within 1.0 ps. The view is optimistic on a path with 5.2 ns of slack, so the chip loses nothing in practice, but the trial's bound is missed and the miss is listed in the README. Not yet tried: starting each chain at the flop of its domain nearest its scan input, and a finer slew table in the shift view.
+The block's worst path is ``scan_in[12]`` to the first flop of a D2 chain in the ingress strip, about 200 um from the pin on the south edge, through a port buffer and four inverters of the flow's repair. Run R34 found the cause in the trial, not in the view: the chip's worst path as built was a falling edge and the block's worst a rising one, and the trial compared the two; with both edges kept at the budget the trial passed on these views at +1.0 ps.
 
 ``make handoff-list-compact`` refused to write its list in the working tree, which held uncommitted changes; it runs again in the release run.
 
