@@ -326,3 +326,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R35, DRC coverage of the compact derivative, first part
+     - probes of 30 seeds reach 479 of 693 windows; the decks of 15 seeds judged 417 of them with no judged marker; 62 wait for the other 15 decks
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
