@@ -59,6 +59,7 @@ drc-coverage-check:
 	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_hold.csv $(HOLD)/final.gds \
 	  --base runs/drc_coverage_nls.csv
 	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_fast.csv $(FAST)/final.gds
+	$(PYTHON_EXE) scripts/drc_coverage.py check runs/drc_coverage_nls_compact.csv $(COMPACT)/final.gds
 
 # Each bad copy of release 1.1's file must fail the check of its changed
 # windows, which the file itself passes: a judged marker, a changed window
