@@ -334,3 +334,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - 0 judged markers
      - -
+   * - R36, DRC coverage of the compact derivative, second part (probes and decks again, the kept decks of R35 having been lost)
+     - the decks of 21 of 30 seeds judged 421 of the 479 reachable windows with no judged marker; 58 open, 19 of them judged by neither R35 nor R36 (seeds 25 to 29)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
