@@ -342,3 +342,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - 0 judged markers
      - -
+   * - R37, releases 1.0 to 1.3, fresh clone of commit 0622f4a, recorded before its end
+     - nls, nls_hold, nls_fast and nls_compact SIGNOFF PASS with record compared (the last three with --release); own checks of all four levels passed, and the views, trials, HOLD bands, drop at the alignments, abstract and proofs of releases 1.0 to 1.2; every layout as in R29 and R33; the derivative's HOLD band passed; its drop at the alignments, views, trial and proof had not ended
+     - +46.4 (releases 1.0 and 1.1), +25.4 (grade), +32.8 (derivative); sign-off, all modes and corners
+     - 0
+     - +13.4, +13.3, +13.9
+     - 0
+     - 0
+     - -

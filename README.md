@@ -6,13 +6,13 @@
 
 ## Targets and results
 
-Release 1.0 (`nls`) is built from commit 5c67886, and RTL freeze is at commit 9dab1c9. Release 1.1 (`nls_hold`) is release 1.0's layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD), built from commit a726103. Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins, built from commit 571ec54. Runs R26 and R29 rebuilt all three in one `make signoff` with the same checksums. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz laid out afresh in a die 9.9% smaller, chosen by the placement trials of run R32 and signed off in run R33 on the layout of commit f7626f2; its release run is still open. Releases 1.0 to 1.2 rebuild with run R29's checksums after the derivative's changes to the shared flow (commit e15feb6, run R33).
+Release 1.0 (`nls`) is built from commit 5c67886, and RTL freeze is at commit 9dab1c9. Release 1.1 (`nls_hold`) is release 1.0's layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD), built from commit a726103. Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins, built from commit 571ec54. Runs R26 and R29 rebuilt all three in one `make signoff` with the same checksums. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz laid out afresh in a die 9.9% smaller, chosen by the placement trials of run R32 and signed off in run R33 on the layout of commit f7626f2; its release run passed in run R37, a fresh-clone `make signoff` of commit 0622f4a that rebuilt all four layouts with the checksums of runs R29 and R33. Releases 1.0 to 1.2 rebuild with run R29's checksums after the derivative's changes to the shared flow (commit e15feb6, run R33).
 
 Figures are from the run in the column head unless the cell names another. Own clock checks read the sign-off run's extraction at SS (run R30). A dash marks a row that does not apply or that the records do not give.
 
 | Target (source) | Limit | 1.0, R13 | 1.1, R23 | 1.2, 1.45 GHz, R29 | 1.3, compact, R33 |
 |---|---|---|---|---|---|
-| Sign-off (release run for 1.1 and 1.2) | SIGNOFF PASS | 28 checks passed, 6 not applicable | 30 passed, `record` 19 of 19 | 30 passed, `record` 19 of 19 (R26, R29) | 29 passed, `record` written; release run open |
+| Sign-off (release run for 1.1 and 1.2) | SIGNOFF PASS | 28 checks passed, 6 not applicable | 30 passed, `record` 19 of 19 | 30 passed, `record` 19 of 19 (R26, R29) | 30 passed, `record` 19 of 19 (release run, R37) |
 | Equivalence (`equiv`, `rtl`, `make eqcheck-hold`) | proved | `equiv` 6 of 6 | layout against the gate-level reference, every register, output and macro input (6 of 6). Reference against the patched RTL equivalent with the joint loop cut at its sums (R18), 2 planted faults fail it. HOLD, `corr_valid` and read data bit 1 by `rtl`, the 56 `corr_word` bits by the project's proof | layout netlist against the patched RTL, every register and output, `scan_en` low (R29, R27); a planted fault at `corr_word[0]` refuted with the difference there, the read-back fault undecided (R31) | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-compact`, R33) |
 | Start database (`start.sha256`) | 1.0's, by checksum | - | `nls_top.odb`, SHA-256 `35b2dd8c...` | - | - |
 | Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 66 | - | - |
@@ -33,20 +33,20 @@ Figures are from the run in the column head unless the cell names another. Own c
 | Synthesized cells (`size`) | about 80,000 | 79,922 logic cells | - | - | 81,444 |
 | Die area (`goals`) | <= 71,694 um2, <= 64,600 um2 (321.408 x 200.880 um) for 1.3 | 71,693 um2 (338.688 x 211.680 um), frozen at RTL freeze | as 1.0 | as 1.0 | 64,564 um2 |
 | Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | - | 99.1% lines, 97.9% branches, 96.7% and 100% (default draw) | - | passed, the same bench and survivor as 1.1 |
-| DRC, every window that a probed draw reaches (`make drc-coverage`, R28) | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds | 22 of the 24 windows that differ from 1.0 judged (R19, R28), the other 509 as 1.0 | 530 of 530 judged by 30 decks | 417 of 479 judged by the decks of 15 of 30 seeds, no judged marker; 62 open (R35) |
+| DRC, every window that a probed draw reaches (`make drc-coverage`, R28) | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds | 22 of the 24 windows that differ from 1.0 judged (R19, R28), the other 509 as 1.0 | 530 of 530 judged by 30 decks | 421 of 479 judged by the decks of 21 of 30 seeds, no judged marker; 58 open, 39 of them judged in R35 (R36) |
 | Hand-off views, chip-level trial (`make handoff`, `chip-trial`) | written, listed, trial passes | 17 views listed, trial passed | the same, abstract as 1.0 byte for byte | the same | 17 views written and checked; trial passed once it compared both edges at the budget (R34), shift SS `scan_in` setup +1.0 ps |
 
 ## Closed and open
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33); its release run in a fresh clone and its DRC coverage by window are open. Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (run R34). `signoff/pending` is empty. The known weaknesses and misses are these:
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33); its release run passed in run R37. That fresh-clone `make signoff` was recorded before the derivative's last steps (drop at the alignments, views, trial, proof) had ended, so a whole `make signoff` of all four levels ending with exit 0 is still open, and so is the derivative's DRC coverage by window, 421 of 479 reachable windows judged (run R36). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (run R34). `signoff/pending` is empty. The known weaknesses and misses are these:
 
-- DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R35).
+- DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R35, R36).
 - The proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on cone equality with release 1.0's netlist and on release 1.0's proof (run R18).
 - Mutants survive, six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
 - Figures that rest on the SRAMs come from abstract, typical-only models and are estimates. Power and drop are upper estimates at a 50 um bump pitch and four alignments (run R12), and the SRAM timing views carry a 10% derate.
 - The timing models leave out the exceptions written with `-to` or `-through`, which the chip top must apply itself, and no real chip top has read the views.
 - The pipelined AHB run and the HOLD run use one HCLK phase seed each and no random reset values.
-- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34). The trials of releases 1.0 and 1.1 have not been run again since that change.
+- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34). The trials of releases 1.0, 1.1 and 1.2 passed with that change in run R37, and the derivative's in run R34.
 - The grade's proof refutes a planted fault at `corr_word[0]` and names the output it reaches, not the register; the planted read-back fault ends undecided (run R31).
 - Not run: gate-level simulation of the 12-lane workload, and the static drop of the 12-lane configuration.
 
