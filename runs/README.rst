@@ -350,3 +350,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - -
+   * - R38, DRC coverage of the compact derivative, completed (the decks of seeds 16, 17, 18, 20 and 25 to 29 beside R36's 21)
+     - the decks of all 30 seeds judged the 479 reachable windows with no judged marker, on GDS b606e193; make drc-coverage-check passed on all five coverage files
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -

@@ -33,14 +33,14 @@ Figures are from the run in the column head unless the cell names another. Own c
 | Synthesized cells (`size`) | about 80,000 | 79,922 logic cells | - | - | 81,444 |
 | Die area (`goals`) | <= 71,694 um2, <= 64,600 um2 (321.408 x 200.880 um) for 1.3 | 71,693 um2 (338.688 x 211.680 um), frozen at RTL freeze | as 1.0 | as 1.0 | 64,564 um2 |
 | Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | - | 99.1% lines, 97.9% branches, 96.7% and 100% (default draw) | - | passed, the same bench and survivor as 1.1 |
-| DRC, every window that a probed draw reaches (`make drc-coverage`, R28) | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds | 22 of the 24 windows that differ from 1.0 judged (R19, R28), the other 509 as 1.0 | 530 of 530 judged by 30 decks | 421 of 479 judged by the decks of 21 of 30 seeds, no judged marker; 58 open, 39 of them judged in R35 (R36) |
+| DRC, every window that a probed draw reaches (`make drc-coverage`, R28) | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds | 22 of the 24 windows that differ from 1.0 judged (R19, R28), the other 509 as 1.0 | 530 of 530 judged by 30 decks | 479 of 479 judged by the decks of 30 seeds, no judged marker (R36, R38) |
 | Hand-off views, chip-level trial (`make handoff`, `chip-trial`) | written, listed, trial passes | 17 views listed, trial passed | the same, abstract as 1.0 byte for byte | the same | 17 views written and checked; trial passed once it compared both edges at the budget (R34), shift SS `scan_in` setup +1.0 ps |
 
 ## Closed and open
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33); its release run passed in run R37. That fresh-clone `make signoff` was recorded before the derivative's last steps (drop at the alignments, views, trial, proof) had ended, so a whole `make signoff` of all four levels ending with exit 0 is still open, and so is the derivative's DRC coverage by window, 421 of 479 reachable windows judged (run R36). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (run R34). `signoff/pending` is empty. The known weaknesses and misses are these:
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33); its release run passed in run R37. That fresh-clone `make signoff` was recorded before the derivative's last steps (drop at the alignments, views, trial, proof) had ended, so a whole `make signoff` of all four levels ending with exit 0 is still open. The derivative's DRC coverage by window is complete: the decks of all 30 seeds judged its 479 reachable windows with no judged marker (runs R36 and R38). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (run R34). `signoff/pending` is empty. The known weaknesses and misses are these:
 
-- DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R35, R36).
+- DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R36, R38).
 - The proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on cone equality with release 1.0's netlist and on release 1.0's proof (run R18).
 - Mutants survive, six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
 - Figures that rest on the SRAMs come from abstract, typical-only models and are estimates. Power and drop are upper estimates at a 50 um bump pitch and four alignments (run R12), and the SRAM timing views carry a 10% derate.
