@@ -358,3 +358,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - 0 judged markers
      - -
+   * - R39, release 1.3: releases 1.0 to 1.3 in one make signoff, fresh clone of commit 969f2e8, exit 0
+     - nls, nls_hold, nls_fast and nls_compact SIGNOFF PASS with record compared (the last three with --release); own checks, HOLD bands, drop at the alignments, views, chip-level trials, abstract comparison and proofs of all four levels passed; every layout as in R29 and R33
+     - +46.4 (releases 1.0 and 1.1), +25.4 (grade), +32.8 (derivative); sign-off, all modes and corners
+     - 0
+     - +13.4, +13.3, +13.9
+     - 0
+     - 0
+     - -

@@ -6,13 +6,13 @@
 
 ## Targets and results
 
-Release 1.0 (`nls`) is built from commit 5c67886, and RTL freeze is at commit 9dab1c9. Release 1.1 (`nls_hold`) is release 1.0's layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD), built from commit a726103. Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins, built from commit 571ec54. Runs R26 and R29 rebuilt all three in one `make signoff` with the same checksums. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz laid out afresh in a die 9.9% smaller, chosen by the placement trials of run R32 and signed off in run R33 on the layout of commit f7626f2; its release run passed in run R37, a fresh-clone `make signoff` of commit 0622f4a that rebuilt all four layouts with the checksums of runs R29 and R33. Releases 1.0 to 1.2 rebuild with run R29's checksums after the derivative's changes to the shared flow (commit e15feb6, run R33).
+Release 1.0 (`nls`) is built from commit 5c67886, and RTL freeze is at commit 9dab1c9. Release 1.1 (`nls_hold`) is release 1.0's layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD), built from commit a726103. Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins, built from commit 571ec54. Runs R26 and R29 rebuilt all three in one `make signoff` with the same checksums. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz laid out afresh in a die 9.9% smaller, chosen by the placement trials of run R32 and signed off in run R33 on the layout of commit f7626f2; its release run passed in run R39, a fresh-clone `make signoff` of commit 969f2e8 that rebuilt all four layouts with the checksums of runs R29 and R33 and ended with exit 0. Releases 1.0 to 1.2 rebuild with run R29's checksums after the derivative's changes to the shared flow (commit e15feb6, run R33).
 
 Figures are from the run in the column head unless the cell names another. Own clock checks read the sign-off run's extraction at SS (run R30). A dash marks a row that does not apply or that the records do not give.
 
 | Target (source) | Limit | 1.0, R13 | 1.1, R23 | 1.2, 1.45 GHz, R29 | 1.3, compact, R33 |
 |---|---|---|---|---|---|
-| Sign-off (release run for 1.1 and 1.2) | SIGNOFF PASS | 28 checks passed, 6 not applicable | 30 passed, `record` 19 of 19 | 30 passed, `record` 19 of 19 (R26, R29) | 30 passed, `record` 19 of 19 (release run, R37) |
+| Sign-off (release run for 1.1 and 1.2) | SIGNOFF PASS | 28 checks passed, 6 not applicable | 30 passed, `record` 19 of 19 | 30 passed, `record` 19 of 19 (R26, R29) | 30 passed, `record` 19 of 19 (release run, R39) |
 | Equivalence (`equiv`, `rtl`, `make eqcheck-hold`) | proved | `equiv` 6 of 6 | layout against the gate-level reference, every register, output and macro input (6 of 6). Reference against the patched RTL equivalent with the joint loop cut at its sums (R18), 2 planted faults fail it. HOLD, `corr_valid` and read data bit 1 by `rtl`, the 56 `corr_word` bits by the project's proof | layout netlist against the patched RTL, every register and output, `scan_en` low (R29, R27); a planted fault at `corr_word[0]` refuted with the difference there, the read-back fault undecided (R31) | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-compact`, R33) |
 | Start database (`start.sha256`) | 1.0's, by checksum | - | `nls_top.odb`, SHA-256 `35b2dd8c...` | - | - |
 | Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 66 | - | - |
@@ -38,7 +38,7 @@ Figures are from the run in the column head unless the cell names another. Own c
 
 ## Closed and open
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33); its release run passed in run R37. That fresh-clone `make signoff` was recorded before the derivative's last steps (drop at the alignments, views, trial, proof) had ended, so a whole `make signoff` of all four levels ending with exit 0 is still open. The derivative's DRC coverage by window is complete: the decks of all 30 seeds judged its 479 reachable windows with no judged marker (runs R36 and R38). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (run R34). `signoff/pending` is empty. The known weaknesses and misses are these:
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33), and its release run in run R39: a fresh-clone `make signoff` of commit 969f2e8 that ran all four levels' sign-off runs, own checks, views, trials and proofs and ended with exit 0. The derivative's DRC coverage by window is complete: the decks of all 30 seeds judged its 479 reachable windows with no judged marker (runs R36 and R38). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (runs R34 and R39). `signoff/pending` is empty. The known weaknesses and misses are these:
 
 - DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R36, R38).
 - The proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on cone equality with release 1.0's netlist and on release 1.0's proof (run R18).
@@ -46,7 +46,7 @@ Releases 1.0, 1.1 and 1.2 are signed off. Release 1.3 passed its whole sign-off 
 - Figures that rest on the SRAMs come from abstract, typical-only models and are estimates. Power and drop are upper estimates at a 50 um bump pitch and four alignments (run R12), and the SRAM timing views carry a 10% derate.
 - The timing models leave out the exceptions written with `-to` or `-through`, which the chip top must apply itself, and no real chip top has read the views.
 - The pipelined AHB run and the HOLD run use one HCLK phase seed each and no random reset values.
-- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34). The trials of releases 1.0, 1.1 and 1.2 passed with that change in run R37, and the derivative's in run R34.
+- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34). The trials of releases 1.0, 1.1 and 1.2 passed with that change in runs R37 and R39, and the derivative's in runs R34 and R39.
 - The grade's proof refutes a planted fault at `corr_word[0]` and names the output it reaches, not the register; the planted read-back fault ends undecided (run R31).
 - Not run: gate-level simulation of the 12-lane workload, and the static drop of the 12-lane configuration.
 
