@@ -118,6 +118,8 @@ Ports
      - south
      - sixteen scan chains
 
+HCLK may run at any frequency up to 400 MHz; the Hold band is given for 400 MHz.
+
 Port timing
 ~~~~~~~~~~~
 
@@ -155,7 +157,7 @@ A sample is taken in each D2 cycle in which its stream's valid is 1. There is no
 Correction
 ----------
 
-``corr_word`` changes only at a D4 edge at which ``corr_valid`` rises, and holds until the next word is sent. ``corr_valid`` is high for exactly one D4 cycle a word. While the CORE group is in reset ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0.
+``corr_word`` changes only at a D4 edge at which ``corr_valid`` rises, and holds until the next word is sent. ``corr_valid`` is high for exactly one D4 cycle a word. While the CORE group is in reset ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0. A word sent before the 16th CORE cycle of a CORE group reset may be sent whatever HOLD was, and its value is free.
 
 Hold
 ~~~~
@@ -199,7 +201,7 @@ At the 1.45 GHz speed grade the D4 period is 2.759 ns, and the same HCLK cycles 
 AHB-Lite slave
 --------------
 
-The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states, about 8 to 12 HCLK cycles a transfer. A write's data is taken from the data phase. Reads of write-only registers return 0.
+The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states. At 400 MHz HCLK a transfer waits at most 9 cycles for a register read, 10 for a register write or a result read of the peak list or the observations, and 11 for a reference write. A result read of a power memory while a round reads that memory waits up to 58 cycles at 17 lanes, since the round's 128 interpolation reads and up to ``2 LANES`` accumulation reads of that memory come first. These maxima include a synchronizer that resolves one cycle late on each side. A write's data is taken from the data phase. Reads of write-only registers return 0. A write to a read-only register or result word gets an ERROR response.
 
 HCLK registers
 ~~~~~~~~~~~~~~
@@ -238,7 +240,7 @@ HCLK registers
 CORE registers
 ~~~~~~~~~~~~~~
 
-Every register here is cleared by the CORE group reset. Fields not named read as 0 and ignore writes.
+Every register and result word here is cleared by the CORE group reset, except the power memories' result words. Fields not named read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +312,7 @@ Every register here is cleared by the CORE group reset. Fields not named read as
    * - 0x198
      - STREAM_STATUS
      - read
-     - [3:0] stream running
+     - [3:0] stream running: set by the stream's first sample after its capture enable rises, cleared while the enable is 0
    * - 0x1A0 + 4s
      - STREAM_POINTER (s = 0 to 3)
      - read
@@ -372,7 +374,9 @@ Other result words read as 0.
 Commands
 ~~~~~~~~
 
-A search start or tracking round start is ignored while a search or a round runs. A track load copies TRACK_CFG into the joint loop's tracked peaks. A power clear makes the next round write the power memories instead of adding to them. A loop reset clears the states and AGC hold. Commands written together act in the order power clear, track load, loop reset, search start, tracking round start.
+A search start or tracking round start is ignored while a search or a round runs. A track load copies TRACK_CFG into the joint loop's tracked peaks. A power clear makes the next round that covers each peak write its power memory instead of adding to it. A loop reset clears the states and AGC hold. Commands written together act in the order power clear, track load, loop reset, search start, tracking round start. A search of 0 offsets or a round with no peak enabled issues no pass and sets its done flag at once. A round's power cells and observations are final once its done flag can be read.
+
+While a round runs, a track load loads the joint loop's centres at once, the round keeps the centres it took at its start, and its update then moves each observed peak's centre as usual. A loop reset clears the states at once, and the round's update then starts from the cleared states; a loop reset that meets the update cancels it. A power clear applies to the next round.
 
 Where requests meet
 -------------------
@@ -390,6 +394,8 @@ Where requests meet
      - written; passes never read it
    * - REF change while a search or round runs
      - each pass reads the memory that REF selects when the pass starts; the order is free
+   * - configuration written while a search or round runs
+     - SEARCH, SEARCH_COUNT, BIN_STEP and TRACK_ENABLE are taken when the search or round starts, the gains, PHASE_REF and the loop enable at the update, and CAPTURE at once
    * - result read of a power memory while a round writes it
      - the old or the new sum; the order is free
    * - result read of the peak list while a search runs
@@ -433,4 +439,4 @@ A transfer to the CORE group runs a four-phase handshake. The HCLK side raises a
      - any
      - both sides return to idle; nothing of the transfer is kept but a reference write that had already taken place
 
-A reset of one domain alone leaves the other domain's registers as they are. A CORE group reset clears the CORE registers, the peak list, the loop states, the tracked peaks and the interrupt causes, stops the captures and sets ``corr_valid`` to 0. It does not clear the sample buffers, the power memories or the reference memories. An ``hresetn`` alone clears IRQ_ENABLE and the slave's state, and ends any handshake. No port takes a transfer while the logic behind it is in reset: ingress samples are dropped, ``corr_valid`` is 0, and AHB accesses to the CORE group get ERROR.
+A reset of one domain alone leaves the other domain's registers as they are. A CORE group reset clears the CORE registers, the peak list, the last observations, the loop states, the tracked peaks and the interrupt causes, stops the captures and sets ``corr_valid`` to 0. It does not clear the sample buffers, the power memories or the reference memories. An ``hresetn`` alone clears IRQ_ENABLE and the slave's state, and ends any handshake. No port takes a transfer while the logic behind it is in reset: ingress samples are dropped, ``corr_valid`` is 0, and AHB accesses to the CORE group get ERROR.

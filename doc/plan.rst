@@ -114,7 +114,7 @@ CORE group reset sequence
 
 The divided clocks therefore never run faster than 675 MHz and 337.5 MHz, in reset or out of it. While they are stopped, D2 and D4 registers hold their last values, which are the reset values because the dividers stop only after 24 cycles of reset. After release every D4 edge coincides with a CORE edge at which the phase counter returns to 0, and the phase of D2 and D4 against the release is the same after every reset.
 
-The minimum length of ``rst_n`` is 32 CORE cycles (23.7 ns): 2 cycles of synchronizer latency, 24 cycles to clear D4 before the gates close, and 6 cycles of margin for the synchronizer's uncertainty and the D4 edge alignment. A shorter pulse still resets every register in the group, but the dividers then keep running and keep their phase.
+The minimum length of ``rst_n`` is 32 CORE cycles (23.7 ns): 2 cycles of synchronizer latency, 24 cycles to clear D4 before the gates close, and 6 cycles of margin for the synchronizer's uncertainty and the D4 edge alignment. A shorter pulse is not allowed; after one, ``rst_n`` must be held low for at least 32 CORE cycles.
 
 HCLK domain reset
 ~~~~~~~~~~~~~~~~~
@@ -131,7 +131,7 @@ Ingress
 
 Each of the four streams (0 LTE antenna 0, 1 LTE antenna 1, 2 NR antenna 0, 3 NR antenna 1) carries 16-bit signed I in the low half and Q in the high half of its 32-bit lane of ``ing_data``, qualified by its bit of ``ing_valid``. The nominal rate is 30.72 Msps, one valid about every 22 D2 cycles; the ingress takes up to one valid a D2 cycle on each stream. All ingress inputs are registered on D2.
 
-A stream runs while its capture enable is 1 and the CORE group is out of reset. The first valid sample after the enable rises starts the stream: the stream's stamp takes the value of the free-running D2 counter ``time_base`` at that sample, its decimator and AGC state are cleared, and its sample write pointer restarts at 0. The stamp gives all four streams one time origin. Decimated sample ``n`` of a stream covers input samples ``8n`` to ``8n+7`` after the stamp, so it lies ``stamp + 175.78125 n`` D2 cycles from the counter's origin (675 / 3.84 = 175.78125 exactly).
+A stream runs from its first valid sample after its capture enable rises, while the CORE group is out of reset, and stops while the enable is 0. That first sample starts the stream: the stream's stamp takes the value of the free-running D2 counter ``time_base`` at that sample, its decimator and AGC state are cleared, and its sample write pointer restarts at 0. The stamp gives all four streams one time origin. Decimated sample ``n`` of a stream covers input samples ``8n`` to ``8n+7`` after the stamp, so it lies ``stamp + 175.78125 n`` D2 cycles from the counter's origin (675 / 3.84 = 175.78125 exactly).
 
 Decimation is a third-order CIC filter with a decimation of 8 on I and Q separately, in 25-bit two's complement arithmetic that wraps. For each valid input ``x``, with every right-hand value taken from before the update::
 
@@ -183,7 +183,7 @@ Search control
 
 A search covers one RAT (streams 0 and 1, or 2 and 3) over ``count`` offsets from ``n0``, rounded up to whole blocks of ``LANES`` offsets. For each block in turn it issues 30 passes, one for each hypothesis ``h`` from 0 to 29, with antenna ``h / 15``, root ``(h mod 15) / 5`` and bin ``b = h mod 5``. The pass uses reference ``root``, phase step ``(b - 2) * bin_step`` and stream ``2 rat + antenna``.
 
-A tracking round covers each enabled tracked peak ``t`` (peaks 0 to 3 are LTE, on streams 0 and 1; peaks 4 to 7 are NR, on streams 2 and 3). The peak has a window centre ``c``, a root and a bin, which the joint loop holds. For each of four slots (slot 0 antenna 0 with the peak's root, slot 1 antenna 0 with reference 3, slot 2 antenna 1 with the root, slot 3 antenna 1 with reference 3) it issues ``ceil(64 / LANES)`` passes that cover the 64 offsets from ``c - 32``. Reference 3 holds the SSS for NR and the CRS symbol for LTE.
+A tracking round covers each enabled tracked peak ``t`` (peaks 0 to 3 are LTE, on streams 0 and 1; peaks 4 to 7 are NR, on streams 2 and 3). The peak has a window centre ``c``, a root and a bin, which the joint loop holds. For each of four slots (slot 0 antenna 0 with the peak's root, slot 1 antenna 0 with reference 3, slot 2 antenna 1 with the root, slot 3 antenna 1 with reference 3) it issues ``ceil(64 / LANES)`` passes that cover the 64 offsets from ``c - 32``. Reference 3 holds the SSS for NR and the CRS symbol for LTE. Every slot uses the peak's bin. A round takes the window centres that the joint loop holds when it starts.
 
 A start command while a search or a round runs is ignored. The done flag rises when the last result of the last pass has been handed on.
 
@@ -200,7 +200,7 @@ At the end of each round the unit interpolates each enabled peak. With ``Q[w]`` 
 
     den  = 2 (2b - a - c)
     frac = 0                               if den = 0
-    frac = trunc(256 (c - a) / den)        otherwise, within -128..128
+    frac = trunc(256 (c - a) / den)        otherwise, clamped to -128..128
 
 with ``trunc`` toward zero. The observation is the position ``((c_t - 32 + m) mod 8192) * 256 + frac`` modulo ``2^21`` in 1/256 of a sample, the power ``min(b, 2^32 - 1)`` and, for each antenna, the coherent centre values of the root slot (``c0``) and of reference 3 (``c1``). Observations go to D4 in order of peak, one a D4 cycle, the last one marked.
 
@@ -221,15 +221,15 @@ The joint loop holds three 32-bit states: timing ``T``, frequency ``F`` and LTE-
 
 When a round's frequency error arrives and the loop is enabled, it updates the states in one D4 cycle from registered errors::
 
-    e_t = obs0 - 256 c_0                  (21-bit signed, modulo 2^21; 0 without peak 0)
+    e_t = obs0 - 256 c_0                  (21-bit signed, modulo 2^21; 0 unless peak 0 is observed)
     m_d = (obs4 - obs0) + (((stamp2 - stamp0) * 5965) >>> 12)
-    e_d = m_d - D                         (0 without peaks 0 and 4)
+    e_d = m_d - D                         (0 unless peaks 0 and 4 are both observed)
     e_f = frequency error
     F'  = F + e_f * gain_f
     T'  = T + e_t * gain_t + ((F' * gain_tf) >>> 16)
     D'  = D + ((e_d * gain_d) >>> 8)
 
-All states and sums are 32 bits modulo ``2^32``, gains are 16 bits unsigned, ``obs0`` and ``obs4`` are the observed positions of peaks 0 and 4, and ``obs4 - obs0`` is a 21-bit signed difference modulo ``2^21``. The factor 5965 / 4096 converts D2 cycles into 1/256 of a decimated sample (256 x 3.84 / 675 = 1.45636). The correction word is ``{T'[31:8], F'[31:12], D'[31:20]}``, sent with ``corr_valid`` high for one D4 cycle. With each update the window centre of every observed peak moves to its observed position rounded to a sample, ``((obs + 128) mod 2^21) >> 8``. From the first update until a loop reset the loop holds AGC, so that the non-coherent sums compare like with like, and each update also marks an epoch at which the ingress latches ``time_base``.
+All states and sums are 32 bits modulo ``2^32``, gains are 16 bits unsigned, ``obs0`` and ``obs4`` are the observed positions of peaks 0 and 4, and ``obs4 - obs0`` is a 21-bit signed difference modulo ``2^21``. ``c_0`` is the centre of peak 0 that the loop holds at the update. Products are taken in full before the shift. The factor 5965 / 4096 converts D2 cycles into 1/256 of a decimated sample (256 x 3.84 / 675 = 1.45636). The correction word is ``{T'[31:8], F'[31:12], D'[31:20]}``, sent with ``corr_valid`` high for one D4 cycle. With each update the window centre of every observed peak moves to its observed position rounded to a sample, ``((obs + 128) mod 2^21) >> 8``. From the first update until a loop reset the loop holds AGC, so that the non-coherent sums compare like with like, and each update also marks an epoch at which the ingress latches ``time_base``.
 
 Crossings between CORE, D2 and D4
 ---------------------------------
@@ -305,7 +305,9 @@ The size parameter is ``LANES`` in ``nls_pkg``, accepted from 12 to 28. It is 17
 
 A full search covers 76,800 offsets (20 ms at 3.84 Msps) and 30 hypotheses, so it takes ``ceil(76800 / LANES) * 30 * 128`` CORE cycles without overhead: 17.35 million at 17 lanes and 24.58 million at 12, against 27.0 million CORE cycles in 20 ms. The testbench's workload searches one block of 384 offsets (1/200 of the period) and reports ``search_block_cycles``. The limits are ``200 * search_block_cycles`` at most 27,000,000 and, scaled to 12 lanes, ``200 * search_block_cycles * LANES / 12`` at most 27,000,000. At 17 lanes the block takes 23 blocks of 17 offsets, 88,320 cycles without overhead, so the second limit leaves 7.9% for pass overhead (95,294 cycles a block at the most).
 
-A tracking round of eight peaks takes ``8 * 4 * ceil(64 / LANES) * 128`` CORE cycles, 16,384 at 17 lanes (12.1 us).
+Offsets are positions in the 8,192-sample capture buffers, which the ingress keeps rewriting during a search, so each pass sees the samples that its positions hold when it reads them. With the search's first offset ``n0`` at the stream's write pointer (STREAM_POINTER), the first pass reads the oldest sample in the buffer. The search's offset then advances faster than the write pointer and overtakes it ``k`` times, and each overtaking steps the samples seen back by 8,192, so a full search sees one stretch of ``76800 - 8192 k`` consecutive samples without a gap. At 17 lanes the search advances 5.97 million offsets a second (3,844 CORE cycles for each 17 offsets in the workload of run R39) against the pointer's 3.84 million, so ``k`` is 3 and one search sees 52,224 samples (13.6 ms), the 13.6 ms that begin 2.1 ms before it starts. At 12 lanes it advances 4.22 million a second, ``k`` is 0 and one search sees the whole 20 ms. Software covers a whole period at 17 lanes with two searches, each started at the write pointer and the second within 0.5 ms of the first one's end, which see at least 26.4 ms without a gap.
+
+A tracking round of eight peaks takes ``8 * 4 * ceil(64 / LANES) * 128`` CORE cycles without overhead, 16,384 at 17 lanes (12.1 us), and at most ``46 + LANES + 2 floor((LANES + 6) / 4)`` cycles more from the CORE edge at which its start command acts to its done flag: 73 at 17 lanes, and at most 90 at any lane count. The overhead is the start, the first pass's sample fetches with at most one sample-buffer write in their way, and the last pass's results and pipeline.
 
 Floorplan
 ---------
