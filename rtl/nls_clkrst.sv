@@ -14,11 +14,13 @@ module nls_clkrst (
 );
 
   localparam int STOP_DELAY = 24;
+  localparam int STOP_LIMIT = 28;
   localparam int RELEASE_DELAY = 16;
 
   logic       rst_sync_n;
   logic       reset_seen;
-  logic [STOP_DELAY-1:0] reset_pipe;
+  logic [STOP_LIMIT-1:0] reset_pipe;
+  logic       domains_cleared;
   logic       divider_hold;
   logic [1:0] phase;
   logic       d2_enable;
@@ -43,18 +45,31 @@ module nls_clkrst (
   );
 
   // reset sequence
-  // The dividers keep their rates for STOP_DELAY cycles into a reset, so
-  // that D2 and D4 registers clear, then stop with both gates closed. They
-  // restart from phase 0 when the reset is released, and the CORE group
-  // stays in reset for RELEASE_DELAY more cycles so that the D2 and D4
-  // synchronizers see the reset on running clocks.
+  // The dividers keep their rates for STOP_DELAY cycles into a reset, and
+  // until a D4 edge has been seen with the D2 and D4 resets asserted, which
+  // clears the D2 and D4 registers; then they stop with both gates closed.
+  // They restart from phase 0 when the reset is released. The CORE reset is
+  // the reset ORed with its value RELEASE_DELAY cycles earlier.
   assign reset_seen = ~rst_sync_n & ~scan_mode;
 
   always_ff @(posedge clk_core_root) begin
-    reset_pipe <= {reset_pipe[STOP_DELAY-2:0], reset_seen};
+    reset_pipe <= {reset_pipe[STOP_LIMIT-2:0], reset_seen};
   end
 
-  assign divider_hold = reset_seen & reset_pipe[STOP_DELAY-1];
+  // domain resets at the last D4 edge
+  always_ff @(posedge clk_core_root) begin
+    if (d4_enable) begin
+      domains_cleared <= d2_reset & d4_reset;
+    end
+  end
+
+  // The gates close once the reset has lasted STOP_DELAY cycles and the
+  // domains are seen cleared. The whole history is tested, so that start
+  // values close them before the first D4 edge only where all of it reads
+  // as reset. A four-state start has no known D4 edge before the gates
+  // close, so STOP_LIMIT cycles of reset close them without the evidence,
+  // within the minimum reset.
+  assign divider_hold = reset_seen & ((&reset_pipe[STOP_DELAY-1:0] & domains_cleared) | &reset_pipe);
 
   // phase counter
   always_ff @(posedge clk_core_root) begin
