@@ -110,8 +110,8 @@ module nls_ahb_regs
   logic             loop_update_held;
   logic             loop_update_last;
   logic             loop_update_rise;
-  logic             search_start_due;
-  logic             track_start_due;
+  logic [1:0]       search_start_due;
+  logic [1:0]       track_start_due;
   logic             track_start_next;
 
   logic [31:0]      ref_data_lo;
@@ -483,16 +483,18 @@ module nls_ahb_regs
 
   // commands
   // Writes fall in D4 strobe cycles, so the D4 commands rise at a D4 edge
-  // and are cleared at the next one. Starts wait one D4 cycle so that a
-  // round started with a track load sees the loaded tracks, and the round
-  // start follows the search start so that the search takes precedence.
+  // and are cleared at the next one. The joint loop registers them at that
+  // edge and acts at the one after, so the starts wait two D4 cycles: a round
+  // started with a track load then takes the loaded tracks, and a start
+  // follows a loop reset written with it. The round start follows the search
+  // start so that the search takes precedence.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       cmd_power_clear <= 1'b0;
       cmd_track_load <= 1'b0;
       cmd_loop_reset <= 1'b0;
-      search_start_due <= 1'b0;
-      track_start_due <= 1'b0;
+      search_start_due <= '0;
+      track_start_due <= '0;
       cmd_search_start <= 1'b0;
       track_start_next <= 1'b0;
       cmd_track_start <= 1'b0;
@@ -501,11 +503,11 @@ module nls_ahb_regs
       if (d4_strobe) begin
         cmd_track_load <= write_ctrl & request_wdata[2];
         cmd_loop_reset <= write_ctrl & request_wdata[4];
-        search_start_due <= write_ctrl & request_wdata[0];
-        track_start_due <= write_ctrl & request_wdata[1];
+        search_start_due <= {search_start_due[0], write_ctrl & request_wdata[0]};
+        track_start_due <= {track_start_due[0], write_ctrl & request_wdata[1]};
       end
-      cmd_search_start <= d4_strobe & search_start_due;
-      track_start_next <= d4_strobe & track_start_due;
+      cmd_search_start <= d4_strobe & search_start_due[1];
+      track_start_next <= d4_strobe & track_start_due[1];
       cmd_track_start <= track_start_next;
     end
   end
