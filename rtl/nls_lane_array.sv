@@ -99,6 +99,7 @@ module nls_lane_array
   logic                   write_memory;
   logic                   write_refused;
   logic                   write_go;
+  logic [1:0]             memory_pending;
   logic [1:0]             memory_ce;
   logic [1:0]             memory_we;
   logic [1:0][6:0]        memory_addr;
@@ -376,11 +377,23 @@ module nls_lane_array
     end
   end
 
+  // memories still to be read by a queued, running or issued pass
+  always_comb begin
+    for (int memory = 0; memory < 2; memory++) begin
+      memory_pending[memory] = (queued_valid & (queued_memory == 1'(memory)))
+                             | (active_valid & (active_memory == 1'(memory)))
+                             | (issue_valid & (issue_memory == 1'(memory)));
+    end
+  end
+
   // reference writes
-  // An accepted write waits for a cycle in which the pass reader leaves its
-  // memory alone, because the memory has a single port.
+  // A write to REF's memory is refused while a search or round runs, and a
+  // write to the other memory waits until no pass that started on it is
+  // left, since REF may have moved during the pass. New passes take REF's
+  // memory and REF cannot change before the write is answered, so the wait
+  // ends.
   assign write_refused = (ref_wr_addr[7] == cfg_ref_active) & (search_busy | track_busy);
-  assign write_go = write_armed & ~read_ce[write_memory];
+  assign write_go = write_armed & ~memory_pending[write_memory];
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
