@@ -35,6 +35,7 @@ module nls_ahb_regs
   output logic [15:0]      cfg_gain_d,
   output logic [15:0]      cfg_gain_tf,
   output logic [15:0]      cfg_phase_ref,
+  output logic [1:0][12:0] cfg_symbol_gap,
   output logic             cmd_search_start,
   output logic             cmd_track_start,
   output logic             cmd_track_load,
@@ -87,9 +88,9 @@ module nls_ahb_regs
   logic             take;
   logic             write_ready;
   logic             write_go;
-  logic [24:0]      write_target;
-  logic [24:0]      write_select;
-  logic [24:0]      write_enable;
+  logic [25:0]      write_target;
+  logic [25:0]      write_select;
+  logic [25:0]      write_enable;
   logic             forward_start;
   logic             forward_done;
   logic             direct_acknowledge;
@@ -153,7 +154,7 @@ module nls_ahb_regs
     read_word = '0;
 
     if (page_config) begin
-      mapped = request_addr[6:2] <= 5'h15;
+      mapped = request_addr[6:2] <= 5'h16;
       case (request_addr[6:2]) inside
         5'h01: read_word[2:0] = irq_cause;
         5'h02: begin
@@ -181,6 +182,10 @@ module nls_ahb_regs
         5'h13: read_word[15:0] = cfg_gain_d;
         5'h14: read_word[15:0] = cfg_gain_tf;
         5'h15: read_word[15:0] = cfg_phase_ref;
+        5'h16: begin
+          read_word[12:0] = cfg_symbol_gap[0];
+          read_word[28:16] = cfg_symbol_gap[1];
+        end
         default: read_word = '0;
       endcase
     end
@@ -236,7 +241,7 @@ module nls_ahb_regs
       write_target[request_addr[6:2]] = 1'b1;
     end
     if (page_reference && mapped) begin
-      write_target[5'd22 + {3'd0, request_addr[3:2]}] = 1'b1;
+      write_target[5'd23 + {3'd0, request_addr[3:2]}] = 1'b1;
     end
   end
 
@@ -262,9 +267,9 @@ module nls_ahb_regs
   // is kept down if the request fell meanwhile (HCLK reset), because a
   // late acknowledge could be taken for the next request.
   assign write_go = phase == IDLE && request_seen && request_write && write_ready && d4_strobe;
-  assign write_enable = write_select & {25{write_go}};
+  assign write_enable = write_select & {26{write_go}};
   assign take = write_go || (phase == IDLE && request_seen && !request_write);
-  assign write_ref_write = write_enable[24];
+  assign write_ref_write = write_enable[25];
   assign forward_start = (take && page_result && !request_write) || write_ref_write;
   assign direct_acknowledge = take && !forward_start;
   assign forward_done = result_rd_ack | ref_wr_ack | ref_wr_err;
@@ -465,8 +470,17 @@ module nls_ahb_regs
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      ref_data_lo <= '0;
+      cfg_symbol_gap <= '0;
     end else if (write_enable[22]) begin
+      cfg_symbol_gap[0] <= request_wdata[12:0];
+      cfg_symbol_gap[1] <= request_wdata[28:16];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      ref_data_lo <= '0;
+    end else if (write_enable[23]) begin
       ref_data_lo <= request_wdata;
     end
   end
@@ -474,7 +488,7 @@ module nls_ahb_regs
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       ref_data_hi <= '0;
-    end else if (write_enable[23]) begin
+    end else if (write_enable[24]) begin
       ref_data_hi <= request_wdata;
     end
   end

@@ -378,13 +378,15 @@ module nls_power_peak
   end
 
   // centre values and window start of each peak
-  // the window start is offset - w of any result, which is the centre latched
-  // at the round start less 32, so track_centre itself is not needed
+  // The window start is offset - w of any slot 0 or slot 2 result, which is
+  // the centre latched at the round start less 32, so track_centre itself is
+  // not needed. Slots 1 and 3 are left out, as their windows lie one symbol
+  // gap later.
   always_ff @(posedge clk_core) begin
     if (in_track & in_window == CENTRE_INDEX) begin
       centre[in_peak][in_slot] <= {in_q, in_i};
     end
-    if (in_track & in_window < 9'(WINDOW)) begin
+    if (in_track & ~in_slot[0] & in_window < 9'(WINDOW)) begin
       window_base[in_peak] <= in_offset - 13'(in_window);
     end
   end

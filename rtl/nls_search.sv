@@ -10,6 +10,7 @@ module nls_search
   input  logic [16:0] cfg_search_count,
   input  logic [9:0] cfg_bin_step,
   input  logic [7:0] cfg_track_enable,
+  input  logic [1:0][12:0] cfg_symbol_gap,
   input  logic [7:0][12:0] track_centre,
   input  logic [7:0][1:0] track_root,
   input  logic [7:0][2:0] track_bin,
@@ -54,6 +55,7 @@ module nls_search
   logic [7:0][12:0] round_centre;
   logic [7:0][1:0]  round_root;
   logic [7:0][2:0]  round_bin;
+  logic [1:0][12:0] round_gap;
 
   // search position
   logic [16:0] block_offset;
@@ -219,6 +221,7 @@ module nls_search
       round_centre <= track_centre;
       round_root <= track_root;
       round_bin <= track_bin;
+      round_gap <= cfg_symbol_gap;
     end
   end
 
@@ -261,6 +264,9 @@ module nls_search
   end
 
   // tracking counters
+  // The reference-3 slots start their window one symbol gap after the
+  // root's. The gap is loaded into the window offset as such a slot begins,
+  // so that the issue path keeps its single add.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       peaks_left <= '0;
@@ -275,7 +281,7 @@ module nls_search
     end else if (pass_taken & tracking) begin
       if (last_slot_pass) begin
         pass_index <= '0;
-        window_offset <= '0;
+        window_offset <= slot[0] ? 13'd0 : round_gap[peak[2]];
         slot <= slot + 2'd1;
         if (slot == 2'd3) begin
           peaks_left <= peaks_left & ~peak_mask;

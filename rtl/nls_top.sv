@@ -69,6 +69,7 @@ module nls_top
   logic [15:0]      cfg_gain_d;
   logic [15:0]      cfg_gain_tf;
   logic [15:0]      cfg_phase_ref;
+  logic [1:0][12:0] cfg_symbol_gap;
   logic             cmd_search_start;
   logic             cmd_track_start;
   logic             cmd_track_load;
@@ -255,6 +256,7 @@ module nls_top
     .cfg_search_count (cfg_search_count),
     .cfg_bin_step     (cfg_bin_step),
     .cfg_track_enable (cfg_track_enable),
+    .cfg_symbol_gap   (cfg_symbol_gap),
     .track_centre     (track_centre),
     .track_root       (track_root),
     .track_bin        (track_bin),
@@ -380,6 +382,7 @@ module nls_top
     .cfg_gain_d         (cfg_gain_d),
     .cfg_gain_tf        (cfg_gain_tf),
     .cfg_phase_ref      (cfg_phase_ref),
+    .cfg_symbol_gap     (cfg_symbol_gap),
     .cmd_search_start   (cmd_search_start),
     .cmd_track_start    (cmd_track_start),
     .cmd_track_load     (cmd_track_load),

@@ -53,7 +53,7 @@ module nls_tb;
   localparam logic [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd4};
   localparam logic [15:0] UNALIGNED [5] = '{16'h001, 16'h002, 16'h003, 16'h106, 16'h3001};
   localparam logic [15:0] UNMAPPED [13] = '{
-    16'h010, 16'h0F0, 16'h0FC, 16'h158, 16'h17C, 16'h19C, 16'h1E4,
+    16'h010, 16'h0F0, 16'h0FC, 16'h15C, 16'h17C, 16'h19C, 16'h1E4,
     16'h1FC, 16'h20C, 16'h0FFC, 16'h5000, 16'h8000, 16'hFFFC
   };
 
@@ -2067,7 +2067,7 @@ module nls_tb;
       expect_error(0, UNMAPPED[i], 32'hFFFF_FFFF, 3'd2, $sformatf("read of unmapped %h", UNMAPPED[i]));
     end
     expect_error(1, 16'h010, 32'hFFFF_FFFF, 3'd2, "write to unmapped 010");
-    expect_error(1, 16'h158, 32'hFFFF_FFFF, 3'd2, "write to unmapped 158");
+    expect_error(1, 16'h15C, 32'hFFFF_FFFF, 3'd2, "write to unmapped 15C");
     expect_error(1, 16'h20C, 32'hFFFF_FFFF, 3'd2, "write to unmapped 20C");
 
     // IDLE and BUSY
@@ -2075,7 +2075,7 @@ module nls_tb;
     check_idle(2'b01, IRQ_ENABLE, 1);
     check_idle(2'b00, SEARCH, 1);
     check_idle(2'b01, SEARCH, 0);
-    check_idle(2'b00, 16'h158, 0);
+    check_idle(2'b00, 16'h15C, 0);
     check_read(IRQ_ENABLE, 32'h5, "IRQ_ENABLE after refused writes");
     check_read(SEARCH, 32'h0000_0321, "SEARCH after refused writes");
 
@@ -2388,7 +2388,7 @@ module nls_tb;
     pipe_error(1, IRQ_ENABLE, 32'h7, 3'd0);
     pipe_write(IRQ_ENABLE, 32'h5);
     pipe_read(IRQ_ENABLE, 32'h5);
-    pipe_error(0, 16'h0158, '0, 3'd2);
+    pipe_error(0, 16'h015C, '0, 3'd2);
     pipe_write(SEARCH, 32'h0000_0777);
     pipe_error(1, SEARCH + 16'h2, 32'h0001_0FFF, 3'd2);
     pipe_read(SEARCH, 32'h0000_0777);
