@@ -71,6 +71,14 @@ def track_word(centre, root, bin_index):
     return (centre & 0x1FFF) | ((root & 3) << 16) | ((bin_index & 7) << 20)
 
 
+def symbol_gap_fields(word):
+    return (word & 0x1FFF, (word >> 16) & 0x1FFF)
+
+
+def symbol_gap_word(gap_lte, gap_nr):
+    return (gap_lte & 0x1FFF) | ((gap_nr & 0x1FFF) << 16)
+
+
 # ingress
 
 class Decimator:
@@ -373,9 +381,11 @@ class PowerMemories:
         return [cell for peak in self.cells for cell in peak]
 
 
-def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, memories, passes_seen=None):
+def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, memories, passes_seen=None,
+                   symbol_gap=0):
     references = RotatedReferences(memory_words, bin_step)
     passes = ceil_divide(WINDOW, lanes)
+    gaps = symbol_gap_fields(symbol_gap)
     clear = memories.clear_pending
     observations = []
     for peak in range(TRACKED_PEAKS):
@@ -388,9 +398,10 @@ def tracking_round(captures, memory_words, tracked, enable, bin_step, lanes, mem
         for slot in range(SLOTS):
             antenna = slot // 2
             reference = root if slot % 2 == 0 else 3
+            gap = 0 if slot % 2 == 0 else gaps[rat]
             rotated = references.get(reference, bin_index)
             for index in range(passes):
-                start = (centre - 32 + index * lanes) % BUFFER_SAMPLES
+                start = (centre - 32 + gap + index * lanes) % BUFFER_SAMPLES
                 acc_i, acc_q = correlate(captures[2 * rat + antenna], start, lanes, rotated)
                 if passes_seen is not None:
                     passes_seen.append((captures[2 * rat + antenna], start, rotated, acc_i, acc_q, index * lanes))
@@ -533,7 +544,8 @@ class Block:
     def tracking_round(self, lanes, passes_seen=None):
         enable = self.params["track_enable"] & 0xFF
         observations = tracking_round(self.captures, self.active_words, self.loop.tracked,
-                                      enable, self.params["bin_step"], lanes, self.power, passes_seen)
+                                      enable, self.params["bin_step"], lanes, self.power, passes_seen,
+                                      self.params.get("symbol_gap", 0))
         error_f = frequency_error(observations, self.params["phase_ref"])
         update = None
         if self.params["loop_ctrl"] & 1:
@@ -644,6 +656,23 @@ def selftest():
     acc_i, acc_q = correlate(capture, start, 1, rotate_reference(references[2], 0))
     check("power sums saturate and a clear round writes",
           saturated == POWER_LIMIT and memories.cells[0][CENTRE_CELL] == result_power(acc_i[0], acc_q[0]))
+
+    # symbol gap of the reference-3 slots
+    capture = StreamCapture(0)
+    capture.written[:] = True
+    rotated = rotate_reference(references[3], 0)
+    for k in range(TAPS):
+        capture.samples[(start + 274 + k) % BUFFER_SAMPLES] = (rotated[0][k], rotated[1][k])
+    energy = int(np.sum(rotated[0] ** 2 + rotated[1] ** 2))
+    memories = PowerMemories()
+    memories.clear_pending = True
+    observations = tracking_round([capture] * STREAMS, reference_words, tracked, 0x11, 0, 24, memories,
+                                  symbol_gap=symbol_gap_word(0, 274))
+    check("NR reference-3 slots correlate one symbol gap later",
+          observations[1].coherent[0][1] == (energy >> 8, 0)
+          and memories.cells[4][64 + CENTRE_CELL] == result_power(energy, 0))
+    check("LTE reference-3 slots keep their own gap",
+          observations[0].coherent[0][1] == (0, 0) and memories.cells[0][64 + CENTRE_CELL] == 0)
 
     # decimator
     decimator = Decimator()
