@@ -26,6 +26,7 @@ module nls_ahb_regs
   output logic [9:0]       cfg_bin_step,
   output logic             cfg_ref_active,
   output logic [7:0]       cfg_track_enable,
+  output logic [7:0]       cfg_freq_omit,
   output logic [7:0][12:0] cfg_track_centre,
   output logic [7:0][1:0]  cfg_track_root,
   output logic [7:0][2:0]  cfg_track_bin,
@@ -170,7 +171,10 @@ module nls_ahb_regs
         5'h04: read_word[16:0] = cfg_search_count;
         5'h05: read_word[9:0] = cfg_bin_step;
         5'h06: read_word[0] = cfg_ref_active;
-        5'h07: read_word[7:0] = cfg_track_enable;
+        5'h07: begin
+          read_word[7:0] = cfg_track_enable;
+          read_word[15:8] = cfg_freq_omit;
+        end
         [5'h08:5'h0F]: begin
           read_word[12:0] = cfg_track_centre[request_addr[4:2]];
           read_word[17:16] = cfg_track_root[request_addr[4:2]];
@@ -401,8 +405,10 @@ module nls_ahb_regs
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       cfg_track_enable <= '0;
+      cfg_freq_omit <= '0;
     end else if (write_enable[7]) begin
       cfg_track_enable <= request_wdata[7:0];
+      cfg_freq_omit <= request_wdata[15:8];
     end
   end
 

@@ -5,7 +5,9 @@ module nls_freq_est
   input  logic d4_reset,
   input  logic obs_valid,
   input  logic obs_last,
+  input  logic [2:0] obs_peak,
   input  logic [1:0][63:0] obs_pair,
+  input  logic [7:0] round_freq_omit,
   input  logic [15:0] cfg_phase_ref,
   output logic freq_valid,
   output logic [15:0] freq_err
@@ -14,6 +16,7 @@ module nls_freq_est
   logic             obs_valid_q;
   logic             obs_last_q;
   logic [1:0][63:0] pair_q;
+  logic             pair_counted_q;
   logic [15:0]      phase_ref_q;
   logic signed [33:0] product_i;
   logic signed [33:0] product_q;
@@ -26,8 +29,12 @@ module nls_freq_est
   logic             round_done;
 
   // registered inputs
+  // The peak's mask bit is registered beside the pair and applied to the
+  // products a stage later, which keeps the CORE-to-D4 path of the 128 pair
+  // bits free of gates. The mask is latched at round start.
   always_ff @(posedge clk_d4) begin
     pair_q <= obs_pair;
+    pair_counted_q <= ~round_freq_omit[obs_peak];
     if (d4_reset) begin
       obs_valid_q <= 1'b0;
       obs_last_q <= 1'b0;
@@ -51,9 +58,10 @@ module nls_freq_est
     end
   end
 
+  // left-out peaks add nothing
   always_ff @(posedge clk_d4) begin
-    sum_i <= product_i;
-    sum_q <= product_q;
+    sum_i <= pair_counted_q ? product_i : '0;
+    sum_q <= pair_counted_q ? product_q : '0;
     if (d4_reset) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;

@@ -10,10 +10,12 @@ module nls_search
   input  logic [16:0] cfg_search_count,
   input  logic [9:0] cfg_bin_step,
   input  logic [7:0] cfg_track_enable,
+  input  logic [7:0] cfg_freq_omit,
   input  logic [1:0][12:0] cfg_symbol_gap,
   input  logic [7:0][12:0] track_centre,
   input  logic [7:0][1:0] track_root,
   input  logic [7:0][2:0] track_bin,
+  output logic [7:0] round_freq_omit,
   output logic pass_start,
   output logic [1:0] pass_stream,
   output logic [12:0] pass_n0,
@@ -222,6 +224,7 @@ module nls_search
       round_root <= track_root;
       round_bin <= track_bin;
       round_gap <= cfg_symbol_gap;
+      round_freq_omit <= cfg_freq_omit;
     end
   end
 

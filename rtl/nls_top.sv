@@ -60,6 +60,7 @@ module nls_top
   logic [9:0]       cfg_bin_step;
   logic             cfg_ref_active;
   logic [7:0]       cfg_track_enable;
+  logic [7:0]       cfg_freq_omit;
   logic [7:0][12:0] cfg_track_centre;
   logic [7:0][1:0]  cfg_track_root;
   logic [7:0][2:0]  cfg_track_bin;
@@ -135,6 +136,7 @@ module nls_top
   logic [20:0]      obs_offset;
   logic [31:0]      obs_power;
   logic [1:0][63:0] obs_pair;
+  logic [7:0]       round_freq_omit;
 
   // loop, D4
   logic             freq_valid;
@@ -256,10 +258,12 @@ module nls_top
     .cfg_search_count (cfg_search_count),
     .cfg_bin_step     (cfg_bin_step),
     .cfg_track_enable (cfg_track_enable),
+    .cfg_freq_omit    (cfg_freq_omit),
     .cfg_symbol_gap   (cfg_symbol_gap),
     .track_centre     (track_centre),
     .track_root       (track_root),
     .track_bin        (track_bin),
+    .round_freq_omit  (round_freq_omit),
     .pass_start       (pass_start),
     .pass_stream      (pass_stream),
     .pass_n0          (pass_n0),
@@ -302,14 +306,16 @@ module nls_top
   );
 
   nls_freq_est u_freq_est (
-    .clk_d4        (clk_d4),
-    .d4_reset      (d4_reset),
-    .obs_valid     (obs_valid),
-    .obs_last      (obs_last),
-    .obs_pair      (obs_pair),
-    .cfg_phase_ref (cfg_phase_ref),
-    .freq_valid    (freq_valid),
-    .freq_err      (freq_err)
+    .clk_d4          (clk_d4),
+    .d4_reset        (d4_reset),
+    .obs_valid       (obs_valid),
+    .obs_last        (obs_last),
+    .obs_peak        (obs_peak),
+    .obs_pair        (obs_pair),
+    .round_freq_omit (round_freq_omit),
+    .cfg_phase_ref   (cfg_phase_ref),
+    .freq_valid      (freq_valid),
+    .freq_err        (freq_err)
   );
 
   nls_joint_loop u_joint_loop (
@@ -373,6 +379,7 @@ module nls_top
     .cfg_bin_step       (cfg_bin_step),
     .cfg_ref_active     (cfg_ref_active),
     .cfg_track_enable   (cfg_track_enable),
+    .cfg_freq_omit      (cfg_freq_omit),
     .cfg_track_centre   (cfg_track_centre),
     .cfg_track_root     (cfg_track_root),
     .cfg_track_bin      (cfg_track_bin),

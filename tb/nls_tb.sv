@@ -44,7 +44,7 @@ module nls_tb;
 
   // readable fields of the configuration words 0 to 19 of params.hex
   localparam logic [31:0] CONFIG_MASK [20] = '{
-    32'h003F0F1F, 32'h00011FFF, 32'h0001FFFF, 32'h000003FF, 32'h00000001, 32'h000000FF,
+    32'h003F0F1F, 32'h00011FFF, 32'h0001FFFF, 32'h000003FF, 32'h00000001, 32'h0000FFFF,
     32'h00731FFF, 32'h00731FFF, 32'h00731FFF, 32'h00731FFF,
     32'h00731FFF, 32'h00731FFF, 32'h00731FFF, 32'h00731FFF,
     32'h00000001, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF
@@ -2023,7 +2023,7 @@ module nls_tb;
     ahb_write(REF, 32'hFFFF_FFFF);
     check_read(REF, 1, "REF fields");
     ahb_write(TRACK_ENABLE, 32'hFFFF_FFFF);
-    check_read(TRACK_ENABLE, 32'hFF, "TRACK_ENABLE fields");
+    check_read(TRACK_ENABLE, 32'hFFFF, "TRACK_ENABLE fields");
     for (int t = 0; t < 8; t++) begin
       data = 32'(t * 32'h0111 + 32'h0A05) | 32'((t % 4) << 16) | 32'((t % 5) << 20);
       ahb_write(TRACK_CFG + 16'(4 * t), data | 32'hFF8C_E000);
