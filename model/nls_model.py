@@ -447,19 +447,21 @@ def cordic_angle(x, y):
     return angle % 65536
 
 
-def estimator_vector(observations):
+def estimator_vector(observations, left_out=0):
     """the CORDIC's start vector (x, y) after a round's observations"""
     z_i = 0
     z_q = 0
     for observation in observations:
+        if (left_out >> observation.peak) & 1:
+            continue
         for (c0_i, c0_q), (c1_i, c1_q) in observation.coherent:
             z_i = signed(z_i + c1_i * c0_i + c1_q * c0_q, Z_BITS)
             z_q = signed(z_q + c1_q * c0_i - c1_i * c0_q, Z_BITS)
     return z_i >> 16, z_q >> 16
 
 
-def frequency_error(observations, phase_reference):
-    angle = cordic_angle(*estimator_vector(observations))
+def frequency_error(observations, phase_reference, left_out=0):
+    angle = cordic_angle(*estimator_vector(observations, left_out))
     return signed(angle - (phase_reference & 0xFFFF), 16)
 
 
@@ -543,10 +545,11 @@ class Block:
 
     def tracking_round(self, lanes, passes_seen=None):
         enable = self.params["track_enable"] & 0xFF
+        left_out = (self.params["track_enable"] >> 8) & 0xFF
         observations = tracking_round(self.captures, self.active_words, self.loop.tracked,
                                       enable, self.params["bin_step"], lanes, self.power, passes_seen,
                                       self.params.get("symbol_gap", 0))
-        error_f = frequency_error(observations, self.params["phase_ref"])
+        error_f = frequency_error(observations, self.params["phase_ref"], left_out)
         update = None
         if self.params["loop_ctrl"] & 1:
             update = self.loop.update(observations, error_f, self.params["gains"],
@@ -673,6 +676,15 @@ def selftest():
           and memories.cells[4][64 + CENTRE_CELL] == result_power(energy, 0))
     check("LTE reference-3 slots keep their own gap",
           observations[0].coherent[0][1] == (0, 0) and memories.cells[0][64 + CENTRE_CELL] == 0)
+
+    # peaks left out of the frequency estimate
+    turned = Observation(0, 0, 0, [((1000, 0), (0, 1000))] * 2)
+    still = Observation(4, 0, 0, [((1000, 0), (1000, 0))] * 2)
+    check("a left-out peak adds nothing to the frequency estimate",
+          frequency_error([turned, still], 0, 0x01) == frequency_error([still], 0)
+          and frequency_error([turned, still], 0) != frequency_error([still], 0))
+    check("a round with every peak left out estimates from z = 0",
+          frequency_error([turned, still], 0x1234, 0x11) == frequency_error([], 0x1234))
 
     # decimator
     decimator = Decimator()
