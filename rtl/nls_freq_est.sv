@@ -5,9 +5,8 @@ module nls_freq_est
   input  logic d4_reset,
   input  logic obs_valid,
   input  logic obs_last,
-  input  logic [2:0] obs_peak,
   input  logic [1:0][63:0] obs_pair,
-  input  logic [7:0] round_freq_omit,
+  input  logic obs_counted,
   input  logic [15:0] cfg_phase_ref,
   output logic freq_valid,
   output logic [15:0] freq_err
@@ -29,12 +28,11 @@ module nls_freq_est
   logic             round_done;
 
   // registered inputs
-  // The peak's mask bit is registered beside the pair and applied to the
-  // products a stage later, which keeps the CORE-to-D4 path of the 128 pair
-  // bits free of gates. The mask is latched at round start.
+  // The counted bit is applied to the products a stage later, which keeps
+  // the CORE-to-D4 path of the 128 pair bits free of gates.
   always_ff @(posedge clk_d4) begin
     pair_q <= obs_pair;
-    pair_counted_q <= ~round_freq_omit[obs_peak];
+    pair_counted_q <= obs_counted;
     if (d4_reset) begin
       obs_valid_q <= 1'b0;
       obs_last_q <= 1'b0;

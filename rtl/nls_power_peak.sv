@@ -17,6 +17,7 @@ module nls_power_peak
   input  logic track_busy,
   input  logic cmd_power_clear,
   input  logic track_done,
+  input  logic [7:0] round_freq_omit,
   input  logic rd_req,
   input  logic [11:0] rd_addr,
   output logic rd_ack,
@@ -26,7 +27,8 @@ module nls_power_peak
   output logic [2:0] obs_peak,
   output logic [20:0] obs_offset,
   output logic [31:0] obs_power,
-  output logic [1:0][63:0] obs_pair
+  output logic [1:0][63:0] obs_pair,
+  output logic obs_counted
 );
 
   logic search_accepted;
@@ -131,6 +133,7 @@ module nls_power_peak
   logic [7:0]  scan_candidates;
   logic [7:0]  clear_pending;
   logic [7:0]  clear_active;
+  logic [7:0]  omit_active;
   logic        done_pending;
   logic [7:0][3:0][31:0] centre;
   logic [7:0][12:0] window_base;
@@ -417,12 +420,14 @@ module nls_power_peak
       scanned <= '0;
       clear_pending <= '0;
       clear_active <= '0;
+      omit_active <= '0;
       done_pending <= 1'b0;
       scan_peak <= '0;
     end else begin
       if (in_track & ~round_active) begin
         round_active <= 1'b1;
         clear_active <= clear_pending | {8{cmd_power_clear}};
+        omit_active <= round_freq_omit;
         clear_pending <= '0;
       end else if (cmd_power_clear) begin
         clear_pending <= '1;
@@ -511,6 +516,7 @@ module nls_power_peak
       obs_offset <= '0;
       obs_power <= '0;
       obs_pair <= '0;
+      obs_counted <= 1'b0;
     end else begin
       if (~emitting & done_pending & rmw_idle & ~interp_busy & ~interp_done & ~scan_start & (seen & ~scanned) == '0) begin
         emitting <= 1'b1;
@@ -525,6 +531,7 @@ module nls_power_peak
           obs_offset <= last_position[emit_peak];
           obs_power <= last_power[emit_peak];
           obs_pair <= {centre[emit_peak][3], centre[emit_peak][2], centre[emit_peak][1], centre[emit_peak][0]};
+          obs_counted <= ~omit_active[emit_peak];
           emit_left <= emit_left & ~emit_bit;
         end else begin
           obs_valid <= 1'b0;

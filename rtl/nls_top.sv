@@ -136,6 +136,7 @@ module nls_top
   logic [20:0]      obs_offset;
   logic [31:0]      obs_power;
   logic [1:0][63:0] obs_pair;
+  logic             obs_counted;
   logic [7:0]       round_freq_omit;
 
   // loop, D4
@@ -293,6 +294,7 @@ module nls_top
     .track_busy       (track_busy),
     .cmd_power_clear  (cmd_power_clear),
     .track_done       (track_done),
+    .round_freq_omit  (round_freq_omit),
     .rd_req           (result_rd_req),
     .rd_addr          (result_rd_addr),
     .rd_ack           (result_rd_ack),
@@ -302,7 +304,8 @@ module nls_top
     .obs_peak         (obs_peak),
     .obs_offset       (obs_offset),
     .obs_power        (obs_power),
-    .obs_pair         (obs_pair)
+    .obs_pair         (obs_pair),
+    .obs_counted      (obs_counted)
   );
 
   nls_freq_est u_freq_est (
@@ -310,9 +313,8 @@ module nls_top
     .d4_reset        (d4_reset),
     .obs_valid       (obs_valid),
     .obs_last        (obs_last),
-    .obs_peak        (obs_peak),
     .obs_pair        (obs_pair),
-    .round_freq_omit (round_freq_omit),
+    .obs_counted     (obs_counted),
     .cfg_phase_ref   (cfg_phase_ref),
     .freq_valid      (freq_valid),
     .freq_err        (freq_err)
