@@ -1780,6 +1780,185 @@ module nls_tb;
     irq_forbidden = 0;
   endtask
 
+  // power-up: both resets low from the start, every register at its start value
+  localparam int POWERUP_CORE_LOW = 100;
+  localparam int POWERUP_BUS_LOW = 8;
+
+  // correction port quiet from CORE edge 16 of the power-up reset onwards
+  bit          quiet_watch = 0;
+  bit          quiet_due = 0;
+  int          quiet_reset_faults;
+  int          quiet_run_faults;
+  int          quiet_captures;
+  longint      quiet_first;
+  longint      quiet_last;
+  logic        quiet_valid;
+  logic [55:0] quiet_word;
+  logic        corr_valid_held;
+
+  always @(negedge clk_core) begin
+    quiet_due = quiet_watch && core_count >= 16;
+    corr_valid_held = corr_valid;
+    if (quiet_due && (corr_valid !== 1'b0 || corr_word !== '0)) begin
+      if (quiet_reset_faults + quiet_run_faults == 0) begin
+        quiet_first = core_count;
+        quiet_valid = corr_valid;
+        quiet_word = corr_word;
+      end
+      quiet_last = core_count;
+      if (rst_n === 1'b0) begin
+        quiet_reset_faults++;
+      end else begin
+        quiet_run_faults++;
+      end
+    end
+  end
+
+  // what the timing controller takes at each rising edge of clk_d4_out
+  always @(posedge clk_d4_out) begin
+    if (quiet_due && corr_valid_held !== 1'b0) begin
+      quiet_captures++;
+    end
+  end
+
+  // forwarded clocks of the power-up reset: stopped low by CORE edge 28, never
+  // faster than CORE / 2 and CORE / 4, and running again from the release
+  task automatic check_powerup_clocks(input longint freed, input longint last);
+    realtime period;
+    longint  index;
+    longint  first_d2;
+    longint  first_d4;
+    longint  previous;
+    period = 2.0 * core_half;
+    first_d2 = -1;
+    first_d4 = -1;
+    previous = -1;
+    foreach (d2_log[i]) begin
+      index = core_index(d2_log[i]);
+      if (i > 0 && d2_log[i] - d2_log[i - 1] < 2.0 * period - 0.01) begin
+        fail($sformatf("power-up: clk_d2_out rising edges %0.3f ns apart at CORE edge %0d, expected at least %0.3f",
+                       d2_log[i] - d2_log[i - 1], index, 2.0 * period));
+      end
+      if (index > 28 && index <= freed + 3) begin
+        fail($sformatf("power-up: clk_d2_out rose at CORE edge %0d of the reset, expected stopped low from edge 28",
+                       index));
+      end
+      if (index > freed) begin
+        if (first_d2 < 0) begin
+          first_d2 = index;
+        end else if (index - previous != 2) begin
+          fail($sformatf("power-up: clk_d2_out spacing %0d CORE periods at CORE edge %0d after the release, expected 2",
+                         index - previous, index - freed));
+        end
+        previous = index;
+      end
+    end
+    previous = -1;
+    foreach (d4_log[i]) begin
+      index = core_index(d4_log[i]);
+      if (i > 0 && d4_log[i] - d4_log[i - 1] < 4.0 * period - 0.01) begin
+        fail($sformatf("power-up: clk_d4_out rising edges %0.3f ns apart at CORE edge %0d, expected at least %0.3f",
+                       d4_log[i] - d4_log[i - 1], index, 4.0 * period));
+      end
+      if (index > 28 && index <= freed + 3) begin
+        fail($sformatf("power-up: clk_d4_out rose at CORE edge %0d of the reset, expected stopped low from edge 28",
+                       index));
+      end
+      if (index > freed) begin
+        if (first_d4 < 0) begin
+          first_d4 = index;
+        end else if (index - previous != 4) begin
+          fail($sformatf("power-up: clk_d4_out spacing %0d CORE periods at CORE edge %0d after the release, expected 4",
+                         index - previous, index - freed));
+        end
+        previous = index;
+      end
+    end
+    if (first_d2 != freed + 4 || first_d4 != freed + 6) begin
+      fail($sformatf("power-up: first clk_d2_out edge %0d and clk_d4_out edge %0d CORE edges after the release, expected 4 and 6",
+                     first_d2 < 0 ? -1 : first_d2 - freed, first_d4 < 0 ? -1 : first_d4 - freed));
+    end
+    if (first_d4 >= 0 && previous < last - 4) begin
+      fail($sformatf("power-up: last clk_d4_out edge %0d CORE edges after the release, expected one every 4 up to %0d",
+                     previous - freed, last - freed));
+    end
+  endtask
+
+  task automatic test_powerup();
+    longint freed;
+    longint last;
+    bit     seen;
+    logic   d2_low;
+    logic   d4_low;
+    quiet_reset_faults = 0;
+    quiet_run_faults = 0;
+    quiet_captures = 0;
+    quiet_watch = 1;
+    armed = 0;
+
+    // the edge logs start after the bench's own settings of time 0
+    #(0.1);
+    logging = 1;
+
+    // both resets held from time 0; the fabric side watches the CORE reset
+    fork
+      begin
+        repeat (POWERUP_CORE_LOW) @(posedge clk_core);
+        #(0.1);
+        d2_low = clk_d2_out;
+        d4_low = clk_d4_out;
+        rst_n = 1;
+        freed = core_count;
+      end
+      begin
+        repeat (POWERUP_BUS_LOW) @(posedge hclk);
+        #(0.2);
+        hresetn = 1;
+        wait_status(0, 1'b1, 4, seen);
+        if (!seen) begin
+          fail("power-up: STATUS bit 0 not set while rst_n is low");
+        end
+        expect_error(0, CAPTURE, 32'hFFFF_FFFF, 3'd2, "power-up: CORE read in reset");
+        if (rst_n !== 1'b0) begin
+          fail("power-up: reset ended before the accesses");
+        end
+      end
+    join
+    if (d2_low !== 1'b0 || d4_low !== 1'b0) begin
+      fail($sformatf("power-up: forwarded clocks %b %b at the release, expected stopped low", d2_low, d4_low));
+    end
+    if (quiet_reset_faults > 0) begin
+      fail($sformatf("power-up: corr_valid %b corr_word %h from CORE edge %0d of rst_n low, not 0 at %0d of %0d CORE edges from 16 to %0d, corr_valid 1 at %0d clk_d4_out rising edges, expected corr_valid 0 and corr_word 0",
+                     quiet_valid, quiet_word, quiet_first, quiet_reset_faults, freed - 16, freed - 1, quiet_captures));
+    end
+
+    // bring-up
+    wait_core_ready("power-up");
+    ahb_read(CORE_STATUS, lanes_field);
+    lanes_field &= 32'h0000_1F00;
+    if (int'(lanes_field >> 8) != lanes) begin
+      fail($sformatf("power-up: CORE_STATUS gives %0d lanes, the bench %0d", lanes_field >> 8, lanes));
+    end
+    check_core_cleared("power-up");
+    check_read(IRQ_ENABLE, 0, "power-up: IRQ_ENABLE");
+    check_read(IRQ_STATUS, 0, "power-up: IRQ_STATUS");
+    if (ahb_irq !== 1'b0) begin
+      fail($sformatf("power-up: ahb_irq %b with no cause enabled", ahb_irq));
+    end
+    armed = 1;
+    wait_core_cycles(64);
+    last = core_count;
+    logging = 0;
+    check_powerup_clocks(freed, last);
+
+    // no word sent after the release without a loop update
+    quiet_watch = 0;
+    if (quiet_run_faults > 0) begin
+      fail($sformatf("power-up: corr_valid or corr_word not 0 at %0d CORE edges after the release, last at edge %0d, expected both 0 with no loop update",
+                     quiet_run_faults, quiet_last));
+    end
+  endtask
+
   // resets of minimum length swept over the cycles of one transfer
   typedef enum int {CORE_RESET, BUS_RESET, BOTH_RESETS} reset_kind_t;
   typedef enum int {CONFIG_WRITE, REFERENCE_WRITE, RESULT_READ} transfer_kind_t;
@@ -2541,6 +2720,7 @@ module nls_tb;
     hclk_offset_ps = 113 + 100 * longint'(seed % 23);
     case (test)
       "workload": watchdog_ns = 3.0e5;
+      "powerup": watchdog_ns = 2.0e4;
       "track": watchdog_ns = 8.0e5;
       "wrap": watchdog_ns = 6.0e5;
       "clocks": watchdog_ns = 2.0e4;
@@ -2597,6 +2777,7 @@ module nls_tb;
       end
       "clocks": test_clocks();
       "resets": test_resets();
+      "powerup": test_powerup();
       "handshake": test_handshake();
       "ahb": test_ahb();
       "pipeline": test_pipeline();
