@@ -118,3 +118,29 @@ lanes12:
 	  +test=workload +lanes=12 +cases=$(LANES12)/cases +period_ns=0.740741 > $(LANES12)/workload.log 2>&1; \
 	  status=$$?; grep -E '^FIGURE|BENCH' $(LANES12)/workload.log; test $$status -eq 0
 	tail -1 $(LANES12)/workload.log | grep -q '^BENCH PASS'
+
+# the power-up test from many random register states, outside sign-off
+# Sign-off runs the test from one start state; here each seed draws the
+# registers of nls_top afresh in poppy's two-state mode.
+POWERUP = build/powerup
+POWERUP_SEEDS ?= $(shell seq 1 24)
+
+.PHONY: powerup-states
+powerup-states:
+	rm -rf $(POWERUP) && mkdir -p $(POWERUP)
+	printf '%s\n' $(addprefix $(CURDIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(TB_FILES) > $(POWERUP)/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(POWERUP)/files.f
+	failed=0; \
+	for seed in $(POWERUP_SEEDS); do \
+	  $(POPPY) sim -f $(POWERUP)/files.f --top nls_tb --seed $$seed -nospecify --timescale 1ns/1ps --threads 3 --build-threads 3 \
+	    --two-state=random:$$seed --two-state-module nls_top +test=powerup +lanes=17 +seed=$$seed +period_ns=0.740741 \
+	    > $(POWERUP)/seed_$$seed.log 2>&1; \
+	  if tail -1 $(POWERUP)/seed_$$seed.log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $(POWERUP)/seed_$$seed.log; then \
+	    echo "seed $$seed: pass"; \
+	  else \
+	    echo "seed $$seed: $$(grep -m1 '^BENCH FAIL' $(POWERUP)/seed_$$seed.log || tail -1 $(POWERUP)/seed_$$seed.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(POWERUP_SEEDS)) start states failed"; \
+	test $$failed -eq 0
