@@ -1959,6 +1959,204 @@ module nls_tb;
     end
   endtask
 
+  // several commands in one CTRL write
+  localparam logic [31:0] TRACK_MIDDLE_BIN = 32'h0020_0000;
+  localparam int NOISE_SAMPLES = 900;
+
+  function automatic string position_text(input logic [31:0] observation);
+    return $sformatf("%0.1f samples (%h)", real'(observation[20:0]) / 256.0, observation);
+  endfunction
+
+  // a round at centre c observes from (c - 31) to (c + 30) samples, half a sample either side
+  task automatic check_window(input string what, input logic [31:0] observation, input int centre);
+    int position;
+    position = int'(observation[20:0]);
+    if (position < (centre - 31) * 256 - 128 || position > (centre + 30) * 256 + 128) begin
+      fail($sformatf("%s: observation 0 at %s, expected in the window of centre %0d, %0d to %0d samples",
+                     what, position_text(observation), centre, centre - 32, centre + 31));
+    end
+  endtask
+
+  task automatic order_round(input string what, input logic [31:0] command, input bit loop_on,
+                             output logic [31:0] observation);
+    bit seen;
+    int updates;
+    int limit;
+    updates = corr_updates;
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(IRQ_ENABLE, loop_on ? 32'h4 : 32'h2);
+    ahb_write(CTRL, command);
+    wait_irq(2 * 4 * 6 * 128 + 20000, what, seen);
+    limit = 400;
+    while (loop_on && corr_updates == updates && limit > 0) begin
+      @(posedge clk_core);
+      limit--;
+    end
+    if (corr_updates != updates + int'(loop_on)) begin
+      fail($sformatf("%s: %0d loop updates on corr_valid, expected %0d", what, corr_updates - updates, int'(loop_on)));
+    end
+    check_read(IRQ_CAUSE, loop_on ? 32'h6 : 32'h2, {what, ": IRQ_CAUSE"});
+    ahb_read(RESULT + 16'(4 * 3072), observation);
+    ahb_write(IRQ_CAUSE, 32'h7);
+  endtask
+
+  task automatic read_power_memory(output logic [31:0] words [256]);
+    for (int w = 0; w < 256; w++) begin
+      ahb_read(RESULT + 16'(4 * w), words[w]);
+    end
+  endtask
+
+  task automatic compare_power_memory(input string what, input logic [31:0] seen [256], input logic [31:0] expected [256]);
+    int differ;
+    int first;
+    differ = 0;
+    first = -1;
+    for (int w = 0; w < 256; w++) begin
+      if (seen[w] !== expected[w]) begin
+        differ++;
+        if (first < 0) begin
+          first = w;
+        end
+      end
+    end
+    if (differ > 0) begin
+      fail($sformatf("%s: %0d of 256 power memory 0 cells differ, cell %0d reads %h, expected %h",
+                     what, differ, first, seen[first], expected[first]));
+    end
+  endtask
+
+  // loop states after an update from the given states, with tracked peak 0 alone
+  task automatic check_update(input string what, input logic [31:0] observation, input int centre,
+                              input logic [31:0] state_t, input logic [31:0] state_f, input logic [31:0] state_d);
+    logic [31:0] gain_t;
+    logic [31:0] gain_f;
+    logic [31:0] gain_tf;
+    logic [31:0] error_word;
+    logic [31:0] expected_t;
+    logic [31:0] expected_f;
+    logic [31:0] data;
+    logic [20:0] error_t;
+    logic [47:0] drift;
+    int          moved;
+    ahb_read(GAIN_T, gain_t);
+    ahb_read(GAIN_F, gain_f);
+    ahb_read(GAIN_TF, gain_tf);
+    ahb_read(FREQ_ERR, error_word);
+    error_t = observation[20:0] - 21'(256 * centre);
+    expected_f = state_f + 32'($signed(error_word[15:0])) * gain_f;
+    drift = 48'($signed(expected_f)) * 48'(gain_tf);
+    expected_t = state_t + 32'($signed(error_t)) * gain_t + 32'($signed(drift) >>> 16);
+    check_read(STATE_F, expected_f, {what, ": STATE_F"});
+    check_read(STATE_T, expected_t, $sformatf("%s: STATE_T with e_t %0d from observation 0 at %s and centre %0d",
+                                              what, $signed(error_t), position_text(observation), centre));
+    check_read(STATE_D, state_d, {what, ": STATE_D"});
+    check_value({what, ": corr_word at corr_valid"}, 64'(corr_last),
+                64'({expected_t[31:8], expected_f[31:12], state_d[31:20]}));
+
+    // the centre moves to the observation, inside the window it came from
+    ahb_read(TRACK_STATE, data);
+    moved = int'((observation[20:0] + 21'd128) >> 8);
+    if (data !== (TRACK_MIDDLE_BIN | 32'(moved)) || moved < centre - 32 || moved > centre + 31) begin
+      fail($sformatf("%s: TRACK_STATE 0 reads %h after the update from observation 0 at %s, expected centre %0d inside %0d to %0d",
+                     what, data, position_text(observation), moved, centre - 32, centre + 31));
+    end
+  endtask
+
+  task automatic test_command_order();
+    logic [31:0] observation;
+    logic [31:0] reference_observation;
+    logic [31:0] words [256];
+    logic [31:0] reference_words [256];
+    logic [31:0] data;
+    logic [31:0] state [3];
+    bit          seen;
+    bring_up(64, 4);
+
+    // streams 0 and 1, reference memory 0, 900 decimated samples of noise
+    ahb_write(CAPTURE, 32'h0000_0403);
+    write_synthetic_references();
+    ahb_write(REF, 0);
+    ahb_write(TRACK_ENABLE, 32'h01);
+    ahb_write(LOOP_CTRL, 0);
+    ahb_write(GAIN_T, 32'h0100);
+    ahb_write(GAIN_F, 32'h0040);
+    ahb_write(GAIN_D, 32'h0010);
+    ahb_write(GAIN_TF, 32'h0100);
+    ing_mode = 2;
+    wait_d2_cycles(8 * NOISE_SAMPLES + 64);
+    ing_mode = 0;
+    wait_d2_cycles(32);
+    check_read(STREAM_STATUS, 32'h3, "command order: STREAM_STATUS");
+    for (int s = 0; s < 2; s++) begin
+      ahb_read(STREAM_POINTER + 16'(4 * s), data);
+      if (data[12:0] < NOISE_SAMPLES) begin
+        fail($sformatf("command order: stream %0d holds %0d decimated samples, expected at least %0d",
+                       s, data[12:0], NOISE_SAMPLES));
+      end
+    end
+
+    // first track load after the reset, written with the round start
+    ahb_write(TRACK_CFG, TRACK_MIDDLE_BIN | 32'd300);
+    order_round("track load with round start after reset", 32'h0E, 0, observation);
+    check_window("track load with round start after reset", observation, 300);
+    check_read(TRACK_STATE, TRACK_MIDDLE_BIN | 32'd300, "track load with round start after reset: TRACK_STATE 0");
+    ahb_write(CTRL, 32'h08);
+    order_round("round after a power clear", 32'h02, 0, reference_observation);
+    check_value("track load with round start after reset: observation 0 against a later round", 64'(observation),
+                64'(reference_observation));
+
+    // a new centre loaded with the round start
+    ahb_write(TRACK_CFG, TRACK_MIDDLE_BIN | 32'd560);
+    order_round("track load with round start", 32'h0E, 0, observation);
+    check_window("track load with round start", observation, 560);
+    check_read(TRACK_STATE, TRACK_MIDDLE_BIN | 32'd560, "track load with round start: TRACK_STATE 0");
+    read_power_memory(words);
+
+    // the same window in a round of its own, after a power clear of its own
+    ahb_write(CTRL, 32'h08);
+    order_round("round at the loaded centre", 32'h02, 0, reference_observation);
+    check_value("track load with round start: observation 0 against a later round", 64'(observation),
+                64'(reference_observation));
+    read_power_memory(reference_words);
+    compare_power_memory("track load and power clear with round start", words, reference_words);
+
+    // power clear with round start: the round writes instead of adding
+    order_round("power clear with round start", 32'h0A, 0, observation);
+    check_value("power clear with round start: observation 0", 64'(observation), 64'(reference_observation));
+    read_power_memory(words);
+    compare_power_memory("power clear with round start", words, reference_words);
+
+    // search start with round start: the search runs and the round start is ignored
+    ahb_write(SEARCH, 32'h0000_0000);
+    ahb_write(SEARCH_COUNT, 32'h1);
+    ahb_write(BIN_STEP, 32'h010);
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    ahb_write(CTRL, 32'h03);
+    check_read(CORE_STATUS, lanes_field | 32'h1, "search start with round start: CORE_STATUS");
+    wait_irq(2 * search_cycles(1, 12) + 20000, "search start with round start", seen);
+    wait_core_cycles(400);
+    check_read(IRQ_CAUSE, 32'h1, "search start with round start: IRQ_CAUSE");
+    ahb_write(IRQ_CAUSE, 32'h7);
+
+    // loop enabled: a first update, then a track load with the round start
+    ahb_write(LOOP_CTRL, 1);
+    order_round("round with the loop enabled", 32'h02, 1, observation);
+    ahb_read(STATE_T, state[0]);
+    ahb_read(STATE_F, state[1]);
+    ahb_read(STATE_D, state[2]);
+    ahb_write(TRACK_CFG, TRACK_MIDDLE_BIN | 32'd700);
+    order_round("track load with round start, loop enabled", 32'h0E, 1, observation);
+    check_window("track load with round start, loop enabled", observation, 700);
+    check_update("track load with round start, loop enabled", observation, 700, state[0], state[1], state[2]);
+
+    // loop reset with round start: the update starts from cleared states
+    ahb_write(TRACK_CFG, TRACK_MIDDLE_BIN | 32'd300);
+    order_round("loop reset and track load with round start", 32'h1E, 1, observation);
+    check_window("loop reset and track load with round start", observation, 300);
+    check_update("loop reset and track load with round start", observation, 300, 0, 0, 0);
+  endtask
+
   // resets of minimum length swept over the cycles of one transfer
   typedef enum int {CORE_RESET, BUS_RESET, BOTH_RESETS} reset_kind_t;
   typedef enum int {CONFIG_WRITE, REFERENCE_WRITE, RESULT_READ} transfer_kind_t;
@@ -2721,6 +2919,7 @@ module nls_tb;
     case (test)
       "workload": watchdog_ns = 3.0e5;
       "powerup": watchdog_ns = 2.0e4;
+      "command_order": watchdog_ns = 1.5e5;
       "track": watchdog_ns = 8.0e5;
       "wrap": watchdog_ns = 6.0e5;
       "clocks": watchdog_ns = 2.0e4;
@@ -2778,6 +2977,7 @@ module nls_tb;
       "clocks": test_clocks();
       "resets": test_resets();
       "powerup": test_powerup();
+      "command_order": test_command_order();
       "handshake": test_handshake();
       "ahb": test_ahb();
       "pipeline": test_pipeline();
