@@ -69,6 +69,9 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
   -max_skew 40 -max_slew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NLS_FLOW)cts_repair.tcl
+# The tree hangs both divider gates on leaf nets, the D4 gate's carrying the
+# rest of CORE, so the root delay goes on the branches above the gates.
+export NLS_ROOT_DELAY_BRANCHES = 1
 
 # timing repair
 export SETUP_SLACK_MARGIN = 10
