@@ -2870,6 +2870,255 @@ module nls_tb;
     $display("pipelined CORE transfers: %0d to %0d wait cycles", pipe_core_waits_min, pipe_core_waits_max);
   endtask
 
+  // reference write to the inactive memory after a REF change in a round
+  localparam int PINGPONG_WORDS [6] = '{31, 127, 30, 126, 29, 125};
+  localparam int PINGPONG_DELAYS = 8;
+  localparam int PINGPONG_CELLS = 1024;
+
+  logic [31:0] pattern_state;
+  logic [63:0] pingpong_memory [2][128];
+  logic [63:0] pingpong_new [6];
+
+  // xorshift, so that every simulator draws the same stimulus
+  function automatic logic [31:0] pattern_next();
+    pattern_state ^= pattern_state << 13;
+    pattern_state ^= pattern_state >> 17;
+    pattern_state ^= pattern_state << 5;
+    return pattern_state;
+  endfunction
+
+  task automatic write_reference_word(input int memory, input int word, input logic [63:0] value);
+    ahb_write(REF_DATA_LO, value[31:0]);
+    ahb_write(REF_DATA_HI, value[63:32]);
+    ahb_write(REF_WRITE, 32'(memory * 128 + word));
+  endtask
+
+  function automatic longint pingpong_round_cycles();
+    int lane_count;
+    lane_count = int'(lanes_field >> 8);
+    return longint'(4 * 4 * ((64 + lane_count - 1) / lane_count) * 128);
+  endfunction
+
+  task automatic pingpong_start();
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(CTRL, 32'h0C);
+    ahb_write(CTRL, 32'h02);
+  endtask
+
+  task automatic pingpong_finish(input string what, output logic [31:0] cells [PINGPONG_CELLS]);
+    bit seen;
+    wait_irq(2 * pingpong_round_cycles() + 20000, what, seen);
+    check_read(IRQ_CAUSE, 32'h2, {what, ": IRQ_CAUSE after the round"});
+    ahb_write(IRQ_CAUSE, 32'h7);
+    for (int i = 0; i < PINGPONG_CELLS; i++) begin
+      ahb_read(RESULT + 16'(4 * i), cells[i]);
+    end
+  endtask
+
+  task automatic pingpong_round(input string what, output logic [31:0] cells [PINGPONG_CELLS]);
+    pingpong_start();
+    pingpong_finish(what, cells);
+  endtask
+
+  // A pass covers LANES consecutive window indices of one slot, so each such
+  // group of cells must come whole from the run on memory 0 or on memory 1.
+  task automatic pingpong_judge(input string what, input logic [31:0] cells [PINGPONG_CELLS],
+                                input logic [31:0] memory0 [PINGPONG_CELLS], input logic [31:0] memory1 [PINGPONG_CELLS]);
+    int    lane_count;
+    int    position;
+    int    index;
+    int    passes0;
+    int    passes1;
+    bit    same0;
+    bit    same1;
+    string pass_name;
+    lane_count = int'(lanes_field >> 8);
+    passes0 = 0;
+    passes1 = 0;
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int w0 = 0; w0 < 64; w0 += lane_count) begin
+          pass_name = $sformatf("%s: peak %0d slot %0d pass %0d (window %0d to %0d)", what, t, s, w0 / lane_count, w0,
+                                w0 + lane_count > 64 ? 63 : w0 + lane_count - 1);
+          same0 = 1;
+          same1 = 1;
+          index = -1;
+          for (int w = w0; w < w0 + lane_count && w < 64; w++) begin
+            position = 256 * t + 64 * s + w;
+            same0 &= cells[position] === memory0[position];
+            same1 &= cells[position] === memory1[position];
+            if (index < 0 && cells[position] !== memory0[position] && cells[position] !== memory1[position]) begin
+              index = position;
+            end
+          end
+          if (same0) begin
+            passes0++;
+            if (passes1 > 0) begin
+              fail({pass_name, " reads memory 0 after an earlier pass read memory 1"});
+            end
+          end else if (same1) begin
+            passes1++;
+          end else if (index >= 0) begin
+            fail($sformatf("%s matches neither memory: cell %0d reads %0d, memory 0 gives %0d and memory 1 gives %0d",
+                           pass_name, index % 256, cells[index], memory0[index], memory1[index]));
+          end else begin
+            fail({pass_name, " mixes cells of memory 0 and memory 1"});
+          end
+        end
+      end
+    end
+    $display("%s: %0d passes on memory 0, %0d on memory 1", what, passes0, passes1);
+    if (passes0 == 0 || passes1 == 0) begin
+      fail($sformatf("%s: the REF change missed the round (%0d passes on memory 0, %0d on memory 1)", what, passes0,
+                     passes1));
+    end
+  endtask
+
+  task automatic test_ref_pingpong();
+    logic [31:0] on_memory0 [PINGPONG_CELLS];
+    logic [31:0] on_memory1 [PINGPONG_CELLS];
+    logic [31:0] disturbed [PINGPONG_CELLS];
+    logic [31:0] after_writes [PINGPONG_CELLS];
+    logic [31:0] on_new_words [PINGPONG_CELLS];
+    logic [31:0] rdata;
+    logic        error;
+    bit          done;
+    longint      start;
+    longint      delay;
+    int          lane_count;
+    int          longest;
+    int          differ;
+    int          changed;
+    string       what;
+    bring_up(64, 4);
+    lane_count = int'(lanes_field >> 8);
+
+    // two distinct memories, and six new words for memory 0
+    pattern_state = 32'h2545_F491;
+    for (int m = 0; m < 2; m++) begin
+      for (int w = 0; w < 128; w++) begin
+        pingpong_memory[m][w] = {pattern_next(), pattern_next()};
+        write_reference_word(m, w, pingpong_memory[m][w]);
+      end
+    end
+    foreach (pingpong_new[i]) begin
+      pingpong_new[i] = {pattern_next(), pattern_next()};
+    end
+
+    // four LTE peaks on root 0 in several bins, loop disabled
+    ahb_write(CAPTURE, 32'h0000_040F);
+    ahb_write(BIN_STEP, 32'h010);
+    ahb_write(REF, 32'h0);
+    ahb_write(TRACK_ENABLE, 32'h0F);
+    ahb_write(TRACK_CFG, 32'h0020_0030);
+    ahb_write(TRACK_CFG + 16'h4, 32'h0010_0040);
+    ahb_write(TRACK_CFG + 16'h8, 32'h0030_0050);
+    ahb_write(TRACK_CFG + 16'hC, 32'h0000_0060);
+    ahb_write(LOOP_CTRL, 32'h0);
+    ahb_write(IRQ_ENABLE, 32'h2);
+    fill_buffers();
+    ing_mode = 0;
+    wait_d2_cycles(16);
+
+    // the cells of each memory alone
+    pingpong_round("round on memory 0", on_memory0);
+    ahb_write(REF, 32'h1);
+    pingpong_round("round on memory 1", on_memory1);
+    ahb_write(REF, 32'h0);
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int w0 = 0; w0 < 64; w0 += lane_count) begin
+          differ = 0;
+          for (int w = w0; w < w0 + lane_count && w < 64; w++) begin
+            if (on_memory0[256 * t + 64 * s + w] !== on_memory1[256 * t + 64 * s + w]) begin
+              differ++;
+            end
+          end
+          if (differ == 0) begin
+            fail($sformatf("peak %0d slot %0d pass %0d gives the same cells on both memories", t, s, w0 / lane_count));
+          end
+        end
+      end
+    end
+
+    // REF change and writes to memory 0 at eight points of a round
+    // Each point falls at another phase of a 128-cycle pass. The first word's
+    // data goes in ahead of the REF change, so that its write follows the
+    // change by one transfer, while the pass that was running still reads.
+    for (int d = 0; d < PINGPONG_DELAYS; d++) begin
+      delay = pingpong_round_cycles() * (d + 1) / 10 / 128 * 128 + 16 * d;
+      what = $sformatf("REF change %0d CORE cycles into the round", delay);
+      ahb_write(REF_DATA_LO, pingpong_new[0][31:0]);
+      ahb_write(REF_DATA_HI, pingpong_new[0][63:32]);
+      pingpong_start();
+      start = accept_core;
+      while (core_count < start + delay) begin
+        @(posedge clk_core);
+      end
+      ahb_write(REF, 32'h1);
+      longest = 0;
+      foreach (PINGPONG_WORDS[i]) begin
+        if (i > 0) begin
+          ahb_write(REF_DATA_LO, pingpong_new[i][31:0]);
+          ahb_write(REF_DATA_HI, pingpong_new[i][63:32]);
+        end
+        ahb_transfer(1, REF_WRITE, 32'(PINGPONG_WORDS[i]), 3'd2, rdata, error, done);
+        longest = transfer_cycles > longest ? transfer_cycles : longest;
+        if (!done || error) begin
+          fail($sformatf("%s: REF_WRITE of word %0d of memory 0 got %s, expected OKAY", what, PINGPONG_WORDS[i],
+                         done ? "ERROR" : "no response"));
+        end
+      end
+      $display("%s: reference writes of up to %0d HCLK cycles", what, longest);
+      pingpong_finish(what, disturbed);
+      pingpong_judge(what, disturbed, on_memory0, on_memory1);
+
+      // memory 0 back to its old words for the next point
+      if (d < PINGPONG_DELAYS - 1) begin
+        foreach (PINGPONG_WORDS[i]) begin
+          write_reference_word(0, PINGPONG_WORDS[i], pingpong_memory[0][PINGPONG_WORDS[i]]);
+        end
+        ahb_write(REF, 32'h0);
+      end
+    end
+
+    // memory 0 holds the new words: memory 1 loaded with the same contents
+    // gives the same cells
+    ahb_write(REF, 32'h0);
+    for (int w = 0; w < 128; w++) begin
+      pingpong_memory[1][w] = pingpong_memory[0][w];
+    end
+    foreach (PINGPONG_WORDS[i]) begin
+      pingpong_memory[1][PINGPONG_WORDS[i]] = pingpong_new[i];
+    end
+    for (int w = 0; w < 128; w++) begin
+      write_reference_word(1, w, pingpong_memory[1][w]);
+    end
+    pingpong_round("round on memory 0 after the writes", after_writes);
+    ahb_write(REF, 32'h1);
+    pingpong_round("round on memory 1 with the new contents", on_new_words);
+    differ = 0;
+    changed = 0;
+    for (int i = 0; i < PINGPONG_CELLS; i++) begin
+      if (after_writes[i] !== on_new_words[i]) begin
+        differ++;
+        if (differ <= 4) begin
+          fail($sformatf("memory 0 after the writes: peak %0d cell %0d reads %0d, memory 1 with the new words gives %0d",
+                         i / 256, i % 256, after_writes[i], on_new_words[i]));
+        end
+      end
+      if (on_new_words[i] !== on_memory0[i]) begin
+        changed++;
+      end
+    end
+    if (differ > 4) begin
+      fail($sformatf("memory 0 after the writes: %0d cells differ from those of the new contents", differ));
+    end
+    if (changed == 0) begin
+      fail("the new words change no cell, so the writes are unseen");
+    end
+  endtask
+
 
   // run
   initial begin
@@ -2920,6 +3169,7 @@ module nls_tb;
       "workload": watchdog_ns = 3.0e5;
       "powerup": watchdog_ns = 2.0e4;
       "command_order": watchdog_ns = 1.5e5;
+      "ref_pingpong": watchdog_ns = 8.0e5;
       "track": watchdog_ns = 8.0e5;
       "wrap": watchdog_ns = 6.0e5;
       "clocks": watchdog_ns = 2.0e4;
@@ -2978,6 +3228,7 @@ module nls_tb;
       "resets": test_resets();
       "powerup": test_powerup();
       "command_order": test_command_order();
+      "ref_pingpong": test_ref_pingpong();
       "handshake": test_handshake();
       "ahb": test_ahb();
       "pipeline": test_pipeline();
