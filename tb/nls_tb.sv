@@ -24,6 +24,7 @@ module nls_tb;
   localparam logic [15:0] GAIN_D         = 16'h14C;
   localparam logic [15:0] GAIN_TF        = 16'h150;
   localparam logic [15:0] PHASE_REF      = 16'h154;
+  localparam logic [15:0] SYMBOL_GAP     = 16'h158;
   localparam logic [15:0] CORE_STATUS    = 16'h180;
   localparam logic [15:0] TIME_BASE      = 16'h184;
   localparam logic [15:0] STREAM_STAMP   = 16'h188;
@@ -3119,6 +3120,230 @@ module nls_tb;
     end
   endtask
 
+  // frequency estimate between PSS and SSS
+  localparam int  STEP_SAMPLES = 1040;
+  localparam int  STEP_PSS = 300;
+  localparam int  STEP_GAP = 274;
+  localparam int  STEP_TAPS = 128;
+  localparam real STEP_AMPLITUDE = 0.65;
+  localparam real STEP_TURN = 6.283185307179586;
+
+  // The SSS taps are the PSS taps turned by quarter turns, so both symbols
+  // weigh their taps alike and the frequency rotation inside a symbol turns
+  // both correlations by the same angle. The tolerance, in 1/65536 of a turn,
+  // covers what is rounded: the 8-bit samples under a noise floor of 2, the
+  // coherent values and the start vector cut to whole units, and the sixteen
+  // rounded CORDIC angles with the residue of the last step. Together these
+  // come to about 10 units for this stimulus.
+  localparam int  STEP_TOLERANCE = 48;
+
+  // third-order CIC response to one input, two inputs late through the
+  // integrators' pipeline
+  localparam int CIC_RESPONSE [22] = '{1, 3, 6, 10, 15, 21, 28, 36, 42, 46, 48, 48, 46, 42, 36, 28, 21, 15, 10, 6, 3, 1};
+
+  // eight inputs in these proportions add 3584 times their scale to their own
+  // decimated sample and nothing to the two samples after it
+  localparam int BLOCK_PATTERN [8] = '{189, 57, -35, -87, -99, -71, -3, 105};
+
+  int step_pss_i [STEP_TAPS];
+  int step_pss_q [STEP_TAPS];
+  int step_sss_i [STEP_TAPS];
+  int step_sss_q [STEP_TAPS];
+  int step_target_i [STEP_SAMPLES];
+  int step_target_q [STEP_SAMPLES];
+  int step_input [8 * STEP_SAMPLES];
+
+  function automatic int pattern_draw(input int low, input int high);
+    return low + int'(pattern_next() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int rounded_divide(input int numerator, input int denominator);
+    if (numerator >= 0) begin
+      return (numerator + denominator / 2) / denominator;
+    end
+    return -((denominator / 2 - numerator) / denominator);
+  endfunction
+
+  // decimator inputs that give exactly the target samples: each block of
+  // eight inputs aims at its own sample after taking out what the two blocks
+  // before it left there
+  function automatic void step_decimator_input(input bit quadrature);
+    int leak;
+    int total;
+    for (int n = 0; n < STEP_SAMPLES; n++) begin
+      leak = 0;
+      for (int j = 8; j < 24; j++) begin
+        if (8 * n + 7 - j >= 0) begin
+          leak += CIC_RESPONSE[j - 2] * step_input[8 * n + 7 - j];
+        end
+      end
+      total = 512 * (quadrature ? step_target_q[n] : step_target_i[n]) + 256 - leak;
+      for (int p = 0; p < 8; p++) begin
+        step_input[8 * n + p] = rounded_divide(total * BLOCK_PATTERN[p], 3584);
+      end
+    end
+  endfunction
+
+  function automatic int saturate_sample(input int value);
+    return value > 127 ? 127 : value < -128 ? -128 : value;
+  endfunction
+
+  // PSS at STEP_PSS and SSS one gap later on every stream, under a frequency
+  // offset that turns the phase by step radians over the gap
+  function automatic void step_lines(input real step);
+    real angle;
+    real tap_i;
+    real tap_q;
+    int  k;
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < STEP_SAMPLES; n++) begin
+        angle = 0.9 * real'(s) + 0.4 + step * real'(n) / real'(STEP_GAP);
+        tap_i = 0.0;
+        tap_q = 0.0;
+        k = n - STEP_PSS;
+        if (k >= 0 && k < STEP_TAPS) begin
+          tap_i = real'(step_pss_i[k]);
+          tap_q = real'(step_pss_q[k]);
+        end
+        k = n - STEP_PSS - STEP_GAP;
+        if (k >= 0 && k < STEP_TAPS) begin
+          tap_i = real'(step_sss_i[k]);
+          tap_q = real'(step_sss_q[k]);
+        end
+        step_target_i[n] = saturate_sample(int'(STEP_AMPLITUDE * (tap_i * $cos(angle) - tap_q * $sin(angle)))
+                                           + pattern_draw(-2, 2));
+        step_target_q[n] = saturate_sample(int'(STEP_AMPLITUDE * (tap_i * $sin(angle) + tap_q * $cos(angle)))
+                                           + pattern_draw(-2, 2));
+      end
+      step_decimator_input(0);
+      for (int line = 0; line < 8 * STEP_SAMPLES; line++) begin
+        ing_mem[line][128 + s] = 1'b1;
+        ing_mem[line][32 * s +: 16] = 16'(step_input[line]);
+      end
+      step_decimator_input(1);
+      for (int line = 0; line < 8 * STEP_SAMPLES; line++) begin
+        ing_mem[line][32 * s + 16 +: 16] = 16'(step_input[line]);
+      end
+    end
+  endfunction
+
+  // streams started anew, so that decimated sample n lies at offset n
+  task automatic step_capture(input real step);
+    step_lines(step);
+    ahb_write(CAPTURE, 32'h0);
+    ahb_write(CAPTURE, 32'hF);
+    drive_lines(0, 8 * STEP_SAMPLES);
+    for (int s = 0; s < 4; s++) begin
+      check_read(STREAM_POINTER + 16'(4 * s), STEP_SAMPLES, $sformatf("STREAM_POINTER %0d after the symbols", s));
+    end
+  endtask
+
+  task automatic step_round(input string what, input logic [7:0] enable, input logic [31:0] gap);
+    bit seen;
+    ahb_write(SYMBOL_GAP, gap);
+    ahb_write(TRACK_ENABLE, 32'(enable));
+    ahb_write(IRQ_CAUSE, 32'h7);
+    ahb_write(IRQ_ENABLE, 32'h4);
+    ahb_write(CTRL, 32'h1C);
+    ahb_write(CTRL, 32'h02);
+    wait_irq(2 * 8 * 4 * 6 * 128 + 20000, what, seen);
+    check_read(IRQ_CAUSE, 32'h6, {what, ": IRQ_CAUSE after the round"});
+    ahb_write(IRQ_CAUSE, 32'h7);
+  endtask
+
+  // the slot's correlation peak at window index 32, four times every other cell
+  task automatic step_slot_peak(input string what, input int peak, input int slot, input int offset);
+    logic [31:0] cells [64];
+    int          top;
+    for (int w = 0; w < 64; w++) begin
+      ahb_read(RESULT + 16'(4 * (256 * peak + 64 * slot + w)), cells[w]);
+    end
+    top = -1;
+    for (int w = 0; w < 64; w++) begin
+      if (w != 32 && 4 * longint'(cells[w]) > longint'(cells[32]) && (top < 0 || cells[w] > cells[top])) begin
+        top = w;
+      end
+    end
+    if (top >= 0) begin
+      fail($sformatf("%s: peak %0d slot %0d has power %0d at window index %0d and %0d at 32, expected index 32 (offset %0d) above four times every other",
+                     what, peak, slot, cells[top], top, cells[32], offset));
+    end
+  endtask
+
+  task automatic step_check(input string what, input real step);
+    logic [31:0] data;
+    int          expected;
+    int          error;
+    expected = int'(step * 65536.0 / STEP_TURN);
+    ahb_read(FREQ_ERR, data);
+    error = int'($signed(data[15:0]));
+    $display("%s: FREQ_ERR %0d, phase step %0d", what, error, expected);
+    if (data[31:16] != 0 || error < expected - STEP_TOLERANCE || error > expected + STEP_TOLERANCE) begin
+      fail($sformatf("%s: FREQ_ERR reads %0d (%h), expected the phase step %0d within %0d", what, error, data, expected,
+                     STEP_TOLERANCE));
+    end
+  endtask
+
+  task automatic test_freq_step();
+    logic [63:0] word;
+    int          turn;
+    bring_up(64, 4);
+    check_read(SYMBOL_GAP, 0, "SYMBOL_GAP after the CORE group reset");
+    ahb_write(SYMBOL_GAP, 32'hFFFF_FFFF);
+    check_read(SYMBOL_GAP, 32'h1FFF_1FFF, "SYMBOL_GAP fields");
+
+    // PSS as reference 0 and SSS as reference 3 of memory 0
+    pattern_state = 32'h6C8E_9CF5;
+    for (int k = 0; k < STEP_TAPS; k++) begin
+      step_pss_i[k] = pattern_draw(-127, 127);
+      step_pss_q[k] = pattern_draw(-127, 127);
+      turn = pattern_draw(0, 3);
+      step_sss_i[k] = turn == 0 ? step_pss_i[k] : turn == 1 ? -step_pss_q[k] : turn == 2 ? -step_pss_i[k] : step_pss_q[k];
+      step_sss_q[k] = turn == 0 ? step_pss_q[k] : turn == 1 ? step_pss_i[k] : turn == 2 ? -step_pss_q[k] : -step_pss_i[k];
+    end
+    for (int w = 0; w < 32; w++) begin
+      for (int k = 0; k < 4; k++) begin
+        word[16 * k +: 16] = {8'(step_pss_q[4 * w + k]), 8'(step_pss_i[4 * w + k])};
+      end
+      write_reference_word(0, w, word);
+      for (int k = 0; k < 4; k++) begin
+        word[16 * k +: 16] = {8'(step_sss_q[4 * w + k]), 8'(step_sss_i[4 * w + k])};
+      end
+      write_reference_word(0, 96 + w, word);
+    end
+
+    // eight peaks on the PSS, root 0, bin 2
+    ahb_write(REF, 32'h0);
+    for (int t = 0; t < 8; t++) begin
+      ahb_write(TRACK_CFG + 16'(4 * t), 32'h0020_0000 | 32'(STEP_PSS));
+    end
+    ahb_write(PHASE_REF, 32'h0);
+    ahb_write(LOOP_CTRL, 32'h1);
+
+    // both phase steps, with the gap in both fields
+    step_capture(-0.9);
+    step_round("phase step -0.9 rad", 8'hFF, 32'(STEP_GAP << 16 | STEP_GAP));
+    step_check("phase step -0.9 rad", -0.9);
+    for (int slot = 0; slot < 4; slot++) begin
+      step_slot_peak("phase step -0.9 rad", 0, slot, slot % 2 == 0 ? STEP_PSS : STEP_PSS + STEP_GAP);
+      step_slot_peak("phase step -0.9 rad", 4, slot, slot % 2 == 0 ? STEP_PSS : STEP_PSS + STEP_GAP);
+    end
+    step_capture(0.6);
+    step_round("phase step +0.6 rad", 8'hFF, 32'(STEP_GAP << 16 | STEP_GAP));
+    step_check("phase step +0.6 rad", 0.6);
+
+    // each field alone: a peak centred on the SSS finds it with a gap of 0
+    ahb_write(TRACK_CFG + 16'h10, 32'h0020_0000 | 32'(STEP_PSS + STEP_GAP));
+    step_round("LTE gap alone", 8'h11, 32'(STEP_GAP));
+    step_slot_peak("LTE gap alone", 0, 1, STEP_PSS + STEP_GAP);
+    step_slot_peak("LTE gap alone", 4, 1, STEP_PSS + STEP_GAP);
+    ahb_write(TRACK_CFG, 32'h0020_0000 | 32'(STEP_PSS + STEP_GAP));
+    ahb_write(TRACK_CFG + 16'h10, 32'h0020_0000 | 32'(STEP_PSS));
+    step_round("NR gap alone", 8'h11, 32'(STEP_GAP << 16));
+    step_slot_peak("NR gap alone", 0, 3, STEP_PSS + STEP_GAP);
+    step_slot_peak("NR gap alone", 4, 3, STEP_PSS + STEP_GAP);
+  endtask
+
 
   // run
   initial begin
@@ -3229,6 +3454,7 @@ module nls_tb;
       "powerup": test_powerup();
       "command_order": test_command_order();
       "ref_pingpong": test_ref_pingpong();
+      "freq_step": test_freq_step();
       "handshake": test_handshake();
       "ahb": test_ahb();
       "pipeline": test_pipeline();
