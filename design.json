@@ -81,9 +81,7 @@
       "+test=clocks +lanes=17",
       "+test=resets +lanes=17",
       "+test=powerup +lanes=17 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=command_order +lanes=17",
-      "+test=ref_pingpong +lanes=17",
-      "+test=freq_step +lanes=17",
+      "+test=rounds +lanes=17",
       "+test=handshake +lanes=17 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=handshake +lanes=17 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=ahb +lanes=17",

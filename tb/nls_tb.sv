@@ -3395,6 +3395,7 @@ module nls_tb;
       "powerup": watchdog_ns = 2.0e4;
       "command_order": watchdog_ns = 1.5e5;
       "ref_pingpong": watchdog_ns = 8.0e5;
+      "rounds": watchdog_ns = 1.2e6;
       "track": watchdog_ns = 8.0e5;
       "wrap": watchdog_ns = 6.0e5;
       "clocks": watchdog_ns = 2.0e4;
@@ -3455,6 +3456,11 @@ module nls_tb;
       "command_order": test_command_order();
       "ref_pingpong": test_ref_pingpong();
       "freq_step": test_freq_step();
+      "rounds": begin
+        test_command_order();
+        test_ref_pingpong();
+        test_freq_step();
+      end
       "handshake": test_handshake();
       "ahb": test_ahb();
       "pipeline": test_pipeline();
