@@ -1,8 +1,7 @@
-diff --git a/model/nls_model.py b/model/nls_model.py
-index a27cce8..2b4a06a 100644
+diff -ruN a/model/nls_model.py b/model/nls_model.py
 --- a/model/nls_model.py
 +++ b/model/nls_model.py
-@@ -458,6 +458,7 @@ class JointLoop:
+@@ -471,6 +471,7 @@
      def __init__(self):
          self.reset()
          self.tracked = [(0, 0, 0)] * TRACKED_PEAKS
@@ -10,7 +9,7 @@ index a27cce8..2b4a06a 100644
  
      def reset(self):
          self.state_t = 0
-@@ -469,7 +470,7 @@ class JointLoop:
+@@ -482,7 +483,7 @@
      def load(self, track_cfg_words):
          self.tracked = [track_fields(word) for word in track_cfg_words]
  
@@ -19,7 +18,7 @@ index a27cce8..2b4a06a 100644
          gain_t, gain_f, gain_d, gain_tf = [gain & 0xFFFF for gain in gains]
          positions = {observation.peak: observation.position for observation in observations}
  
-@@ -492,12 +493,16 @@ class JointLoop:
+@@ -505,12 +506,16 @@
          self.state_d = state_d
          self.correction = ((state_t >> 8) << 32) | ((state_f >> 12) << 12) | (state_d >> 20)
  
@@ -37,7 +36,7 @@ index a27cce8..2b4a06a 100644
  
      def track_state_words(self):
          return [track_word(*entry) for entry in self.tracked]
-@@ -538,7 +543,7 @@ class Block:
+@@ -553,7 +558,7 @@
          update = None
          if self.params["loop_ctrl"] & 1:
              update = self.loop.update(observations, error_f, self.params["gains"],
@@ -46,7 +45,7 @@ index a27cce8..2b4a06a 100644
          return observations, error_f, update
  
  
-@@ -708,6 +713,27 @@ def selftest():
+@@ -749,6 +754,27 @@
      loop.update(zero, -1, (0, 1, 0, 0), 0)
      check("negative frequency error wraps the state", loop.state_f == 2**32 - 1)
  

@@ -1,8 +1,7 @@
-diff --git a/rtl/nls_ahb.sv b/rtl/nls_ahb.sv
-index fb6b9be..32949b2 100644
+diff -ruN a/rtl/nls_ahb.sv b/rtl/nls_ahb.sv
 --- a/rtl/nls_ahb.sv
 +++ b/rtl/nls_ahb.sv
-@@ -32,6 +32,7 @@ module nls_ahb
+@@ -33,6 +33,7 @@
    output logic [7:0][1:0] cfg_track_root,
    output logic [7:0][2:0] cfg_track_bin,
    output logic cfg_loop_enable,
@@ -10,7 +9,7 @@ index fb6b9be..32949b2 100644
    output logic [15:0] cfg_gain_t,
    output logic [15:0] cfg_gain_f,
    output logic [15:0] cfg_gain_d,
-@@ -141,6 +142,7 @@ module nls_ahb
+@@ -144,6 +145,7 @@
      .cfg_track_root     (cfg_track_root),
      .cfg_track_bin      (cfg_track_bin),
      .cfg_loop_enable    (cfg_loop_enable),
@@ -18,11 +17,10 @@ index fb6b9be..32949b2 100644
      .cfg_gain_t         (cfg_gain_t),
      .cfg_gain_f         (cfg_gain_f),
      .cfg_gain_d         (cfg_gain_d),
-diff --git a/rtl/nls_ahb_regs.sv b/rtl/nls_ahb_regs.sv
-index 767392d..48fc847 100644
+diff -ruN a/rtl/nls_ahb_regs.sv b/rtl/nls_ahb_regs.sv
 --- a/rtl/nls_ahb_regs.sv
 +++ b/rtl/nls_ahb_regs.sv
-@@ -30,6 +30,7 @@ module nls_ahb_regs
+@@ -31,6 +31,7 @@
    output logic [7:0][1:0]  cfg_track_root,
    output logic [7:0][2:0]  cfg_track_bin,
    output logic             cfg_loop_enable,
@@ -30,7 +28,7 @@ index 767392d..48fc847 100644
    output logic [15:0]      cfg_gain_t,
    output logic [15:0]      cfg_gain_f,
    output logic [15:0]      cfg_gain_d,
-@@ -175,7 +176,7 @@ module nls_ahb_regs
+@@ -180,7 +181,7 @@
            read_word[17:16] = cfg_track_root[request_addr[4:2]];
            read_word[22:20] = cfg_track_bin[request_addr[4:2]];
          end
@@ -39,7 +37,7 @@ index 767392d..48fc847 100644
          5'h11: read_word[15:0] = cfg_gain_t;
          5'h12: read_word[15:0] = cfg_gain_f;
          5'h13: read_word[15:0] = cfg_gain_d;
-@@ -418,8 +419,10 @@ module nls_ahb_regs
+@@ -429,8 +430,10 @@
    always_ff @(posedge clk_core) begin
      if (core_reset) begin
        cfg_loop_enable <= 1'b0;
@@ -50,11 +48,10 @@ index 767392d..48fc847 100644
      end
    end
  
-diff --git a/rtl/nls_joint_loop.sv b/rtl/nls_joint_loop.sv
-index 675c9f8..83965bf 100644
+diff -ruN a/rtl/nls_joint_loop.sv b/rtl/nls_joint_loop.sv
 --- a/rtl/nls_joint_loop.sv
 +++ b/rtl/nls_joint_loop.sv
-@@ -11,6 +11,7 @@ module nls_joint_loop
+@@ -11,6 +11,7 @@
    input  logic [15:0] freq_err,
    input  logic [3:0][31:0] stream_stamp,
    input  logic cfg_loop_enable,
@@ -62,7 +59,7 @@ index 675c9f8..83965bf 100644
    input  logic [15:0] cfg_gain_t,
    input  logic [15:0] cfg_gain_f,
    input  logic [15:0] cfg_gain_d,
-@@ -196,8 +197,10 @@ module nls_joint_loop
+@@ -196,8 +197,10 @@
          state_f <= next_f;
          state_d <= next_d;
          agc_hold <= 1'b1;
@@ -75,11 +72,10 @@ index 675c9f8..83965bf 100644
          epoch_pulse <= 1'b1;
          loop_update <= 1'b1;
        end
-diff --git a/rtl/nls_top.sv b/rtl/nls_top.sv
-index eb71c43..df5e8cf 100644
+diff -ruN a/rtl/nls_top.sv b/rtl/nls_top.sv
 --- a/rtl/nls_top.sv
 +++ b/rtl/nls_top.sv
-@@ -64,6 +64,7 @@ module nls_top
+@@ -65,6 +65,7 @@
    logic [7:0][1:0]  cfg_track_root;
    logic [7:0][2:0]  cfg_track_bin;
    logic             cfg_loop_enable;
@@ -87,7 +83,7 @@ index eb71c43..df5e8cf 100644
    logic [15:0]      cfg_gain_t;
    logic [15:0]      cfg_gain_f;
    logic [15:0]      cfg_gain_d;
-@@ -321,6 +322,7 @@ module nls_top
+@@ -331,6 +332,7 @@
      .freq_err         (freq_err),
      .stream_stamp     (stream_stamp),
      .cfg_loop_enable  (cfg_loop_enable),
@@ -95,7 +91,7 @@ index eb71c43..df5e8cf 100644
      .cfg_gain_t       (cfg_gain_t),
      .cfg_gain_f       (cfg_gain_f),
      .cfg_gain_d       (cfg_gain_d),
-@@ -375,6 +377,7 @@ module nls_top
+@@ -386,6 +388,7 @@
      .cfg_track_root     (cfg_track_root),
      .cfg_track_bin      (cfg_track_bin),
      .cfg_loop_enable    (cfg_loop_enable),

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -83,7 +83,8 @@
+@@ -85,7 +85,8 @@
        "+test=handshake +lanes=17 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
        "+test=handshake +lanes=17 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
        "+test=ahb +lanes=17",
@@ -14,8 +14,8 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
 --- a/tb/nls_tb.sv
 +++ b/tb/nls_tb.sv
-@@ -47,7 +47,7 @@
-     32'h003F0F1F, 32'h00011FFF, 32'h0001FFFF, 32'h000003FF, 32'h00000001, 32'h000000FF,
+@@ -48,7 +48,7 @@
+     32'h003F0F1F, 32'h00011FFF, 32'h0001FFFF, 32'h000003FF, 32'h00000001, 32'h0000FFFF,
      32'h00731FFF, 32'h00731FFF, 32'h00731FFF, 32'h00731FFF,
      32'h00731FFF, 32'h00731FFF, 32'h00731FFF, 32'h00731FFF,
 -    32'h00000001, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF, 32'h0000FFFF
@@ -23,7 +23,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
    };
  
    localparam logic [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd4};
-@@ -554,6 +554,8 @@
+@@ -555,6 +555,8 @@
      int          waits;
      int          error_waits;
      int          slave_busy;
@@ -32,7 +32,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
    } pipe_result_t;
  
    pipe_transfer_t pipe_batch [$];
-@@ -593,7 +595,8 @@
+@@ -594,7 +596,8 @@
        begin : serve
          pipe_results.delete();
          foreach (pipe_batch[i]) begin
@@ -42,7 +42,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          end
          ahb_slot();
          if (hresetn !== 1'b1 || pipe_batch.size() == 0) begin
-@@ -602,6 +605,7 @@
+@@ -603,6 +606,7 @@
          address = 0;
          data = -1;
          next = 1;
@@ -50,7 +50,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          pipe_address(address);
          ahb_hwdata = HWDATA_FILLER;
          forever begin
-@@ -658,6 +662,7 @@
+@@ -659,6 +663,7 @@
              pipe_results[data].done = 1;
              pipe_results[data].error = resp;
              pipe_results[data].rdata = rdata;
@@ -58,7 +58,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
            end
            data = address;
            if (data >= 0) begin
-@@ -666,6 +671,9 @@
+@@ -667,6 +672,9 @@
            address = next < pipe_batch.size() ? next : -1;
            next++;
            #(0.2);
@@ -68,7 +68,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
            pipe_address(address);
            ahb_hwdata = data >= 0 && pipe_batch[data].write ? pipe_batch[data].wdata : HWDATA_FILLER;
            other_active = data >= 0 && pipe_batch[data].outcome == OTHER_SLAVE;
-@@ -1253,9 +1261,13 @@
+@@ -1254,9 +1262,13 @@
      end
    endtask
  
@@ -83,7 +83,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      int          rounds;
      int          base;
      int          updates;
-@@ -1269,6 +1281,7 @@
+@@ -1270,6 +1282,7 @@
      loop_on = params[14][0];
      enabled = params[5][7:0];
      peaks = $countones(enabled);
@@ -91,7 +91,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      ahb_write(IRQ_CAUSE, 32'h7);
      ahb_write(IRQ_ENABLE, 32'h2);
      ahb_write(CTRL, 32'h0C);
-@@ -1276,6 +1289,17 @@
+@@ -1277,6 +1290,17 @@
      for (int r = 0; r < rounds; r++) begin
        base = r * ROUND_WORDS;
        updates = corr_updates;
@@ -109,7 +109,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        ahb_write(CTRL, 32'h2);
        if (has_previous && r == rounds - 1) begin
          read_during_round(name, enabled);
-@@ -1288,7 +1312,18 @@
+@@ -1289,7 +1313,18 @@
  
        // loop update
        limit = 4000;
@@ -129,7 +129,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          while (corr_updates == updates && limit > 0) begin
            @(posedge clk_core);
            limit--;
-@@ -1312,8 +1347,11 @@
+@@ -1313,8 +1348,11 @@
        check_read(STATE_F, exp_rounds[base + 18], $sformatf("%s round %0d STATE_F", name, r));
        check_read(STATE_D, exp_rounds[base + 19], $sformatf("%s round %0d STATE_D", name, r));
        expected_word = {exp_rounds[base + 20][23:0], exp_rounds[base + 21]};
@@ -142,7 +142,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        end else begin
          check_value($sformatf("%s round %0d corr_word", name, r), 64'(corr_word), 64'(expected_word));
        end
-@@ -1321,9 +1359,15 @@
+@@ -1322,9 +1360,15 @@
          check_read(TRACK_STATE + 16'(4 * t), exp_rounds[base + 22 + t], $sformatf("%s round %0d TRACK_STATE %0d", name, r, t));
        end
        check_read(IRQ_CAUSE, loop_on ? 32'h6 : 32'h2, $sformatf("%s round %0d IRQ_CAUSE", name, r));
@@ -159,7 +159,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          fail($sformatf("%s round %0d: corr_valid again after the update", name, r));
        end
      end
-@@ -1340,7 +1384,7 @@
+@@ -1341,7 +1385,7 @@
    endtask
  
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      bit ok;
      load_case(name, ok);
      if (!ok) begin
-@@ -1363,7 +1407,7 @@
+@@ -1364,7 +1408,7 @@
        case_search(name, figures);
      end
      if (params[23][1]) begin
@@ -177,7 +177,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      end
    endtask
  
-@@ -1545,13 +1589,13 @@
+@@ -1546,13 +1590,13 @@
    // synthetic traffic: references, configuration and random samples
    localparam logic [31:0] TRACK_CENTRE_CFG = 32'h0020_0040;
  
@@ -193,7 +193,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      end
    endtask
  
-@@ -1968,6 +2012,7 @@
+@@ -2346,6 +2390,7 @@
      logic [31:0] list_a [16];
      logic [31:0] list_b [16];
      logic [31:0] list_c [16];
@@ -201,7 +201,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      logic [31:0] data;
      logic [31:0] observation;
      logic [31:0] error_word;
-@@ -2030,7 +2075,7 @@
+@@ -2408,7 +2453,7 @@
        check_read(TRACK_CFG + 16'(4 * t), data & 32'h0073_1FFF, $sformatf("TRACK_CFG %0d fields", t));
      end
      ahb_write(LOOP_CTRL, 32'hFFFF_FFFF);
@@ -210,7 +210,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      for (int g = 0; g < 5; g++) begin
        ahb_write(GAIN_T + 16'(4 * g), 32'hABCD_0000 | 32'(16'h1234 + 16'(g * 16'h1111)));
        check_read(GAIN_T + 16'(4 * g), 32'(16'h1234 + 16'(g * 16'h1111)), $sformatf("gain or phase word %0d fields", g));
-@@ -2162,6 +2207,31 @@
+@@ -2540,6 +2585,31 @@
        fail($sformatf("search with a repeated start took %0d CORE cycles, alone %0d", cycles_b, cycles_c));
      end
  
@@ -242,7 +242,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      // track load, then a round with a search start inside it
      ahb_write(CTRL, 32'h04);
      wait_core_cycles(32);
-@@ -2494,6 +2564,304 @@
+@@ -3345,6 +3415,304 @@
    endtask
  
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
    // run
    initial begin
      clk_core = 0;
-@@ -2544,6 +2912,7 @@
+@@ -3399,6 +3767,7 @@
        "track": watchdog_ns = 8.0e5;
        "wrap": watchdog_ns = 6.0e5;
        "clocks": watchdog_ns = 2.0e4;
@@ -555,7 +555,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        default: watchdog_ns = 2.0e5;
      endcase
      $display("test %s, CORE period %0.3f ns, seed %0d, lanes %0d", test, 2.0 * core_half, seed, lanes);
-@@ -2600,6 +2969,7 @@
+@@ -3464,6 +3833,7 @@
        "handshake": test_handshake();
        "ahb": test_ahb();
        "pipeline": test_pipeline();
