@@ -3238,7 +3238,7 @@ module nls_tb;
     end
   endtask
 
-  task automatic step_round(input string what, input logic [7:0] enable, input logic [31:0] gap);
+  task automatic step_round(input string what, input logic [15:0] enable, input logic [31:0] gap);
     bit seen;
     ahb_write(SYMBOL_GAP, gap);
     ahb_write(TRACK_ENABLE, 32'(enable));
@@ -3331,6 +3331,10 @@ module nls_tb;
     step_capture(0.6);
     step_round("phase step +0.6 rad", 8'hFF, 32'(STEP_GAP << 16 | STEP_GAP));
     step_check("phase step +0.6 rad", 0.6);
+
+    // LTE peaks on a wrong gap, left out of the estimate
+    step_round("LTE peaks left out", 16'h0FFF, 32'(STEP_GAP << 16 | 100));
+    step_check("LTE peaks left out", 0.6);
 
     // each field alone: a peak centred on the SSS finds it with a gap of 0
     ahb_write(TRACK_CFG + 16'h10, 32'h0020_0000 | 32'(STEP_PSS + STEP_GAP));
