@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), F1 to F5 from the review of the release 1.1 sign-off and the 1.45 GHz speed grade, and G1 to G5 from the review of the compact derivative, in each case the findings that touch the design.
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each row gives the failing case that was shown, its severity, the fix that the specification now carries, and the test or run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second. Rows E1, E2 and E6 come from the review of the release 1.1 change (HOLD), F1 to F5 from the review of the release 1.1 sign-off and the 1.45 GHz speed grade, G1 to G5 from the review of the compact derivative, and H1 to H7 from the review of the tracking round's symbol gap, in each case the findings that touch the design.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,8 @@ The plan was reviewed twice before design work, each time by reviewers who had o
    * - R2
      - Divider gates closed during the CORE reset left every D2 and D4 register with a synchronous reset uncleared, so ``corr_valid`` stayed at 1 through a reset and was unknown through the first one.
      - high
-     - The dividers run at their rates for 24 CORE cycles into a reset, long enough for the D4 reset to act, and only then stop (see S1). The D2 and D4 reset synchronizers take the CORE reset.
-     - Testbench: ``rst_n`` alone in mid-traffic, ``corr_valid`` low within 16 CORE cycles; divider run; four-state simulation with no control output unknown after reset.
+     - The dividers run at their rates into a reset and stop only once the whole 24-cycle reset history reads as reset and a D4 edge has found the D2 and D4 resets asserted, or after 28 cycles from unknown values (see S1). The D2 and D4 reset synchronizers take the CORE reset. A start state in which the whole history and the flag already read as done still closes the gates before D4 is cleared.
+     - Testbench: ``rst_n`` alone in mid-traffic, ``corr_valid`` low within 16 CORE cycles; ``+test=powerup`` from a random start state (one in the sign-off, 24 in ``make powerup-states``); divider run; four-state simulation with no control output unknown after reset.
    * - R3
      - ``hresetn`` released through a two-stage synchronizer kept the slave in reset for the first transfer after the release, which then completed OKAY and wrote nothing.
      - medium
@@ -65,7 +65,7 @@ The plan was reviewed twice before design work, each time by reviewers who had o
    * - S1
      - With both gates held open during ``rst_n``, the forwarded clocks ran at 1.35 GHz into the front end and the timing controller for the whole reset, which neither of them is built for, and no timing check sees it.
      - high
-     - The dividers keep their rates into a reset and stop with the gates closed after 24 CORE cycles, then restart from phase 0 at the release. The CORE group stays in reset 17 more cycles so the D2 and D4 logic clears on running clocks. The minimum ``rst_n`` is 32 CORE cycles.
+     - The dividers keep their rates into a reset and stop with the gates closed after 24 CORE cycles (see R2), then restart from phase 0 at the release. The CORE group stays in reset 17 more cycles after a reset of 16 cycles or more, so the D2 and D4 logic clears on running clocks. The minimum ``rst_n`` is 32 CORE cycles, and a shorter pulse is not allowed.
      - Testbench divider run: the rising-to-rising interval of each forwarded clock is never below 2 and 4 CORE periods, across minimum and long resets.
    * - S2
      - ``rst_n`` asserted asynchronously reached synchronous-reset registers untimed, so a D4 edge during its propagation could send ``corr_valid`` with a partly cleared word, and the same net could cut a divider pulse short.
@@ -152,3 +152,38 @@ The plan was reviewed twice before design work, each time by reviewers who had o
      - low
      - 46.3 um and about 0.35 um a pin at the chosen outline, in release 1.0's order; the ingress strip is part of the congestion trial.
      - Pin spacing in the plan; ``make check-floorplan-compact``; the trials' congestion maps (run record R32).
+   * - H1
+     - The phase step over ``g`` samples measures the whole frequency offset, not what remains after the peak's bin, and is unambiguous only within +-1.92 MHz / ``g`` (7.0 kHz at 274, 1.75 kHz at 1,096). A peak in the bin at 3.75 kHz with a true offset of 3.6 kHz and ``g`` = 548 reads -3.4 kHz.
+     - high
+     - No change to the estimator, since the range is that of a phase step over ``g`` samples. The plan states the range and the scale, and that software pulls in with the search's bins before it enables the loop and scales GAIN_F with the gap.
+     - The plan, section Frequency estimator; ``+test=freq_step`` at steps of -0.9 and +0.6 rad and ``g`` = 274.
+   * - H2
+     - One ``z`` summed every observed peak. LTE peak 0 at ``g`` = 1,096 and NR peak 4 at ``g`` = 274 with a common 1 kHz offset turn by 102.9 and 25.7 degrees, and their sum reads 64.3 degrees, neither value.
+     - high
+     - TRACK_ENABLE bits 15:8 leave peaks out of the estimate. The power unit takes them when the round's first result arrives and sends a counted bit with each observation, so a later round start cannot change them.
+     - ``+test=freq_step``: a round with the LTE peaks on a wrong gap and left out gives the NR peaks' step; the model's self-test checks of a left-out peak and of a round with every peak left out.
+   * - H3
+     - The active memory holds one reference 3 for every peak, so in a round with an LTE CRS peak and an NR PSS peak one of them correlates its second symbol against the wrong sequence, and NR peaks of other cells against another cell's SSS.
+     - high
+     - As H2: such peaks are left out of the estimate, and the plan says so.
+     - As H2.
+   * - H4
+     - A round now reads up to ``c + g + 162`` at 17 lanes. An NR peak at ``c`` = 4,000 with ``g`` = 548 and the write pointer at 4,300 reads 2 ms old samples for reference 3.
+     - medium
+     - The plan states the span that a round reads for each peak and when software may start a round against the write pointer.
+     - The plan, section Search control.
+   * - H5
+     - LTE gaps counted between symbol starts (1,098 and 822) are 2 samples off the gaps between the symbols' bodies after their cyclic prefixes (1,096 and 824), so ``c1`` would be taken beside its correlation peak.
+     - medium
+     - The gap is the distance between the first taps of the two references in the signal, and the plan gives 1,096 and 824 for LTE, 274 and 548 for NR.
+     - The plan, section Search control.
+   * - H6
+     - The plan's figures on what a full search sees took 384 offsets for a workload block of 391 and gave 5.86 million offsets a second and 26.7 ms for two searches.
+     - medium
+     - 5.97 million offsets a second and at least 26.4 ms for two searches; ``k`` = 3 and 52,224 samples stand.
+     - The plan, section Size and throughput.
+   * - H7
+     - Reference-3 cells add windows of two gaps after a change of SYMBOL_GAP, and a peak found by a search has a PSS root, so an LTE peak has no CRS root to measure from.
+     - low
+     - The plan asks for a power clear with a change of gap, and for an LTE peak's root and centre to be moved to a CRS symbol in TRACK_CFG before its frequency is tracked.
+     - The plan, section Search control.

@@ -201,7 +201,7 @@ At the 1.45 GHz speed grade the D4 period is 2.759 ns, and the same HCLK cycles 
 AHB-Lite slave
 --------------
 
-The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states. At 400 MHz HCLK a transfer waits at most 9 cycles for a register read, 10 for a register write or a result read of the peak list or the observations, and 11 for a reference write. A result read of a power memory while a round reads that memory waits up to 58 cycles at 17 lanes, since the round's 128 interpolation reads and up to ``2 LANES`` accumulation reads of that memory come first. These maxima include a synchronizer that resolves one cycle late on each side. A write's data is taken from the data phase. Reads of write-only registers return 0. A write to a read-only register or result word gets an ERROR response.
+The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states. At 400 MHz HCLK a transfer waits at most 9 cycles for a register read, 10 for a register write or a result read of the peak list or the observations, and 11 for a reference write, or 76 for one to the memory that REF has just left, which waits for the passes that started on that memory. A result read of a power memory while a round reads that memory waits up to 58 cycles at 17 lanes, since the round's 128 interpolation reads and up to ``2 LANES`` accumulation reads of that memory come first. These maxima include a synchronizer that resolves one cycle late on each side. A write's data is taken from the data phase. Reads of write-only registers return 0. A write to a read-only register or result word gets an ERROR response.
 
 HCLK registers
 ~~~~~~~~~~~~~~
@@ -280,7 +280,7 @@ Every register and result word here is cleared by the CORE group reset, except t
    * - 0x11C
      - TRACK_ENABLE
      - read, write
-     - [7:0] enable of each tracked peak
+     - [7:0] enable of each tracked peak, [15:8] each tracked peak left out of the frequency estimate
    * - 0x120 + 4t
      - TRACK_CFG (t = 0 to 7)
      - read, write
@@ -297,6 +297,10 @@ Every register and result word here is cleared by the CORE group reset, except t
      - PHASE_REF
      - read, write
      - [15:0] phase reference of the frequency estimator
+   * - 0x158
+     - SYMBOL_GAP
+     - read, write
+     - [12:0] symbol gap of the LTE peaks (0 to 3), [28:16] symbol gap of the NR peaks (4 to 7), in samples
    * - 0x180
      - CORE_STATUS
      - read
@@ -359,7 +363,7 @@ Result words
    * - ``a``
      - Word
    * - ``256 t + cell`` (0 to 2047)
-     - power memory of tracked peak ``t``, cell ``64 slot + w``
+     - power memory of tracked peak ``t``, cell ``64 slot + w``, at offset ``c - 32 + w`` in slots 0 and 2 and ``c + g - 32 + w`` in slots 1 and 3
    * - ``2048 + 2e``
      - peak list entry ``e`` (0 to 7), power
    * - ``2048 + 2e + 1``
@@ -390,12 +394,12 @@ Where requests meet
      - the write is done, and the read is served at the next D2 edge
    * - reference write to the active memory while a search or round runs
      - ERROR response, nothing written
-   * - reference write to the inactive memory
-     - written; passes never read it
+   * - reference write to the memory that REF does not select
+     - the transfer waits while a pass that started on that memory still reads it, and the word is then written
    * - REF change while a search or round runs
      - each pass reads the memory that REF selects when the pass starts; the order is free
    * - configuration written while a search or round runs
-     - SEARCH, SEARCH_COUNT, BIN_STEP and TRACK_ENABLE are taken when the search or round starts, the gains, PHASE_REF and the loop enable at the update, and CAPTURE at once
+     - SEARCH, SEARCH_COUNT, BIN_STEP, TRACK_ENABLE and SYMBOL_GAP are taken when the search or round starts, the gains, PHASE_REF and the loop enable at the update, and CAPTURE at once
    * - result read of a power memory while a round writes it
      - the old or the new sum; the order is free
    * - result read of the peak list while a search runs

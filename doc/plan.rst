@@ -104,7 +104,7 @@ CORE group reset sequence
    * - within 12
      - the D4 reset synchronizer asserts the D4 reset, and at the next D4 edge every D4 register, ``corr_valid`` included, is cleared
    * - 24
-     - both divider gates close with the phase counter held at 0, so the forwarded clocks stop low
+     - both divider gates close with the phase counter held at 0, so the forwarded clocks stop low, once a D4 edge has found the D2 and D4 resets asserted; without that, at cycle 28
    * - release + 0
      - the synchronizer output rises, the phase counter runs from 0, and the first D2 edge follows 2 CORE cycles later and the first D4 edge 4 cycles later
    * - release + 17
@@ -112,7 +112,7 @@ CORE group reset sequence
    * - release + 17 + 4 and + 8
      - the D2 and D4 resets are released after their two-stage synchronizers
 
-The divided clocks therefore never run faster than 675 MHz and 337.5 MHz, in reset or out of it. While they are stopped, D2 and D4 registers hold their last values, which are the reset values because the dividers stop only after 24 cycles of reset. After release every D4 edge coincides with a CORE edge at which the phase counter returns to 0, and the phase of D2 and D4 against the release is the same after every reset.
+The divided clocks therefore never run faster than 675 MHz and 337.5 MHz, in reset or out of it. While they are stopped, D2 and D4 registers hold their last values, which are the reset values because the gates close only after a D4 edge at which both resets were asserted. That edge is seen by a CORE flag sampled at every D4 edge, and the gates close only when the whole 24-cycle reset history reads as reset as well, so no single register's power-up value can stop the clocks early. The 28-cycle bound lets a start with unknown values reach a known phase within the minimum reset. After release every D4 edge coincides with a CORE edge at which the phase counter returns to 0, and the phase of D2 and D4 against the release is the same after every reset.
 
 The minimum length of ``rst_n`` is 32 CORE cycles (23.7 ns): 2 cycles of synchronizer latency, 24 cycles to clear D4 before the gates close, and 6 cycles of margin for the synchronizer's uncertainty and the D4 edge alignment. A shorter pulse is not allowed; after one, ``rst_n`` must be held low for at least 32 CORE cycles.
 
@@ -183,7 +183,9 @@ Search control
 
 A search covers one RAT (streams 0 and 1, or 2 and 3) over ``count`` offsets from ``n0``, rounded up to whole blocks of ``LANES`` offsets. For each block in turn it issues 30 passes, one for each hypothesis ``h`` from 0 to 29, with antenna ``h / 15``, root ``(h mod 15) / 5`` and bin ``b = h mod 5``. The pass uses reference ``root``, phase step ``(b - 2) * bin_step`` and stream ``2 rat + antenna``.
 
-A tracking round covers each enabled tracked peak ``t`` (peaks 0 to 3 are LTE, on streams 0 and 1; peaks 4 to 7 are NR, on streams 2 and 3). The peak has a window centre ``c``, a root and a bin, which the joint loop holds. For each of four slots (slot 0 antenna 0 with the peak's root, slot 1 antenna 0 with reference 3, slot 2 antenna 1 with the root, slot 3 antenna 1 with reference 3) it issues ``ceil(64 / LANES)`` passes that cover the 64 offsets from ``c - 32``. Reference 3 holds the SSS for NR and the CRS symbol for LTE. Every slot uses the peak's bin. A round takes the window centres that the joint loop holds when it starts.
+A tracking round covers each enabled tracked peak ``t`` (peaks 0 to 3 are LTE, on streams 0 and 1; peaks 4 to 7 are NR, on streams 2 and 3). The peak has a window centre ``c``, a root and a bin, which the joint loop holds. For each of four slots (slot 0 antenna 0 with the peak's root, slot 1 antenna 0 with reference 3, slot 2 antenna 1 with the root, slot 3 antenna 1 with reference 3) it issues ``ceil(64 / LANES)`` passes. The root slots cover the 64 offsets from ``c - 32``, and the reference-3 slots the 64 offsets from ``c + g - 32``, modulo 8,192, where ``g`` is the symbol gap of the peak's RAT in SYMBOL_GAP. The gap is the distance in samples from the root's first tap to reference 3's first tap in the received signal, so reference 3 holds the symbol that follows the root's: for NR the SSS, two symbols after the PSS (274 samples at a 30 kHz SSB, 548 at 15 kHz), and for LTE the CRS of a later symbol, with a CRS symbol as the root (1,096 samples from symbol 0 to symbol 4 of a slot and 824 from symbol 4 to the next slot's symbol 0, counted between the symbols' bodies). A peak found by a search has a PSS root, so software moves an LTE peak's root and centre to a CRS symbol in TRACK_CFG before it tracks its frequency. Every slot uses the peak's bin. A change of gap needs a power clear, since the reference-3 cells would otherwise add windows of two gaps. A round takes the window centres that the joint loop holds, TRACK_ENABLE and SYMBOL_GAP when it starts.
+
+For each enabled peak a round reads the samples from ``c - 32`` to ``c + g + 94 + LANES * ceil(64 / LANES)`` (``c + g + 162`` at 17 lanes), modulo 8,192. Software starts a round when the stream's write pointer has passed the last of these for every enabled peak and lies far enough behind ``c - 32`` that the ingress does not reach it during the round, which writes 47 samples at 17 lanes.
 
 A start command while a search or a round runs is ignored. The done flag rises when the last result of the last pass has been handed on.
 
@@ -194,7 +196,7 @@ Each result gives a power ``P = (acc_i >>> 8)^2 + (acc_q >>> 8)^2``, 31 bits uns
 
 In a search, results go into a peak list of eight entries, each a power, an offset and a hypothesis, sorted by power with the largest first. A result is inserted ahead of the first entry whose power it exceeds, the later entries move down and the last is dropped, so among equal powers the earlier result stays ahead. The list is cleared to zero at each search start, and a result of power 0 never enters.
 
-In a tracking round, the result of window index ``w`` (``w = pass * LANES + lane``, results with ``w`` of 64 or more are dropped) and slot ``s`` goes to cell ``64 s + w`` of the tracked peak's own 256x32 power memory, which sums powers non-coherently with saturation at ``2^32 - 1``. After a power clear command, the next round writes each cell instead of adding to it. The coherent values ``(acc_i >>> 8, acc_q >>> 8)`` of the centre cell (``w = 32``) of each slot are kept for the frequency estimator.
+In a tracking round, the result of window index ``w`` (``w = pass * LANES + lane``, results with ``w`` of 64 or more are dropped) and slot ``s`` goes to cell ``64 s + w`` of the tracked peak's own 256x32 power memory, which sums powers non-coherently with saturation at ``2^32 - 1``. After a power clear command, the next round writes each cell instead of adding to it. The coherent values ``(acc_i >>> 8, acc_q >>> 8)`` of the centre cell (``w = 32``) of each slot, at offset ``c`` in the root slots and ``c + g`` in the reference-3 slots, are kept for the frequency estimator.
 
 At the end of each round the unit interpolates each enabled peak. With ``Q[w]`` the sum of the antenna 0 and antenna 1 cells of the root slots (slots 0 and 2) at window index ``w``, it takes the first ``m`` of 1 to 62 at which ``Q`` is largest, and from ``a = Q[m-1]``, ``b = Q[m]`` and ``c = Q[m+1]`` the fraction::
 
@@ -202,17 +204,17 @@ At the end of each round the unit interpolates each enabled peak. With ``Q[w]`` 
     frac = 0                               if den = 0
     frac = trunc(256 (c - a) / den)        otherwise, clamped to -128..128
 
-with ``trunc`` toward zero. The observation is the position ``((c_t - 32 + m) mod 8192) * 256 + frac`` modulo ``2^21`` in 1/256 of a sample, the power ``min(b, 2^32 - 1)`` and, for each antenna, the coherent centre values of the root slot (``c0``) and of reference 3 (``c1``). Observations go to D4 in order of peak, one a D4 cycle, the last one marked.
+with ``trunc`` toward zero. The observation is the position ``((c_t - 32 + m) mod 8192) * 256 + frac`` modulo ``2^21`` in 1/256 of a sample, the power ``min(b, 2^32 - 1)`` and, for each antenna, the coherent centre values of the root slot (``c0``) and of the reference-3 slot (``c1``). Observations go to D4 in order of peak, one a D4 cycle, the last one marked.
 
 Frequency estimator
 ~~~~~~~~~~~~~~~~~~~
 
-For each observation and each antenna the estimator accumulates ``z = c1 conj(c0)``::
+For each observation of a peak that TRACK_ENABLE does not leave out of the estimate, and each antenna, the estimator accumulates ``z = c1 conj(c0)``::
 
     z_i = z_i + c1_i c0_i + c1_q c0_q
     z_q = z_q + c1_q c0_i - c1_i c0_q
 
-in 40-bit accumulators. After the last observation of a round it runs a 16-step CORDIC in vectoring mode on ``x = z_i >>> 16`` and ``y = z_q >>> 16``, one step a D4 cycle. If ``x`` is negative, ``x`` and ``y`` are negated and the angle starts at 32,768, else at 0. Step ``i`` then, if ``y >= 0``, sets ``x, y = x + (y >>> i), y - (x >>> i)`` and adds ``A[i]`` to the angle, and otherwise sets ``x, y = x - (y >>> i), y + (x >>> i)`` and subtracts ``A[i]``. ``A[i] = round(atan(2^-i) 65536 / (2 pi))``, and the angle is 16 bits modulo 65,536 (one turn). The frequency error is the angle minus the configured phase reference, modulo 65,536, as a signed 16-bit value. The accumulators are cleared for the next round.
+in 40-bit accumulators. A frequency offset ``f`` turns ``c1`` against ``c0`` by ``2 pi f g / 3.84 MHz``, the whole offset and not what remains after the peak's bin, since each pass's rotation starts at its first tap. The estimate is therefore unambiguous within ``+-1.92 MHz / g``: 7.0 kHz at ``g`` = 274, 3.5 kHz at 548, 2.3 kHz at 824 and 1.75 kHz at 1,096, with ``65536 g / 3.84 MHz`` units a hertz (4.68 at 274). Software pulls in beyond that range with the search's bins before it enables the loop, and scales GAIN_F with the gap. Peaks whose terms turn by different angles for one oscillator error, because their gaps or carriers differ, or whose reference 3 is not their second symbol, because the memory holds one reference 3 for every peak, are left out of the estimate by TRACK_ENABLE. After the last observation of a round it runs a 16-step CORDIC in vectoring mode on ``x = z_i >>> 16`` and ``y = z_q >>> 16``, one step a D4 cycle. If ``x`` is negative, ``x`` and ``y`` are negated and the angle starts at 32,768, else at 0. Step ``i`` then, if ``y >= 0``, sets ``x, y = x + (y >>> i), y - (x >>> i)`` and adds ``A[i]`` to the angle, and otherwise sets ``x, y = x - (y >>> i), y + (x >>> i)`` and subtracts ``A[i]``. ``A[i] = round(atan(2^-i) 65536 / (2 pi))``, and the angle is 16 bits modulo 65,536 (one turn). The frequency error is the angle minus the configured phase reference, modulo 65,536, as a signed 16-bit value. The accumulators are cleared for the next round.
 
 Joint loop
 ~~~~~~~~~~
