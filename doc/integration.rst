@@ -306,7 +306,7 @@ The NLS interface specification gives the ports and the outcome of each reset (s
 
 Neither reset needs the other, and no order between them is required. Each domain sees the other's reset through a two-stage synchronizer, and the interface specification gives the outcome of each reset alone and of both for a transfer in flight. At power-up both are held low with both clocks running, each for at least its minimum length. A shorter ``rst_n`` pulse is not allowed; after one, ``rst_n`` must be held low for at least 32 CORE cycles. A reference word whose write ended with ERROR because of a CORE group reset must be written again before use.
 
-After both resets, software enables the captures, loads the two reference memories through REF_DATA_LO, REF_DATA_HI and REF_WRITE, selects the active memory and starts a search. It reads the peak list from the result words once IRQ_CAUSE bit 0 is set. For tracking it writes TRACK_CFG and TRACK_ENABLE, sends a track load together with a power clear, and starts rounds.
+After both resets, software enables the captures, loads the two reference memories through REF_DATA_LO, REF_DATA_HI and REF_WRITE, selects the active memory and starts a search. It reads the peak list from the result words once IRQ_CAUSE bit 0 is set. For tracking it writes TRACK_CFG, TRACK_ENABLE and SYMBOL_GAP, sends a track load together with a power clear, and starts rounds.
 
 Power
 -----
