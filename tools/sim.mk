@@ -16,17 +16,22 @@ xprop:
 	cd build/xprop && $(POPPY) sim -f files.f --top nls_xprop_tb --seed 1 -nospecify > xprop.log 2>&1; status=$$?; \
 		tail -5 xprop.log; test $$status -eq 0 && grep -q '^XPROP PASS' xprop.log
 
-# the same run on a planted fault must fail
+# the same run on each planted fault must fail; the second is the bench's
+# surviving mutant of the reset history, which only a four-state start shows
+XPROP_FAULTS = xprop_phase_never_cleared xprop_stop_limit_never
+
 xprop-fault:
 	rm -rf build/xprop-fault
-	mkdir -p build/xprop-fault
-	cp -r rtl build/xprop-fault/rtl
-	cd build/xprop-fault && patch -s -p1 < $(CURDIR)/tests/faults/xprop_phase_never_cleared.patch
-	printf '%s\n' $(addprefix $(CURDIR)/build/xprop-fault/,$(RTL_FILES)) $(SRAM_MODELS) $(CURDIR)/tests/xprop/nls_xprop_tb.sv > build/xprop-fault/files.f
-	printf -- '-v %s\n' $(KIT_MODELS) >> build/xprop-fault/files.f
-	cd build/xprop-fault && ! $(POPPY) sim -f files.f --top nls_xprop_tb --seed 1 -nospecify > xprop.log 2>&1
-	grep -q '^XPROP FAIL' build/xprop-fault/xprop.log
-	@echo "planted fault caught"
+	for fault in $(XPROP_FAULTS); do \
+	  mkdir -p build/xprop-fault/$$fault && cp -r rtl build/xprop-fault/$$fault/rtl || exit 1; \
+	  (cd build/xprop-fault/$$fault && patch -s -p1 < $(CURDIR)/tests/faults/$$fault.patch) || exit 1; \
+	  for file in $(RTL_FILES); do echo $(CURDIR)/build/xprop-fault/$$fault/$$file; done > build/xprop-fault/$$fault/files.f; \
+	  printf '%s\n' $(SRAM_MODELS) $(CURDIR)/tests/xprop/nls_xprop_tb.sv >> build/xprop-fault/$$fault/files.f; \
+	  printf -- '-v %s\n' $(KIT_MODELS) >> build/xprop-fault/$$fault/files.f; \
+	  (cd build/xprop-fault/$$fault && $(POPPY) sim -f files.f --top nls_xprop_tb --seed 1 -nospecify > xprop.log 2>&1) && exit 1; \
+	  grep -q '^XPROP FAIL' build/xprop-fault/$$fault/xprop.log || exit 1; \
+	  echo "planted fault $$fault caught"; \
+	done
 
 # the pipelined AHB run on a slave that loads its data phase address from an
 # address phase held through wait states must fail
