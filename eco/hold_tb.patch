@@ -68,7 +68,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
            pipe_address(address);
            ahb_hwdata = data >= 0 && pipe_batch[data].write ? pipe_batch[data].wdata : HWDATA_FILLER;
            other_active = data >= 0 && pipe_batch[data].outcome == OTHER_SLAVE;
-@@ -1254,9 +1262,13 @@
+@@ -1258,9 +1266,13 @@
      end
    endtask
  
@@ -83,7 +83,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      int          rounds;
      int          base;
      int          updates;
-@@ -1270,6 +1282,7 @@
+@@ -1274,6 +1286,7 @@
      loop_on = params[14][0];
      enabled = params[5][7:0];
      peaks = $countones(enabled);
@@ -91,7 +91,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      ahb_write(IRQ_CAUSE, 32'h7);
      ahb_write(IRQ_ENABLE, 32'h2);
      ahb_write(CTRL, 32'h0C);
-@@ -1277,6 +1290,17 @@
+@@ -1281,6 +1294,17 @@
      for (int r = 0; r < rounds; r++) begin
        base = r * ROUND_WORDS;
        updates = corr_updates;
@@ -109,7 +109,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        ahb_write(CTRL, 32'h2);
        if (has_previous && r == rounds - 1) begin
          read_during_round(name, enabled);
-@@ -1289,7 +1313,18 @@
+@@ -1293,7 +1317,18 @@
  
        // loop update
        limit = 4000;
@@ -129,7 +129,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          while (corr_updates == updates && limit > 0) begin
            @(posedge clk_core);
            limit--;
-@@ -1313,8 +1348,11 @@
+@@ -1317,8 +1352,11 @@
        check_read(STATE_F, exp_rounds[base + 18], $sformatf("%s round %0d STATE_F", name, r));
        check_read(STATE_D, exp_rounds[base + 19], $sformatf("%s round %0d STATE_D", name, r));
        expected_word = {exp_rounds[base + 20][23:0], exp_rounds[base + 21]};
@@ -142,7 +142,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        end else begin
          check_value($sformatf("%s round %0d corr_word", name, r), 64'(corr_word), 64'(expected_word));
        end
-@@ -1322,9 +1360,15 @@
+@@ -1326,9 +1364,15 @@
          check_read(TRACK_STATE + 16'(4 * t), exp_rounds[base + 22 + t], $sformatf("%s round %0d TRACK_STATE %0d", name, r, t));
        end
        check_read(IRQ_CAUSE, loop_on ? 32'h6 : 32'h2, $sformatf("%s round %0d IRQ_CAUSE", name, r));
@@ -159,7 +159,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
          fail($sformatf("%s round %0d: corr_valid again after the update", name, r));
        end
      end
-@@ -1341,7 +1385,7 @@
+@@ -1345,7 +1389,7 @@
    endtask
  
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      bit ok;
      load_case(name, ok);
      if (!ok) begin
-@@ -1364,7 +1408,7 @@
+@@ -1368,7 +1412,7 @@
        case_search(name, figures);
      end
      if (params[23][1]) begin
@@ -177,7 +177,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      end
    endtask
  
-@@ -1546,13 +1590,13 @@
+@@ -1550,13 +1594,13 @@
    // synthetic traffic: references, configuration and random samples
    localparam logic [31:0] TRACK_CENTRE_CFG = 32'h0020_0040;
  
@@ -193,7 +193,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      end
    endtask
  
-@@ -2346,6 +2390,7 @@
+@@ -2350,6 +2394,7 @@
      logic [31:0] list_a [16];
      logic [31:0] list_b [16];
      logic [31:0] list_c [16];
@@ -201,7 +201,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      logic [31:0] data;
      logic [31:0] observation;
      logic [31:0] error_word;
-@@ -2408,7 +2453,7 @@
+@@ -2412,7 +2457,7 @@
        check_read(TRACK_CFG + 16'(4 * t), data & 32'h0073_1FFF, $sformatf("TRACK_CFG %0d fields", t));
      end
      ahb_write(LOOP_CTRL, 32'hFFFF_FFFF);
@@ -210,7 +210,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      for (int g = 0; g < 5; g++) begin
        ahb_write(GAIN_T + 16'(4 * g), 32'hABCD_0000 | 32'(16'h1234 + 16'(g * 16'h1111)));
        check_read(GAIN_T + 16'(4 * g), 32'(16'h1234 + 16'(g * 16'h1111)), $sformatf("gain or phase word %0d fields", g));
-@@ -2540,6 +2585,31 @@
+@@ -2544,6 +2589,31 @@
        fail($sformatf("search with a repeated start took %0d CORE cycles, alone %0d", cycles_b, cycles_c));
      end
  
@@ -242,7 +242,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
      // track load, then a round with a search start inside it
      ahb_write(CTRL, 32'h04);
      wait_core_cycles(32);
-@@ -3345,6 +3415,304 @@
+@@ -3353,6 +3423,304 @@
    endtask
  
  
@@ -547,7 +547,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
    // run
    initial begin
      clk_core = 0;
-@@ -3399,6 +3767,7 @@
+@@ -3407,6 +3775,7 @@
        "track": watchdog_ns = 8.0e5;
        "wrap": watchdog_ns = 6.0e5;
        "clocks": watchdog_ns = 2.0e4;
@@ -555,7 +555,7 @@ diff -ruN a/tb/nls_tb.sv b/tb/nls_tb.sv
        default: watchdog_ns = 2.0e5;
      endcase
      $display("test %s, CORE period %0.3f ns, seed %0d, lanes %0d", test, 2.0 * core_half, seed, lanes);
-@@ -3464,6 +3833,7 @@
+@@ -3472,6 +3841,7 @@
        "handshake": test_handshake();
        "ahb": test_ahb();
        "pipeline": test_pipeline();

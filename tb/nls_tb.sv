@@ -730,11 +730,13 @@ module nls_tb;
   // CORE transfers wait for the handshake, about 8 to 12 HCLK cycles, and
   // one that follows another also waits for the acknowledge to fall
   localparam int PIPE_CORE_WAITS = 24;
+  localparam int PIPE_REF_WRITE_WAITS = 76;
 
   task automatic pipe_run(input string what);
     pipe_transfer_t transfer;
     pipe_result_t   result;
     string          name;
+    int             limit;
     pipe_posted++;
     wait (pipe_served == pipe_posted);
     foreach (pipe_batch[i]) begin
@@ -769,9 +771,11 @@ module nls_tb;
           end
         end
         CORE_OKAY: begin
-          if (result.error !== 1'b0 || result.error_waits != 0 || result.waits < 1 || result.waits > PIPE_CORE_WAITS) begin
+          // a reference write waits for the passes that still read its memory
+          limit = transfer.write && transfer.addr == REF_WRITE ? PIPE_REF_WRITE_WAITS : PIPE_CORE_WAITS;
+          if (result.error !== 1'b0 || result.error_waits != 0 || result.waits < 1 || result.waits > limit) begin
             fail($sformatf("%s: hresp %b after %0d wait cycles, expected OKAY after 1 to %0d", name, result.error,
-                           result.waits, PIPE_CORE_WAITS));
+                           result.waits, limit));
           end
           pipe_core_waits_min = result.waits < pipe_core_waits_min ? result.waits : pipe_core_waits_min;
           pipe_core_waits_max = result.waits > pipe_core_waits_max ? result.waits : pipe_core_waits_max;
