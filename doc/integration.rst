@@ -5,6 +5,8 @@ The chip carries one instance of ``nls``, top module ``nls_top``, a flat ASAP7 b
 
 Every figure names its source. "Run R12" is the rebuild of the release layout from a fresh clone at commit b88901f (run record R12): the flow's final report, the whole sign-off run, the block's own checks, the hand-off views and the chip-level trial. The hand-off step and the trial were run again in the same clone at commit b7e2b5e, which changes no layout stage, and the hand-off then added its clock report to the views. "Own check on the R12 layout" is a measurement on that layout and its hand-off views outside the flow and the sign-off, and is not part of the runs record. Each clock figure states whether it is on the sign-off run's extraction, which the hand-off's SPEF carries, or on the layout flow's own. SRAM figures rest on the kit's abstract, typical-only SRAM views and are estimates.
 
+The layouts of run R41, which carry the RTL mends of run R40, replace those of runs R12 to R39 at every level, with the same ports, pins, outlines and constraints. Their sign-off figures are in run record R41. The figures below that name an earlier run were measured on the earlier layouts and were not measured again on those of run R41.
+
 Outline and pins
 ----------------
 

@@ -307,7 +307,7 @@ The size parameter is ``LANES`` in ``nls_pkg``, accepted from 12 to 28. It is 17
 
 A full search covers 76,800 offsets (20 ms at 3.84 Msps) and 30 hypotheses, so it takes ``ceil(76800 / LANES) * 30 * 128`` CORE cycles without overhead: 17.35 million at 17 lanes and 24.58 million at 12, against 27.0 million CORE cycles in 20 ms. The testbench's workload searches one block of 384 offsets (1/200 of the period) and reports ``search_block_cycles``. The limits are ``200 * search_block_cycles`` at most 27,000,000 and, scaled to 12 lanes, ``200 * search_block_cycles * LANES / 12`` at most 27,000,000. At 17 lanes the block takes 23 blocks of 17 offsets, 88,320 cycles without overhead, so the second limit leaves 7.9% for pass overhead (95,294 cycles a block at the most).
 
-Offsets are positions in the 8,192-sample capture buffers, which the ingress keeps rewriting during a search, so each pass sees the samples that its positions hold when it reads them. With the search's first offset ``n0`` at the stream's write pointer (STREAM_POINTER), the first pass reads the oldest sample in the buffer. The search's offset then advances faster than the write pointer and overtakes it ``k`` times, and each overtaking steps the samples seen back by 8,192, so a full search sees one stretch of ``76800 - 8192 k`` consecutive samples without a gap. At 17 lanes the search advances 5.97 million offsets a second (3,844 CORE cycles for each 17 offsets in the workload of run R39) against the pointer's 3.84 million, so ``k`` is 3 and one search sees 52,224 samples (13.6 ms), the 13.6 ms that begin 2.1 ms before it starts. At 12 lanes it advances 4.22 million a second, ``k`` is 0 and one search sees the whole 20 ms. Software covers a whole period at 17 lanes with two searches, each started at the write pointer and the second within 0.5 ms of the first one's end, which see at least 26.4 ms without a gap.
+Offsets are positions in the 8,192-sample capture buffers, which the ingress keeps rewriting during a search, so each pass sees the samples that its positions hold when it reads them. With the search's first offset ``n0`` at the stream's write pointer (STREAM_POINTER), the first pass reads the oldest sample in the buffer. The search's offset then advances faster than the write pointer and overtakes it ``k`` times, and each overtaking steps the samples seen back by 8,192, so a full search sees one stretch of ``76800 - 8192 k`` consecutive samples without a gap. At 17 lanes the search advances 5.97 million offsets a second (3,844 CORE cycles for each 17 offsets in the workload of run R41) against the pointer's 3.84 million, so ``k`` is 3 and one search sees 52,224 samples (13.6 ms), the 13.6 ms that begin 2.1 ms before it starts. At 12 lanes it advances 4.22 million a second, ``k`` is 0 and one search sees the whole 20 ms. Software covers a whole period at 17 lanes with two searches, each started at the write pointer and the second within 0.5 ms of the first one's end, which see at least 26.4 ms without a gap.
 
 A tracking round of eight peaks takes ``8 * 4 * ceil(64 / LANES) * 128`` CORE cycles without overhead, 16,384 at 17 lanes (12.1 us), and at most ``46 + LANES + 2 floor((LANES + 6) / 4)`` cycles more from the CORE edge at which its start command acts to its done flag: 73 at 17 lanes, and at most 90 at any lane count. The overhead is the start, the first pass's sample fetches with at most one sample-buffer write in their way, and the last pass's results and pipeline.
 
