@@ -374,3 +374,11 @@ Each row is one build whose result decided something. The records beside this fi
      - -
      - -
      - -
+   * - R41, every level laid out again with the mended RTL of R40, each with its whole sign-off run with --record
+     - nls, nls_hold, nls_fast and nls_compact SIGNOFF PASS; own checks, views, trials and proofs of all four passed but the derivative's TCK skew in shift (64.7 ps, pending)
+     - +34.6 (releases 1.0 and 1.1), +38.6 (grade), +39.8 (derivative); sign-off, all modes and corners
+     - 0
+     - +12.8, +12.9, +8.4, +13.7
+     - 0
+     - 0
+     - 71,693 and 64,564 (die)

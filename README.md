@@ -2,51 +2,55 @@
 
 `nls` is the network-listen synchronizer of an EN-DC small-cell baseband SoC. It decimates four LTE and NR antenna streams to 3.84 Msps and keeps 2 ms captures of them, searches the captures for PSS, SSS and CRS references with 17 complex correlators, tracks the peaks and the frequency error, and sends a 56-bit correction word to the chip's timing controller. It is one flat ASAP7 block, top module `nls_top`, with CLK_CORE at 1.35 GHz, divided clocks D2 (675 MHz) and D4 (337.5 MHz), a 400 MHz AHB-Lite slave and 42 SRAMs.
 
-<img src="doc/images/nls_placement.png" width="420" alt="Placement of nls by unit, with the SRAMs and the PLL keep-out (run R13)">
+<img src="doc/images/nls_placement.png" width="420" alt="Placement of nls by unit, with the SRAMs and the PLL keep-out (run R41)">
 
 ## Targets and results
 
-Release 1.0 (`nls`) is built from commit 5c67886, and RTL freeze is at commit 9dab1c9. Release 1.1 (`nls_hold`) is release 1.0's layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD), built from commit a726103. Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins, built from commit 571ec54. Runs R26 and R29 rebuilt all three in one `make signoff` with the same checksums. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz laid out afresh in a die 9.9% smaller, chosen by the placement trials of run R32 and signed off in run R33 on the layout of commit f7626f2; its release run passed in run R39, a fresh-clone `make signoff` of commit 969f2e8 that rebuilt all four layouts with the checksums of runs R29 and R33 and ended with exit 0. Releases 1.0 to 1.2 rebuild with run R29's checksums after the derivative's changes to the shared flow (commit e15feb6, run R33).
+Every level carries the RTL of commit 238a7bd, which mends four function faults of the layouts built before it (run R40): the correction port left uncleared through a power-up reset, a track load written with a round start acting after the round took its centres, a reference write reaching passes that started on the memory that REF had just left, and a frequency estimate that could not measure the step between two symbols, for which the round now correlates reference 3 one symbol gap after the root. Each level was laid out again from that RTL by `make` and passed its whole sign-off run in run R41. Release 1.0 (`nls`) keeps the outline frozen at RTL freeze (commit 9dab1c9). Release 1.1 (`nls_hold`) is release 1.0's routed and repaired layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD). Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz in a die 9.9% smaller, with the macro arrangement chosen by the placement trials of run R32. Layouts and views built from commits before 238a7bd carry the four faults.
 
-Figures are from the run in the column head unless the cell names another. Own clock checks read the sign-off run's extraction at SS (run R30). A dash marks a row that does not apply or that the records do not give.
+Figures are from run R41 unless the cell names another run. Own clock checks read the sign-off run's extraction at SS. A dash marks a row that does not apply.
 
-| Target (source) | Limit | 1.0, R13 | 1.1, R23 | 1.2, 1.45 GHz, R29 | 1.3, compact, R33 |
+| Target (source) | Limit | 1.0 | 1.1 | 1.2, 1.45 GHz | 1.3, compact |
 |---|---|---|---|---|---|
-| Sign-off (release run for 1.1 and 1.2) | SIGNOFF PASS | 28 checks passed, 6 not applicable | 30 passed, `record` 19 of 19 | 30 passed, `record` 19 of 19 (R26, R29) | 30 passed, `record` 19 of 19 (release run, R39) |
-| Equivalence (`equiv`, `rtl`, `make eqcheck-hold`) | proved | `equiv` 6 of 6 | layout against the gate-level reference, every register, output and macro input (6 of 6). Reference against the patched RTL equivalent with the joint loop cut at its sums (R18), 2 planted faults fail it. HOLD, `corr_valid` and read data bit 1 by `rtl`, the 56 `corr_word` bits by the project's proof | layout netlist against the patched RTL, every register and output, `scan_en` low (R29, R27); a planted fault at `corr_word[0]` refuted with the difference there, the read-back fault undecided (R31) | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-compact`, R33) |
-| Start database (`start.sha256`) | 1.0's, by checksum | - | `nls_top.odb`, SHA-256 `35b2dd8c...` | - | - |
-| Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 66 | - | - |
-| Ports, pins, pin order, outline (`frozen`) | as 1.0 | - | unchanged, and placement and V7 to M9 | unchanged, abstract as 1.0 byte for byte (323 of 323 pins) | ports, pin edges and pin order as 1.0; outline 321.408 x 200.880 um |
-| Setup, worst, both modes, SS, TT and FF, 5% OCV | >= 0 | +46.4 ps (func, SS), shift +5,146 ps | as 1.0 | +25.4 ps (func, SS) | +32.8 ps (func, SS) |
-| Hold, worst, same modes and corners | >= 0 | +13.4 ps (func and shift, FF) | as 1.0 | +13.3 ps (FF) | +13.9 ps (FF) |
-| Setup and hold at the changed endpoints (`make changed-paths`) | >= 0 | - | +127.8 ps at SS (read data bit 1), +40.0 ps at FF (flop after HOLD on chain 6) | - | - |
-| HOLD band on the layout (`make hold-band`) | inside 4.4 to 1.5 `clk_d4_out` cycles, 4.7 to 1.7 for 1.2 | - | 4.25 to 2.56 at SS, 4.23 to 2.54 at FF, with a synchronizer one HCLK cycle late | 4.59 to 2.78 at SS, 4.55 to 2.74 at FF | 4.27 to 2.58 at SS, 4.24 to 2.55 at FF |
-| Insertion delay CORE / HCLK / D2 / D4 (own check) | <= 380 / 380 / 450 / 450 ps | 350.8 / 74.4 / 356.0 / 347.9 ps (R30) | 350.8 / 74.4 / 356.0 / 348.1 ps (R30) | 340.6 / 74.3 / 339.5 / 314.5 ps (R30) | 364.3 / 74.0 / 380.7 / 347.2 ps |
-| Skew within CORE / D2 / D4 / HCLK, at crossing register pairs (SRAM pins included), of TCK in shift (own check) | <= 60 ps | 47.9 / 41.9 / 11.5 / 0.9, 42.7, 53.2 ps (R30) | 47.9 / 41.9 / 11.7 / 0.9, 42.8, 53.2 ps (R30) | 27.9 / 39.1 / 10.9 / 2.0, 31.1, 40.2 ps (R30) | 32.1 / 42.8 / 11.0 / 1.0, 38.7, 48.5 ps |
-| Port budgets (`sdc`, `slack`) | as specified | in the constraints, met | - | - | release 1.0's constraints, met |
-| SLVT share of cells (own check) | <= 28% | 16.9% | met | 7.2% | 5.9% |
-| Utilization outside the PLL keep-out (own check) | 62% at the floorplan; 1.3: what its outline gives, 67.7% +- 2 | 61.0% after routing (56.6% of the whole core) | met | met | 67.4% placed, 68.05% after routing (63.1% of the whole core) |
-| Static IR drop per rail, the plan's bump alignment (`power`, `ir`) | <= 2% | VDD 1.27%, VSS 1.64% | as 1.0 | VDD 1.36%, VSS 1.76% (237.4 mW) | VDD 1.28%, VSS 1.66% (221.3 mW) |
-| The same with the bumps moved by half a pitch (`make ir-alignments`) | <= 2% | 1.79% (VSS, moved in y, R12) | - | 1.91% (VSS, moved in y), also without the keep-out's bumps | 1.69% (VDD, moved in x and y), also without the keep-out's bumps |
-| Full search of one 20 ms period, and scaled to 12 lanes (`goals`) | <= 27.0 M CORE cycles, 29.0 M for 1.2 | 17.68 M (200 x 88,408), 25.05 M | - | 17.68 M, 25.05 M | 17.68 M, 25.05 M |
-| The search run at 12 lanes (`make lanes12`, release RTL and bench) | fits 27.0 M | 24.59 M (200 x 122,963) | - | - | - |
-| Synthesized cells (`size`) | about 80,000 | 79,922 logic cells | - | - | 81,444 |
+| Sign-off, whole run with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable |
+| Equivalence (`equiv`, `rtl`, `make eqcheck-hold`, `eqcheck-fast`, `eqcheck-compact`) | proved | `equiv` 6 of 6 | layout against the gate-level reference, every register, output and macro input (6 of 6); `rtl` against the patched RTL, 12,322 of 13,458 registers proved, the rest on random cycles; `make eqcheck-hold`: its three proofs equivalent, the reference against the patched RTL with the joint loop cut at its sums | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-fast`) | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-compact`) |
+| Start database (`start.sha256`) | 1.0's, by checksum | - | `6_final.odb` of 1.0, SHA-256 `8bbfd25f...` | - | - |
+| Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 63 | - | - |
+| Ports, pins, pin order, outline (`frozen`) | as 1.0 | - | unchanged (0 changes), and placement and V7 to M9 | unchanged (0 changes), abstract pins as 1.0 (323 of 323 pins, `make lef-compare-fast`) | ports, pin edges and pin order as 1.0 (0 changes); outline 321.408 x 200.880 um |
+| Setup, worst, both modes, SS, TT and FF, 5% OCV | >= 0 | +34.6 ps (func, SS), shift +5,189 ps | +34.6 ps (func, SS), shift +5,190 ps | +38.6 ps (func, SS, 689.655 ps period), shift +5,196 ps | +39.8 ps (func, SS), shift +5,117 ps |
+| Hold, worst, same modes and corners | >= 0 | +12.8 ps (FF) | +12.9 ps (FF) | +8.4 ps (FF) | +13.7 ps (FF) |
+| Setup and hold at the changed endpoints (`make changed-paths`) | >= 0 | - | +112.4 ps at SS (`corr_word`), +31.0 ps at FF (flop after HOLD on its chain) | - | - |
+| HOLD band on the layout (`make hold-band`) | inside 4.4 to 1.5 `clk_d4_out` cycles, 4.7 to 1.7 for 1.2 | - | 4.25 to 2.57 at SS, 4.23 to 2.54 at FF, with a synchronizer one HCLK cycle late | 4.60 to 2.78 at SS, 4.56 to 2.74 at FF | 4.26 to 2.57 at SS, 4.23 to 2.55 at FF |
+| Insertion delay CORE / HCLK / D2 / D4 (own check) | <= 380 / 380 / 450 / 450 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 354.4 / 86.5 / 345.2 / 317.2 ps | 367.4 / 75.3 / 398.3 / 360.1 ps |
+| Skew within CORE / D2 / D4 / HCLK, at crossing register pairs (SRAM pins included), of TCK in shift (own check) | <= 60 ps | 20.1 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 20.2 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 48.0 / 48.7 / 14.9 / 1.6, 51.6, 57.9 ps | 18.8 / 49.5 / 8.3 / 0.9, 40.3, **64.7 ps** (TCK over the limit, pending) |
+| Port budgets (`sdc`, `slack`) | as specified | in the constraints, met | met | met | release 1.0's constraints, met |
+| SLVT share of cells (own check) | <= 28% | 13.8% | 13.8% | 19.3% | 10.8% |
+| Utilization outside the PLL keep-out (own check) | 62% at the floorplan; 1.3: what its outline gives, 67.7% +- 2 | 60.6% placed, 61.1% after routing | 61.1% after routing | 61.5% after routing | 68.25% after routing |
+| Static IR drop per rail, the plan's bump alignment (`power`, `ir`) | <= 2% | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.37%, VSS 1.77% (241.0 mW) | VDD 1.28%, VSS 1.66% (223.3 mW) |
+| The same with the bumps moved by half a pitch (`make ir-alignments`) | <= 2% | 1.78% (VSS, moved in y), also without the keep-out's bumps | - | not run on this layout | not run on this layout |
+| Full search of one 20 ms period, and scaled to 12 lanes (`goals`) | <= 27.0 M CORE cycles, 29.0 M for 1.2 | 17.68 M (200 x 88,412), 25.05 M | 17.68 M, 25.05 M | 17.68 M (200 x 88,413), 25.05 M | 17.68 M, 25.05 M |
+| The search run at 12 lanes (`make lanes12`) | fits 27.0 M | 24.59 M (200 x 122,966) | - | - | - |
+| Synthesized cells (`size`) | about 80,000 | 81,155 logic cells | - | - | 81,424 logic cells |
 | Die area (`goals`) | <= 71,694 um2, <= 64,600 um2 (321.408 x 200.880 um) for 1.3 | 71,693 um2 (338.688 x 211.680 um), frozen at RTL freeze | as 1.0 | as 1.0 | 64,564 um2 |
-| Coverage, mutants of the patched RTL | >= 90%, >= 85% and 70% | - | 99.1% lines, 97.9% branches, 96.7% and 100% (default draw) | - | passed, the same bench and survivor as 1.1 |
-| DRC, every window that a probed draw reaches (`make drc-coverage`, R28) | each judged, no judged marker | 531 of 531 judged by the decks of 30 seeds | 22 of the 24 windows that differ from 1.0 judged (R19, R28), the other 509 as 1.0 | 530 of 530 judged by 30 decks | 479 of 479 judged by the decks of 30 seeds, no judged marker (R36, R38) |
-| Hand-off views, chip-level trial (`make handoff`, `chip-trial`) | written, listed, trial passes | 17 views listed, trial passed | the same, abstract as 1.0 byte for byte | the same | 17 views written and checked; trial passed once it compared both edges at the budget (R34), shift SS `scan_in` setup +1.0 ps |
+| Coverage, mutants | >= 90%, >= 85% and 70% | 99.1% lines, 98.1% branches, 93.3% and 100% | 99.1% lines, 98.1% branches, 93.3% and 100% | 99.1% lines, 98.1% branches, 93.3% and 100% | 99.1% lines, 98.1% branches, 93.3% and 100% |
+| DRC (`drc`, default draw of the deck) | no marker | passed | passed | passed | passed |
+| Hand-off views, chip-level trial (`make handoff`, `chip-trial`) | written, listed, trial passes | 17 views listed, trial passed | 17 views listed, trial passed | 17 views listed, trial passed | 17 views listed, trial passed |
 
 ## Closed and open
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Release 1.3 passed its whole sign-off with `--record`, its own checks, the drop at every bump alignment and its proof (run R33), and its release run in run R39: a fresh-clone `make signoff` of commit 969f2e8 that ran all four levels' sign-off runs, own checks, views, trials and proofs and ended with exit 0. The derivative's DRC coverage by window is complete: the decks of all 30 seeds judged its 479 reachable windows with no judged marker (runs R36 and R38). Its chip-level trial missed by 7.8 ps in run R33, because the trial compared the chip's falling edge with the block's rising one, and passed on the same views once it kept both edges (runs R34 and R39). `signoff/pending` is empty. The known weaknesses and misses are these:
+On the mended RTL, each level's whole sign-off run on its new layout gave SIGNOFF PASS, and the own checks, views, trials and proofs of releases 1.0, 1.1 and 1.2 passed (run R41). Release 1.3 fails one own check: its TCK skew in shift is 64.7 ps against 60 ps, with the HCLK tree's flops the earliest sinks, and the miss stands in `signoff/pending`. These runs were made step by step in one build folder, not as one fresh-clone `make signoff`, so no release is signed off by a release run on the mended RTL yet. The known weaknesses and misses are these:
 
-- DRC was not judged in the windows that no seed draws: 217 of release 1.0, 218 of release 1.2 and 214 of release 1.3 (over the SRAMs, in the keep-out, with fill or few cells), and release 1.1's changed windows 27_1 and 30_2 (runs R19, R28, R36, R38).
+- No release run (`--release`) of the new layouts and no fresh-clone `make signoff` of commit 238a7bd was run; each level's sign-off ran once with `--record`, in one build folder (run R41).
+- The DRC coverage by window was not run on the new layouts. The coverage files in `runs/` belong to the layouts of runs R28, R36 and R38, and the default draw of each sign-off run judged only its own windows.
+- The drop at the half-pitch bump alignments was not run on the new layouts of the grade and the derivative (run R41).
+- The integration notes' figures that name runs before R41 (clock arrivals, power, scan chains, trial tables) were measured on the earlier layouts.
+- The power-up reset closes the divider gates before D4 is cleared only from a start state in which the whole 24-cycle reset history and the D4 flag already read as done; no test can draw that state in a practical number of starts.
+- Mutants survive: in the default draw of every level, `nls_lane_array.sv` line 258 and the reset history's bit 24, which only a four-state start shows and which `make xprop-fault` catches (run R41). The survivors of the earlier draws (runs R09 and R14) are listed there with their reasons.
 - The proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on cone equality with release 1.0's netlist and on release 1.0's proof (run R18).
-- Mutants survive, six in the draws of run R09 on release 1.0, and one in the default draw and three in seed 5 on the patched copy (run R14), each with its written reason.
-- Figures that rest on the SRAMs come from abstract, typical-only models and are estimates. Power and drop are upper estimates at a 50 um bump pitch and four alignments (run R12), and the SRAM timing views carry a 10% derate.
+- Figures that rest on the SRAMs come from abstract, typical-only models and are estimates. Power and drop are upper estimates at a 50 um bump pitch, and the SRAM timing views carry a 10% derate.
 - The timing models leave out the exceptions written with `-to` or `-through`, which the chip top must apply itself, and no real chip top has read the views.
-- The pipelined AHB run and the HOLD run use one HCLK phase seed each and no random reset values.
-- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34). The trials of releases 1.0, 1.1 and 1.2 passed with that change in runs R37 and R39, and the derivative's in runs R34 and R39.
+- The pipelined AHB run and the HOLD run use one HCLK phase seed each; the power-up run draws one random start state in the sign-off and 24 in CI.
+- The chip-level trial compares the worst edge of the chip at the budget with the worst edge of the block, so a model that is optimistic only on the edge that is not the worst there passes it (run R34).
 - The grade's proof refutes a planted fault at `corr_word[0]` and names the output it reaches, not the register; the planted read-back fault ends undecided (run R31).
 - Not run: gate-level simulation of the 12-lane workload, and the static drop of the 12-lane configuration.
 
