@@ -306,7 +306,7 @@ proc nls_nets_above {gate} {
 
 # The divider gates are sinks of the CORE tree. CORE is delayed on the lowest
 # net above both gates, on every branch but those that lead to the gates, and
-# D4 below its gate. In release 1.0 that net is the D2 gate's own.
+# D4 below its gate.
 set gates {}
 foreach inst [$block getInsts] {
   foreach pattern {u_d2_gate u_d4_gate} {
