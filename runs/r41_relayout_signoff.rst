@@ -57,7 +57,7 @@ The derivative's clock-tree check fails in shift:
 
    FAIL  TCK skew 64.7 ps, u_ahb.u_slave.data_addr[13]$_DFFE_PP_/CLK to u_capture.g_group[2].u_group.g_bank[2].u_bank.u_ram/clk (limit 60)
 
-In shift every register takes TCK through the two clock multiplexers, so the HCLK tree's flops and the CORE group's sinks form one domain. The derivative's new HCLK tree reaches its flops 75.3 ps after ``hclk`` in the functional mode, against 107.4 ps in release 1.0's new layout, and its latest D2 SRAM lies at 398.3 ps, so its HCLK flops are the earliest TCK sinks. The miss stands in ``signoff/pending``; a delay ahead of the derivative's HCLK tree is the next step. Its other own checks passed: insertion 367.4 / 75.3 / 398.3 / 360.1 ps, skew 18.8 / 49.5 / 8.3 / 0.9 ps and 40.3 ps at the crossing pairs, SLVT 10.8%, utilization 68.25% after routing.
+In shift every register takes TCK through the two clock multiplexers, so the HCLK tree's flops and the CORE group's sinks form one domain. The derivative's new HCLK tree reaches its flops 75.3 ps after ``hclk`` in the functional mode, against 107.4 ps in release 1.0's new layout, and its latest D2 SRAM lies at 398.3 ps, so its HCLK flops are the earliest TCK sinks. The miss stands in ``signoff/pending``. A trial of the next step, not committed, inserted delay buffers at the derivative's HCLK root during clock repair and laid the derivative out again from the clock tree: HCLK's mean arrival rose from 76.4 to 111.5 ps and the flow's final report read +35.7 ps setup and +13.3 ps hold, but its sign-off run found one pin over the slew limit at a hold buffer of the repair stage (``hold19349/Y``, 367.4 ps against 320 ps), and it was stopped there and not adopted. Its other own checks passed: insertion 367.4 / 75.3 / 398.3 / 360.1 ps, skew 18.8 / 49.5 / 8.3 / 0.9 ps and 40.3 ps at the crossing pairs, SLVT 10.8%, utilization 68.25% after routing.
 
 Drop at other bump alignments
 -----------------------------
