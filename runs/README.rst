@@ -367,7 +367,7 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - -
    * - R40, four function faults: power-up reset, command order, reference writes after a REF change, frequency estimate; mends and tests
-     - simulation: the new tests fail on the RTL of commit 76e90ec and pass on the mended RTL (Poppy, 17 lanes)
+     - simulation: the new tests fail on the RTL of commit 76e90ec and pass on the mended RTL (simulator, 17 lanes)
      - -
      - -
      - -

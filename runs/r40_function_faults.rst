@@ -1,14 +1,14 @@
 R40: four function faults seen at the ports, their mends and their tests
 =========================================================================
 
-Four faults of the RTL of releases 1.0 to 1.3 were shown at the block's ports: the correction port uncleared through a power-up reset, a track load written with a round start acting after the round took its centres, a reference write reaching passes that started on the memory that REF had just left, and a frequency estimate that could not measure the step between two symbols. Each was mended at its cause, and each has a test in the project's testbench that fails on the RTL of commit 76e90ec and passes on the mended RTL. The runs below are Poppy runs of the final testbench at 17 lanes, on commit 76e90ec's ``rtl/`` and on the mended ``rtl/``, unless the text names another.
+Four faults of the RTL of releases 1.0 to 1.3 were shown at the block's ports: the correction port uncleared through a power-up reset, a track load written with a round start acting after the round took its centres, a reference write reaching passes that started on the memory that REF had just left, and a frequency estimate that could not measure the step between two symbols. Each was mended at its cause, and each has a test in the project's testbench that fails on the RTL of commit 76e90ec and passes on the mended RTL. The runs below are simulator runs of the final testbench at 17 lanes, on commit 76e90ec's ``rtl/`` and on the mended ``rtl/``, unless the text names another.
 
 Power-up reset
 --------------
 
 The divider gates closed on the last bit of the 24-cycle reset history alone. That bit has no defined power-up value, so in some start states both gates closed in the first cycles of the reset, before the D4 reset synchronizer, which runs on the gated D4 clock, had passed the reset on. The D2 and D4 registers then kept their power-up values, ``corr_word`` among them, for the whole reset. The gates now close only when the whole history reads as reset and a CORE flag, sampled at every D4 edge, shows that the D2 and D4 resets were asserted at the last D4 edge, the edge that cleared them. A 28-cycle history closes them without the flag, so that a four-state start still reaches a known phase within the minimum reset. From running clocks they still close at cycle 24.
 
-``+test=powerup`` holds both resets low from time 0 with every register at a random value and checks ``corr_valid`` and ``corr_word`` at every CORE edge from the 16th, and the forwarded clocks. On the old RTL 13 of 24 random start states failed (``--two-state=random:N``, seeds 1 to 24), for example seed 10:
+``+test=powerup`` holds both resets low from time 0 with every register at a random value and checks ``corr_valid`` and ``corr_word`` at every CORE edge from the 16th, and the forwarded clocks. On the old RTL 13 of 24 random start states failed (seeds 1 to 24), for example seed 10:
 
 .. code-block:: text
 
