@@ -417,6 +417,32 @@ if {[info exists ::env(NLS_ROOT_DELAY_BRANCHES)] && [dict get $gaps CLK_CORE] > 
     [nls_domain_mean CLK_CORE] $target]
 }
 
+# HCLK root
+# In shift every register takes TCK through the two clock multiplexers, so
+# the HCLK tree's flops and the CORE group's sinks share one TCK tree. Where
+# NLS_HCLK_MEAN_TARGET is set (in ps), delay buffers below the HCLK
+# multiplexer bring HCLK's mean arrival up to it, so that the HCLK flops are
+# no longer TCK's earliest sinks by far.
+if {[info exists ::env(NLS_HCLK_MEAN_TARGET)]} {
+  set hclk_mux ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_hclk_mux\.u_mux} [$inst getName]] && [nls_output_iterm $inst] ne ""} {
+      set hclk_mux $inst
+    }
+  }
+  if {$hclk_mux eq ""} {
+    error "cts: the HCLK multiplexer was not found"
+  }
+  set hclk_loads [nls_tree_inputs [[nls_output_iterm $hclk_mux] getNet]]
+  if {[llength $hclk_loads] == 0} {
+    error "cts: no tree buffer below the HCLK multiplexer"
+  }
+  set before [nls_domain_mean HCLK]
+  nls_delay_loads $hclk_loads HCLK [expr {$::env(NLS_HCLK_MEAN_TARGET) - $before}] hclk_root_delay $delay_sizes
+  puts [format "cts: HCLK mean arrival %.1f ps, now %.1f ps; target %.1f ps" $before [nls_domain_mean HCLK] \
+    $::env(NLS_HCLK_MEAN_TARGET)]
+}
+
 detailed_placement
 estimate_parasitics -placement
 nls_clock_report

@@ -41,6 +41,19 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(NLS_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -min
+
+# electrical limits on the extraction
+# The global route stage repairs slew and capacitance before its hold repair,
+# and judges both on estimated wires. Where NLS_ECO_SLEW_MARGIN is set (in
+# percent of the library's limits), the extracted nets are repaired here
+# once more, after every hold buffer is in.
+if {[info exists ::env(NLS_ECO_SLEW_MARGIN)]} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin $::env(NLS_ECO_SLEW_MARGIN) -cap_margin $::env(NLS_ECO_SLEW_MARGIN) -verbose
+  report_check_types -max_slew -max_capacitance -violators
+  report_worst_slack -max
+  report_worst_slack -min
+}
 detailed_placement
 
 # Wires of every net at a new, moved or resized cell are taken away, so the
