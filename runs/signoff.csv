@@ -18,21 +18,21 @@ nls,timed_endpoints,59684
 nls,wire_length_um,670479
 nls_compact,bench_lanes,17
 nls_compact,bench_search_block_cycles,88412
-nls_compact,cell_area_um2,13315.2
+nls_compact,cell_area_um2,13277.7
 nls_compact,core_area_um2,62326.8
 nls_compact,die_area_um2,64564.4
 nls_compact,excepted_endpoints,1686
 nls_compact,exceptions,26
 nls_compact,full_search_cycles,1.76824e+07
 nls_compact,full_search_cycles_12_lanes,2.50501e+07
-nls_compact,hold_slack_ns,0.013706
+nls_compact,hold_slack_ns,0.01312
 nls_compact,max_delays_ns,14.7222
 nls_compact,period_ns,0.740741
-nls_compact,power_mw,223.27
-nls_compact,setup_slack_ns,0.039834
+nls_compact,power_mw,222.115
+nls_compact,setup_slack_ns,0.040309
 nls_compact,synth_cells,81689
 nls_compact,timed_endpoints,59688
-nls_compact,wire_length_um,726205
+nls_compact,wire_length_um,732002
 nls_fast,bench_lanes,17
 nls_fast,bench_search_block_cycles,88413
 nls_fast,cell_area_um2,13420.2
