@@ -382,3 +382,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 71,693 and 64,564 (die)
+   * - R42, the derivative with a delay below its HCLK multiplexer and a slew repair on the repair stage's extraction, laid out again, whole sign-off run with --record
+     - nls_compact SIGNOFF PASS; every own check passed (TCK skew in shift 52.3 ps), HOLD band, drop at the alignments (worst 1.69%), views, trial and proof passed
+     - +40.3; sign-off, all modes and corners
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 64,564 (die)
