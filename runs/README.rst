@@ -390,3 +390,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 64,564 (die)
+   * - R43, release runs in fresh clones: make signoff of commit c1bf9ce (releases 1.0 to 1.2; stopped in its release 1.3 part), make gds and make compact-steps of commit fa57d3f (release 1.3, exit 0)
+     - nls SIGNOFF PASS, nls_hold, nls_fast and nls_compact SIGNOFF PASS with --release, each with its record compared; own checks, HOLD bands, drop at the alignments (grade worst 1.91%), views, trials, abstract comparison and proofs passed; every layout as in R41 and R42 by checksum
+     - +34.6 (releases 1.0 and 1.1), +38.6 (grade), +40.3 (derivative)
+     - 0
+     - +12.8, +12.9, +8.4, +13.1
+     - 0
+     - 0
+     - 71,693 and 64,564 (die)

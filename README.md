@@ -6,9 +6,9 @@
 
 ## Targets and results
 
-Every level carries the RTL of commit 238a7bd, which mends four function faults of the layouts built before it (run R40): the correction port left uncleared through a power-up reset, a track load written with a round start acting after the round took its centres, a reference write reaching passes that started on the memory that REF had just left, and a frequency estimate that could not measure the step between two symbols, for which the round now correlates reference 3 one symbol gap after the root. Each level was laid out again from that RTL by `make` and passed its whole sign-off run in run R41. Release 1.0 (`nls`) keeps the outline frozen at RTL freeze (commit 9dab1c9). Release 1.1 (`nls_hold`) is release 1.0's routed and repaired layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD). Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz in a die 9.9% smaller, with the macro arrangement chosen by the placement trials of run R32. Layouts and views built from commits before 238a7bd carry the four faults.
+Every level carries the RTL of commit 238a7bd, which mends four function faults of the layouts built before it (run R40): the correction port left uncleared through a power-up reset, a track load written with a round start acting after the round took its centres, a reference write reaching passes that started on the memory that REF had just left, and a frequency estimate that could not measure the step between two symbols, for which the round now correlates reference 3 one symbol gap after the root. Each level was laid out again from that RTL by `make` and passed its whole sign-off run in run R41; release 1.3 was laid out once more with a delay below its HCLK multiplexer, which closes its TCK skew in shift, and signed off again in run R42. Release 1.0 (`nls`) keeps the outline frozen at RTL freeze (commit 9dab1c9). Release 1.1 (`nls_hold`) is release 1.0's routed and repaired layout with the HOLD ECO, which adds LOOP_CTRL bit 1 (HOLD). Release 1.2, the 1.45 GHz speed grade (`nls_fast`), is release 1.1's function laid out afresh on release 1.0's outline and pins. Release 1.3, the compact derivative (`nls_compact`), is release 1.1's function at 1.35 GHz in a die 9.9% smaller, with the macro arrangement chosen by the placement trials of run R32. Layouts and views built from commits before 238a7bd carry the four faults.
 
-Figures are from run R41 unless the cell names another run. Own clock checks read the sign-off run's extraction at SS. A dash marks a row that does not apply.
+Figures are from run R41 for releases 1.0 to 1.2 and from run R42 for release 1.3, unless the cell names another run. Own clock checks read the sign-off run's extraction at SS. A dash marks a row that does not apply.
 
 | Target (source) | Limit | 1.0 | 1.1 | 1.2, 1.45 GHz | 1.3, compact |
 |---|---|---|---|---|---|
@@ -17,17 +17,17 @@ Figures are from run R41 unless the cell names another run. Own clock checks rea
 | Start database (`start.sha256`) | 1.0's, by checksum | - | `6_final.odb` of 1.0, SHA-256 `8bbfd25f...` | - | - |
 | Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 63 | - | - |
 | Ports, pins, pin order, outline (`frozen`) | as 1.0 | - | unchanged (0 changes), and placement and V7 to M9 | unchanged (0 changes), abstract pins as 1.0 (323 of 323 pins, `make lef-compare-fast`) | ports, pin edges and pin order as 1.0 (0 changes); outline 321.408 x 200.880 um |
-| Setup, worst, both modes, SS, TT and FF, 5% OCV | >= 0 | +34.6 ps (func, SS), shift +5,189 ps | +34.6 ps (func, SS), shift +5,190 ps | +38.6 ps (func, SS, 689.655 ps period), shift +5,196 ps | +39.8 ps (func, SS), shift +5,117 ps |
-| Hold, worst, same modes and corners | >= 0 | +12.8 ps (FF) | +12.9 ps (FF) | +8.4 ps (FF) | +13.7 ps (FF) |
+| Setup, worst, both modes, SS, TT and FF, 5% OCV | >= 0 | +34.6 ps (func, SS), shift +5,189 ps | +34.6 ps (func, SS), shift +5,190 ps | +38.6 ps (func, SS, 689.655 ps period), shift +5,196 ps | +40.3 ps (func, SS), shift +5,134 ps |
+| Hold, worst, same modes and corners | >= 0 | +12.8 ps (FF) | +12.9 ps (FF) | +8.4 ps (FF) | +13.1 ps (FF) |
 | Setup and hold at the changed endpoints (`make changed-paths`) | >= 0 | - | +112.4 ps at SS (`corr_word`), +31.0 ps at FF (flop after HOLD on its chain) | - | - |
-| HOLD band on the layout (`make hold-band`) | inside 4.4 to 1.5 `clk_d4_out` cycles, 4.7 to 1.7 for 1.2 | - | 4.25 to 2.57 at SS, 4.23 to 2.54 at FF, with a synchronizer one HCLK cycle late | 4.60 to 2.78 at SS, 4.56 to 2.74 at FF | 4.26 to 2.57 at SS, 4.23 to 2.55 at FF |
-| Insertion delay CORE / HCLK / D2 / D4 (own check) | <= 380 / 380 / 450 / 450 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 354.4 / 86.5 / 345.2 / 317.2 ps | 367.4 / 75.3 / 398.3 / 360.1 ps |
-| Skew within CORE / D2 / D4 / HCLK, at crossing register pairs (SRAM pins included), of TCK in shift (own check) | <= 60 ps | 20.1 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 20.2 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 48.0 / 48.7 / 14.9 / 1.6, 51.6, 57.9 ps | 18.8 / 49.5 / 8.3 / 0.9, 40.3, **64.7 ps** (TCK over the limit, pending) |
+| HOLD band on the layout (`make hold-band`) | inside 4.4 to 1.5 `clk_d4_out` cycles, 4.7 to 1.7 for 1.2 | - | 4.25 to 2.57 at SS, 4.23 to 2.54 at FF, with a synchronizer one HCLK cycle late | 4.60 to 2.78 at SS, 4.56 to 2.74 at FF | 4.27 to 2.58 at SS, 4.23 to 2.55 at FF |
+| Insertion delay CORE / HCLK / D2 / D4 (own check) | <= 380 / 380 / 450 / 450 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 341.0 / 107.4 / 354.4 / 337.7 ps | 354.4 / 86.5 / 345.2 / 317.2 ps | 367.3 / 110.2 / 396.5 / 356.5 ps |
+| Skew within CORE / D2 / D4 / HCLK, at crossing register pairs (SRAM pins included), of TCK in shift (own check) | <= 60 ps | 20.1 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 20.2 / 47.8 / 11.1 / 1.5, 29.1, 47.8 ps | 48.0 / 48.7 / 14.9 / 1.6, 51.6, 57.9 ps | 23.1 / 51.1 / 8.2 / 1.0, 38.4, 52.3 ps |
 | Port budgets (`sdc`, `slack`) | as specified | in the constraints, met | met | met | release 1.0's constraints, met |
-| SLVT share of cells (own check) | <= 28% | 13.8% | 13.8% | 19.3% | 10.8% |
-| Utilization outside the PLL keep-out (own check) | 62% at the floorplan; 1.3: what its outline gives, 67.7% +- 2 | 60.6% placed, 61.1% after routing | 61.1% after routing | 61.5% after routing | 68.25% after routing |
-| Static IR drop per rail, the plan's bump alignment (`power`, `ir`) | <= 2% | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.37%, VSS 1.77% (241.0 mW) | VDD 1.28%, VSS 1.66% (223.3 mW) |
-| The same with the bumps moved by half a pitch (`make ir-alignments`) | <= 2% | 1.78% (VSS, moved in y), also without the keep-out's bumps | - | not run on this layout | not run on this layout |
+| SLVT share of cells (own check) | <= 28% | 13.8% | 13.8% | 19.3% | 6.8% |
+| Utilization outside the PLL keep-out (own check) | 62% at the floorplan; 1.3: what its outline gives, 67.7% +- 2 | 60.6% placed, 61.1% after routing | 61.1% after routing | 61.5% after routing | 68.18% after routing |
+| Static IR drop per rail, the plan's bump alignment (`power`, `ir`) | <= 2% | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.27%, VSS 1.64% (223.4 mW) | VDD 1.37%, VSS 1.77% (241.0 mW) | VDD 1.28%, VSS 1.66% (222.1 mW) |
+| The same with the bumps moved by half a pitch (`make ir-alignments`) | <= 2% | 1.78% (VSS, moved in y), also without the keep-out's bumps | - | 1.91% (VSS, moved in y; run R43), 1.78% without the keep-out's bumps | 1.69% (VDD, moved in x and y), 1.68% without the keep-out's bumps |
 | Full search of one 20 ms period, and scaled to 12 lanes (`goals`) | <= 27.0 M CORE cycles, 29.0 M for 1.2 | 17.68 M (200 x 88,412), 25.05 M | 17.68 M, 25.05 M | 17.68 M (200 x 88,413), 25.05 M | 17.68 M, 25.05 M |
 | The search run at 12 lanes (`make lanes12`) | fits 27.0 M | 24.59 M (200 x 122,966) | - | - | - |
 | Synthesized cells (`size`) | about 80,000 | 81,155 logic cells | - | - | 81,424 logic cells |
@@ -38,11 +38,10 @@ Figures are from run R41 unless the cell names another run. Own clock checks rea
 
 ## Closed and open
 
-On the mended RTL, each level's whole sign-off run on its new layout gave SIGNOFF PASS, and the own checks, views, trials and proofs of releases 1.0, 1.1 and 1.2 passed (run R41). Release 1.3 fails one own check: its TCK skew in shift is 64.7 ps against 60 ps, with the HCLK tree's flops the earliest sinks, and the miss stands in `signoff/pending`. These runs were made step by step in one build folder, not as one fresh-clone `make signoff`, so no release is signed off by a release run on the mended RTL yet. The known weaknesses and misses are these:
+On the mended RTL, each level's whole sign-off run on its new layout gave SIGNOFF PASS, and the own checks, views, trials and proofs of releases 1.0, 1.1 and 1.2 passed (run R41). Release 1.3's first new layout missed one own check, its TCK skew in shift (64.7 ps against 60 ps), because its HCLK flops were TCK's earliest sinks; with a delay below its HCLK multiplexer and a slew repair on the repair stage's extraction, its layout passed the whole sign-off run and every own check, with 52.3 ps (run R42), and `signoff/pending` is empty. In fresh clones with empty build folders, `make signoff` of commit c1bf9ce rebuilt releases 1.0, 1.1 and 1.2 from the RTL and passed every sign-off run, release run (`--release`, releases 1.1 and 1.2), own check, view, trial and proof of theirs, and `make gds` with `make compact-steps` of commit fa57d3f did the same for release 1.3; every rebuilt layout equals the one that runs R41 and R42 signed off, by checksum (run R43). The known weaknesses and misses are these:
 
-- No release run (`--release`) of the new layouts and no fresh-clone `make signoff` of commit 238a7bd was run; each level's sign-off ran once with `--record`, in one build folder (run R41).
-- The DRC coverage by window was not run on the new layouts. The coverage files in `runs/` belong to the layouts of runs R28, R36 and R38, and the default draw of each sign-off run judged only its own windows.
-- The drop at the half-pitch bump alignments was not run on the new layouts of the grade and the derivative (run R41).
+- No single fresh-clone `make signoff` covers all four levels on the mended RTL: the one of commit c1bf9ce was stopped in its release 1.3 part, which `make gds` and `make compact-steps` of commit fa57d3f ran in a second fresh clone, against the figures that run R42 recorded (run R43).
+- The DRC coverage by window was not run on the new layouts; it takes about thirty deck runs of close to an hour each on 3 threads for one layout (run R38). The coverage files in `runs/` belong to the layouts of runs R28, R36 and R38, so `make drc-coverage-check` fails at release 1.0's GDS, whose checksum is not the one its file records, and the default draw of each sign-off run judged only its own windows.
 - The integration notes' figures that name runs before R41 (clock arrivals, power, scan chains, trial tables) were measured on the earlier layouts.
 - The power-up reset closes the divider gates before D4 is cleared only from a start state in which the whole 24-cycle reset history and the D4 flag already read as done; no test can draw that state in a practical number of starts.
 - Mutants survive: in the default draw of every level, `nls_lane_array.sv` line 258 and the reset history's bit 24, which only a four-state start shows and which `make xprop-fault` catches (run R41). The survivors of the earlier draws (runs R09 and R14) are listed there with their reasons.
