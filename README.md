@@ -13,6 +13,7 @@ Figures are from run R41 for releases 1.0 to 1.2 and from run R42 for release 1.
 | Target (source) | Limit | 1.0 | 1.1 | 1.2, 1.45 GHz | 1.3, compact |
 |---|---|---|---|---|---|
 | Sign-off, whole run with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, 6 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable | SIGNOFF PASS, 29 passed, 5 not applicable |
+| Rebuilt in a fresh clone, record compared, with `--release` for 1.1 to 1.3 (run R43) | SIGNOFF PASS, layout equal by checksum | SIGNOFF PASS, 29 passed (whole run, no `--release`) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
 | Equivalence (`equiv`, `rtl`, `make eqcheck-hold`, `eqcheck-fast`, `eqcheck-compact`) | proved | `equiv` 6 of 6 | layout against the gate-level reference, every register, output and macro input (6 of 6); `rtl` against the patched RTL, 12,322 of 13,458 registers proved, the rest on random cycles; `make eqcheck-hold`: its three proofs equivalent, the reference against the patched RTL with the joint loop cut at its sums | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-fast`) | layout netlist against the patched RTL, every register and output, `scan_en` low (`make eqcheck-compact`) |
 | Start database (`start.sha256`) | 1.0's, by checksum | - | `6_final.odb` of 1.0, SHA-256 `8bbfd25f...` | - | - |
 | Cells added, removed, resized, moved, and nets rerouted (`frozen`, `goals`) | 23, 0, 0, 0, and <= 86 | - | 23, 0, 0, 0, and 63 | - | - |
