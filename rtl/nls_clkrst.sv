@@ -13,15 +13,12 @@ module nls_clkrst (
   output logic d4_strobe
 );
 
-  localparam int STOP_DELAY = 24;
-  localparam int STOP_LIMIT = 28;
   localparam int RELEASE_DELAY = 16;
 
   logic       rst_sync_n;
   logic       reset_seen;
-  logic [STOP_LIMIT-1:0] reset_pipe;
-  logic       domains_cleared;
-  logic       divider_hold;
+  logic [RELEASE_DELAY-1:0] reset_pipe;
+  logic       phase_start;
   logic [1:0] phase;
   logic       d2_enable;
   logic       d4_enable;
@@ -45,44 +42,33 @@ module nls_clkrst (
   );
 
   // reset sequence
-  // The dividers keep their rates for STOP_DELAY cycles into a reset, and
-  // until a D4 edge has been seen with the D2 and D4 resets asserted, which
-  // clears the D2 and D4 registers; then they stop with both gates closed.
-  // They restart from phase 0 when the reset is released. The CORE reset is
-  // the reset ORed with its value RELEASE_DELAY cycles earlier.
+  // The dividers keep their rates through a reset, so the D2 and D4 reset
+  // synchronizers and registers clear on running clocks, and no register
+  // can stop them. The phase is set in the first cycle after the
+  // synchronized release: that cycle's enables are held low and the counter
+  // goes on from 1, so the phase against the release is the same after
+  // every reset and no divided period is shortened. The CORE reset is the
+  // reset ORed with its value RELEASE_DELAY cycles earlier.
   assign reset_seen = ~rst_sync_n & ~scan_mode;
 
   always_ff @(posedge clk_core_root) begin
-    reset_pipe <= {reset_pipe[STOP_LIMIT-2:0], reset_seen};
+    reset_pipe <= {reset_pipe[RELEASE_DELAY-2:0], reset_seen};
   end
 
-  // domain resets at the last D4 edge
-  always_ff @(posedge clk_core_root) begin
-    if (d4_enable) begin
-      domains_cleared <= d2_reset & d4_reset;
-    end
-  end
-
-  // The gates close once the reset has lasted STOP_DELAY cycles and the
-  // domains are seen cleared. The whole history is tested, so that start
-  // values close them before the first D4 edge only where all of it reads
-  // as reset. A four-state start has no known D4 edge before the gates
-  // close, so STOP_LIMIT cycles of reset close them without the evidence,
-  // within the minimum reset.
-  assign divider_hold = reset_seen & ((&reset_pipe[STOP_DELAY-1:0] & domains_cleared) | &reset_pipe);
+  assign phase_start = ~reset_seen & reset_pipe[0];
 
   // phase counter
   always_ff @(posedge clk_core_root) begin
-    if (divider_hold) begin
-      phase <= 2'd0;
+    if (phase_start) begin
+      phase <= 2'd1;
     end else begin
       phase <= phase + 2'd1;
     end
   end
 
   // a divided edge follows every cycle whose enable is high
-  assign d2_enable = phase[0];
-  assign d4_enable = phase == 2'd3;
+  assign d2_enable = phase[0] & ~phase_start;
+  assign d4_enable = (phase == 2'd3) & ~phase_start;
   assign d2_strobe = d2_enable;
   assign d4_strobe = d4_enable;
 

@@ -1372,17 +1372,20 @@ module nls_tb;
     end
   endtask
 
-  // forwarded clocks around rst_n pulses of a given length
+  // forwarded clocks around rst_n pulses of a given length: the dividers
+  // keep their rates through the reset, and take the same phase after every
+  // release
   task automatic clock_pulse(input int length, input int gap, input int lead);
     longint fall;
     longint freed;
-    longint previous;
     longint first_d2;
     longint first_d4;
     longint index;
+    longint earlier;
+    longint last_d2;
+    longint last_d4;
     repeat (lead) @(posedge clk_core);
     #(0.1);
-    previous = d4_log.size() > 0 ? core_index(d4_log[d4_log.size() - 1]) : -1;
     d2_log.delete();
     d4_log.delete();
     rst_n = 0;
@@ -1391,9 +1394,6 @@ module nls_tb;
     #(0.1);
     rst_n = 1;
     freed = core_count;
-    if (length >= 32 && (clk_d2_out !== 1'b0 || clk_d4_out !== 1'b0)) begin
-      fail($sformatf("forwarded clocks not stopped low at the end of a %0d-cycle reset", length));
-    end
     repeat (gap) @(posedge clk_core);
     #(0.1);
     if (gap < 12) begin
@@ -1402,38 +1402,50 @@ module nls_tb;
 
     first_d2 = -1;
     first_d4 = -1;
+    last_d2 = -1;
+    last_d4 = -1;
     foreach (d2_log[i]) begin
       index = core_index(d2_log[i]);
-      if (length >= 32 && index > fall + 28 && index <= freed + 3) begin
-        fail($sformatf("clk_d2_out rose at CORE edge %0d of a %0d-cycle reset", index - fall, length));
+      if (index <= freed + 2) begin
+        last_d2 = index;
       end
-      if (index > freed && first_d2 < 0) begin
+      if (i > 0 && index <= freed + 2) begin
+        earlier = core_index(d2_log[i - 1]);
+        if (index - earlier != 2) begin
+          fail($sformatf("clk_d2_out spacing %0d CORE periods at CORE edge %0d of a %0d-cycle reset, expected 2",
+                         index - earlier, index - fall, length));
+        end
+      end
+      if (index > freed + 2 && first_d2 < 0) begin
         first_d2 = index;
       end
     end
     foreach (d4_log[i]) begin
       index = core_index(d4_log[i]);
-      if (length >= 32 && index > fall + 28 && index <= freed + 3) begin
-        fail($sformatf("clk_d4_out rose at CORE edge %0d of a %0d-cycle reset", index - fall, length));
+      if (index <= freed + 2) begin
+        last_d4 = index;
       end
-      if (index > freed && first_d4 < 0) begin
+      if (i > 0 && index <= freed + 2) begin
+        earlier = core_index(d4_log[i - 1]);
+        if (index - earlier != 4) begin
+          fail($sformatf("clk_d4_out spacing %0d CORE periods at CORE edge %0d of a %0d-cycle reset, expected 4",
+                         index - earlier, index - fall, length));
+        end
+      end
+      if (index > freed + 2 && first_d4 < 0) begin
         first_d4 = index;
       end
     end
-
-    // two-stage synchronizer, then 2 and 4 CORE cycles to the first edges
-    if (length >= 32) begin
-      if (first_d2 != freed + 4 || first_d4 != freed + 6) begin
-        fail($sformatf("after a %0d-cycle reset the first clk_d2_out edge is %0d and clk_d4_out edge %0d CORE edges after release, expected 4 and 6",
-                       length, first_d2 - freed, first_d4 - freed));
-      end
+    if (last_d2 < freed + 1 || last_d4 < freed - 1) begin
+      fail($sformatf("forwarded clocks stopped in a %0d-cycle reset: clk_d2_out last rose %0d and clk_d4_out %0d CORE edges before the release",
+                     length, freed - last_d2, freed - last_d4));
     end
 
-    // a short pulse leaves the dividers running in phase
-    if (length <= 16 && previous >= 0) begin
-      if (first_d4 < 0 || (first_d4 - previous) % 4 != 0) begin
-        fail($sformatf("clk_d4_out changed phase over a %0d-cycle reset", length));
-      end
+    // two-stage synchronizer, a cycle that sets the phase, then 2 and 4 CORE
+    // cycles to the first edges
+    if (first_d2 != freed + 4 || first_d4 != freed + 6) begin
+      fail($sformatf("after a %0d-cycle reset the first clk_d2_out edge is %0d and clk_d4_out edge %0d CORE edges after release, expected 4 and 6",
+                     length, first_d2 - freed, first_d4 - freed));
     end
   endtask
 
@@ -1826,17 +1838,22 @@ module nls_tb;
     end
   end
 
-  // forwarded clocks of the power-up reset: stopped low by CORE edge 28, never
-  // faster than CORE / 2 and CORE / 4, and running again from the release
+  // forwarded clocks of the power-up reset: never faster than CORE / 2 and
+  // CORE / 4, at those rates through the reset from CORE edge 2, and from
+  // the release with the phase that every reset gives
   task automatic check_powerup_clocks(input longint freed, input longint last);
     realtime period;
     longint  index;
     longint  first_d2;
     longint  first_d4;
+    longint  last_d2;
+    longint  last_d4;
     longint  previous;
     period = 2.0 * core_half;
     first_d2 = -1;
     first_d4 = -1;
+    last_d2 = -1;
+    last_d4 = -1;
     previous = -1;
     foreach (d2_log[i]) begin
       index = core_index(d2_log[i]);
@@ -1844,19 +1861,19 @@ module nls_tb;
         fail($sformatf("power-up: clk_d2_out rising edges %0.3f ns apart at CORE edge %0d, expected at least %0.3f",
                        d2_log[i] - d2_log[i - 1], index, 2.0 * period));
       end
-      if (index > 28 && index <= freed + 3) begin
-        fail($sformatf("power-up: clk_d2_out rose at CORE edge %0d of the reset, expected stopped low from edge 28",
-                       index));
-      end
-      if (index > freed) begin
-        if (first_d2 < 0) begin
-          first_d2 = index;
-        end else if (index - previous != 2) begin
-          fail($sformatf("power-up: clk_d2_out spacing %0d CORE periods at CORE edge %0d after the release, expected 2",
-                         index - previous, index - freed));
+      if (index <= freed + 2) begin
+        if (previous >= 2 && index - previous != 2) begin
+          fail($sformatf("power-up: clk_d2_out spacing %0d CORE periods at CORE edge %0d of the reset, expected 2",
+                         index - previous, index));
         end
-        previous = index;
+        last_d2 = index;
+      end else if (first_d2 < 0) begin
+        first_d2 = index;
+      end else if (index - previous != 2) begin
+        fail($sformatf("power-up: clk_d2_out spacing %0d CORE periods at CORE edge %0d after the release, expected 2",
+                       index - previous, index - freed));
       end
+      previous = index;
     end
     previous = -1;
     foreach (d4_log[i]) begin
@@ -1865,19 +1882,23 @@ module nls_tb;
         fail($sformatf("power-up: clk_d4_out rising edges %0.3f ns apart at CORE edge %0d, expected at least %0.3f",
                        d4_log[i] - d4_log[i - 1], index, 4.0 * period));
       end
-      if (index > 28 && index <= freed + 3) begin
-        fail($sformatf("power-up: clk_d4_out rose at CORE edge %0d of the reset, expected stopped low from edge 28",
-                       index));
-      end
-      if (index > freed) begin
-        if (first_d4 < 0) begin
-          first_d4 = index;
-        end else if (index - previous != 4) begin
-          fail($sformatf("power-up: clk_d4_out spacing %0d CORE periods at CORE edge %0d after the release, expected 4",
-                         index - previous, index - freed));
+      if (index <= freed + 2) begin
+        if (previous >= 2 && index - previous != 4) begin
+          fail($sformatf("power-up: clk_d4_out spacing %0d CORE periods at CORE edge %0d of the reset, expected 4",
+                         index - previous, index));
         end
-        previous = index;
+        last_d4 = index;
+      end else if (first_d4 < 0) begin
+        first_d4 = index;
+      end else if (index - previous != 4) begin
+        fail($sformatf("power-up: clk_d4_out spacing %0d CORE periods at CORE edge %0d after the release, expected 4",
+                       index - previous, index - freed));
       end
+      previous = index;
+    end
+    if (last_d2 < freed + 1 || last_d4 < freed - 1) begin
+      fail($sformatf("power-up: forwarded clocks stopped in the reset: clk_d2_out last rose at CORE edge %0d and clk_d4_out at %0d, the release at %0d",
+                     last_d2, last_d4, freed));
     end
     if (first_d2 != freed + 4 || first_d4 != freed + 6) begin
       fail($sformatf("power-up: first clk_d2_out edge %0d and clk_d4_out edge %0d CORE edges after the release, expected 4 and 6",
@@ -1889,17 +1910,57 @@ module nls_tb;
     end
   endtask
 
+  // Start states that the random draws of the power-up run cannot reach in a
+  // practical number of draws: +start_history=N sets both stages of the CORE
+  // reset synchronizer to "in reset" and the low N bits of the reset history
+  // to 1 at time 0, and the other registers keep their drawn values. The
+  // synchronizer's stages are kit cells, so their outputs are forced until
+  // the first CORE edge has loaded the same values into them. A build with
+  // NLS_TB_DIVIDER_FLAG also sets the D4 flag of a divider that has one
+  // (+start_flag=V).
+  task automatic set_start_state();
+    int history;
+    int bits;
+`ifdef NLS_TB_DIVIDER_FLAG
+    int flag;
+`endif
+    if (!$value$plusargs("start_history=%d", history)) begin
+      return;
+    end
+    bits = $bits(dut.u_clkrst.reset_pipe);
+    $display("start state: CORE reset synchronizer in reset, reset history bits %0d:0 of %0d at 1",
+             (history < bits ? history : bits) - 1, bits);
+    force dut.u_clkrst.u_core_reset_sync.stage1_n = 1'b1;
+    force dut.u_clkrst.rst_sync_n = 1'b0;
+    for (int b = 0; b < history && b < bits; b++) begin
+      dut.u_clkrst.reset_pipe[b] = 1'b1;
+    end
+`ifdef NLS_TB_DIVIDER_FLAG
+    if ($value$plusargs("start_flag=%d", flag)) begin
+      dut.u_clkrst.domains_cleared = flag[0];
+      $display("start state: D4 flag at %0d", flag[0]);
+    end
+`endif
+    fork
+      begin
+        @(posedge clk_core);
+        #(0.05);
+        release dut.u_clkrst.u_core_reset_sync.stage1_n;
+        release dut.u_clkrst.rst_sync_n;
+      end
+    join_none
+  endtask
+
   task automatic test_powerup();
     longint freed;
     longint last;
     bit     seen;
-    logic   d2_low;
-    logic   d4_low;
     quiet_reset_faults = 0;
     quiet_run_faults = 0;
     quiet_captures = 0;
     quiet_watch = 1;
     armed = 0;
+    set_start_state();
 
     // the edge logs start after the bench's own settings of time 0
     #(0.1);
@@ -1910,8 +1971,6 @@ module nls_tb;
       begin
         repeat (POWERUP_CORE_LOW) @(posedge clk_core);
         #(0.1);
-        d2_low = clk_d2_out;
-        d4_low = clk_d4_out;
         rst_n = 1;
         freed = core_count;
       end
@@ -1929,10 +1988,7 @@ module nls_tb;
         end
       end
     join
-    if (d2_low !== 1'b0 || d4_low !== 1'b0) begin
-      fail($sformatf("power-up: forwarded clocks %b %b at the release, expected stopped low", d2_low, d4_low));
-    end
-    if (quiet_reset_faults > 0) begin
+    if (quiet_reset_faults > 0 || quiet_captures > 0) begin
       fail($sformatf("power-up: corr_valid %b corr_word %h from CORE edge %0d of rst_n low, not 0 at %0d of %0d CORE edges from 16 to %0d, corr_valid 1 at %0d clk_d4_out rising edges, expected corr_valid 0 and corr_word 0",
                      quiet_valid, quiet_word, quiet_first, quiet_reset_faults, freed - 16, freed - 1, quiet_captures));
     end

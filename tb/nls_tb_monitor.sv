@@ -72,6 +72,7 @@ module nls_tb_monitor (
   longint  d4_edge;
   bit      d2_reset_since;
   bit      d4_reset_since;
+  longint  rise_edge;
 
   assign checking = armed && clock_checks && !scan_mode;
 
@@ -90,6 +91,7 @@ module nls_tb_monitor (
     d4_edge = 0;
     d2_reset_since = 1;
     d4_reset_since = 1;
+    rise_edge = 0;
   end
 
   always @(posedge clk_d2_out) begin
@@ -117,6 +119,13 @@ module nls_tb_monitor (
     d4_reset_since = 1;
   end
 
+  // the dividers keep their rates through a reset and take their phase in
+  // the first CORE cycle after the two-stage synchronizer releases, so the
+  // edges up to CORE edge 2 after rst_n rises belong to the reset
+  always @(posedge rst_n) begin
+    rise_edge = core_edges;
+  end
+
   always @(negedge clk_core) begin
     if (!checking) begin
       d2_seen = 0;
@@ -138,7 +147,7 @@ module nls_tb_monitor (
         d2_seen = 1;
       end
       d2_edge = core_edges;
-      d2_reset_since = !rst_n;
+      d2_reset_since = !rst_n || core_edges <= rise_edge + 2;
     end
 
     if (d4_rise_pending) begin
@@ -159,7 +168,7 @@ module nls_tb_monitor (
         d4_seen = 1;
       end
       d4_edge = core_edges;
-      d4_reset_since = !rst_n;
+      d4_reset_since = !rst_n || core_edges <= rise_edge + 2;
     end
   end
 
