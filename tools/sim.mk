@@ -16,9 +16,8 @@ xprop:
 	cd build/xprop && $(POPPY) sim -f files.f --top nls_xprop_tb --seed 1 -nospecify > xprop.log 2>&1; status=$$?; \
 		tail -5 xprop.log; test $$status -eq 0 && grep -q '^XPROP PASS' xprop.log
 
-# the same run on each planted fault must fail; the second is the bench's
-# surviving mutant of the reset history, which only a four-state start shows
-XPROP_FAULTS = xprop_phase_never_cleared xprop_stop_limit_never
+# the same run on a planted fault must fail
+XPROP_FAULTS = xprop_phase_never_cleared
 
 xprop-fault:
 	rm -rf build/xprop-fault
@@ -149,3 +148,59 @@ powerup-states:
 	done; \
 	echo "$$failed of $(words $(POWERUP_SEEDS)) start states failed"; \
 	test $$failed -eq 0
+
+# The power-up test from start states that the draws above cannot reach:
+# both stages of the CORE reset synchronizer read "in reset" and the low bits
+# of the reset history read 1 at time 0 (+start_history), and every other
+# register of nls_top is drawn at random, 40 draws a case.
+POWERUP_START = build/powerup-start
+POWERUP_START_CASES ?= 18 28
+POWERUP_START_DRAWS ?= $(shell seq 1 40)
+POWERUP_START_SIM = $(POPPY) sim -f files.f --top nls_tb -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  --two-state-module nls_top +test=powerup +lanes=17 +period_ns=0.740741
+
+.PHONY: powerup-start-states powerup-start-states-fails
+powerup-start-states:
+	rm -rf $(POWERUP_START) && mkdir -p $(POWERUP_START)
+	printf '%s\n' $(addprefix $(CURDIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(TB_FILES) > $(POWERUP_START)/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(POWERUP_START)/files.f
+	cd $(POWERUP_START) && failed=0; total=0; \
+	for history in $(POWERUP_START_CASES); do \
+	  for seed in $(POWERUP_START_DRAWS); do \
+	    total=$$((total + 1)); log=history$${history}_draw$$seed.log; \
+	    $(POWERUP_START_SIM) --seed $$seed --two-state=random:$$seed +seed=$$seed +start_history=$$history > $$log 2>&1; \
+	    if grep -q '^start state:' $$log && tail -1 $$log | grep -q '^BENCH PASS' && ! grep -q '^BENCH FAIL' $$log; then :; else \
+	      echo "history $$history, draw $$seed: $$(grep -m1 '^BENCH FAIL' $$log || tail -1 $$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "$$failed of $$total start states failed"; test $$failed -eq 0
+
+# The same runs on the divider that stopped the divided clocks once the
+# reset history read as done: each case, the D4 flag set or cleared
+# where noted, must leave the correction port uncleared in at least one draw.
+POWERUP_START_FAULT_CASES = 18 24:1 24:0 28
+
+powerup-start-states-fails:
+	rm -rf $(POWERUP_START)-fault && mkdir -p $(POWERUP_START)-fault
+	cp -r rtl $(POWERUP_START)-fault/rtl
+	cd $(POWERUP_START)-fault && patch -s -p1 < $(CURDIR)/tests/faults/powerup_divider_stop.patch
+	for file in $(RTL_FILES); do echo $(CURDIR)/$(POWERUP_START)-fault/$$file; done > $(POWERUP_START)-fault/files.f
+	printf '%s\n' $(SRAM_MODELS) $(TB_FILES) >> $(POWERUP_START)-fault/files.f
+	printf -- '-v %s\n' $(KIT_MODELS) >> $(POWERUP_START)-fault/files.f
+	cd $(POWERUP_START)-fault && missed=""; \
+	for case in $(POWERUP_START_FAULT_CASES); do \
+	  history=$${case%%:*}; flag=""; [ "$$case" = "$$history" ] || flag="+start_flag=$${case#*:}"; caught=0; \
+	  for seed in $(POWERUP_START_DRAWS); do \
+	    log=case$${case%%:*}$${flag:+_flag$${case#*:}}_draw$$seed.log; \
+	    $(POPPY) sim -f files.f --top nls_tb -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 +define+NLS_TB_DIVIDER_FLAG \
+	      --two-state-module nls_top +test=powerup +lanes=17 +period_ns=0.740741 \
+	      --seed $$seed --two-state=random:$$seed +seed=$$seed +start_history=$$history $$flag > $$log 2>&1; \
+	    grep -q '^start state:' $$log || { echo "case $$case, draw $$seed: start state not set"; exit 1; }; \
+	    if grep -q -E 'expected corr_valid 0 and corr_word 0|expected both 0 with no loop update' $$log; then caught=$$((caught + 1)); fi; \
+	  done; \
+	  echo "case $$case: correction port uncleared in $$caught of $(words $(POWERUP_START_DRAWS)) draws"; \
+	  [ $$caught -gt 0 ] || missed="$$missed $$case"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "FAIL  cases that the divider stopping on the reset history passed:$$missed"; exit 1; fi
+	@echo "divider that stops on the reset history caught"
