@@ -266,7 +266,7 @@ ci:
 	python3 model/nls_model.py --selftest
 	$(MAKE) --no-print-directory cases-current
 	signoff run signoff/nls.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(CI)/function
-	$(MAKE) --no-print-directory xprop xprop-fault powerup-states
+	$(MAKE) --no-print-directory xprop xprop-fault powerup-states powerup-start-states powerup-start-states-fails
 	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fails
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory route final
