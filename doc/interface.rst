@@ -201,7 +201,7 @@ At the 1.45 GHz speed grade the D4 period is 2.759 ns, and the same HCLK cycles 
 AHB-Lite slave
 --------------
 
-The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states. At 400 MHz HCLK a transfer waits at most 9 cycles for a register read, 10 for a register write or a result read of the peak list or the observations, and 11 for a reference write, or 76 for one to the memory that REF has just left, which waits for the passes that started on that memory. A result read of a power memory while a round reads that memory waits up to 58 cycles at 17 lanes, since the round's 128 interpolation reads and up to ``2 LANES`` accumulation reads of that memory come first. These maxima include a synchronizer that resolves one cycle late on each side. A write's data is taken from the data phase. Reads of write-only registers return 0. A write to a read-only register or result word gets an ERROR response.
+The slave takes word transfers (``ahb_hsize`` = 2) at word-aligned addresses. A transfer with another size, an unaligned address, or an address outside the map below gets an ERROR response: ``ahb_hreadyout`` low with ``ahb_hresp`` high for one cycle, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Registers in the HCLK domain answer with no wait state. Registers and memories in the CORE group are reached through the handshake and answer with wait states. At 400 MHz HCLK a transfer waits at most 9 cycles for a register read, 10 for a register write or a result read of the peak list or the observations, and 11 for a reference write, or 76 for one to the memory that REF has just left, which waits for the passes that started on that memory. A result read of a power memory while a round reads that memory waits up to 58 cycles at 17 lanes, since the round's 128 interpolation reads and up to ``2 LANES`` accumulation reads of that memory come first. A transfer taken after an ``hresetn`` that cut a transfer still running on the CORE side also waits for that transfer to end there. These maxima include a synchronizer that resolves one cycle late on each side. A write's data is taken from the data phase. Reads of write-only registers return 0. A write to a read-only register or result word gets an ERROR response.
 
 HCLK registers
 ~~~~~~~~~~~~~~
