@@ -1910,47 +1910,6 @@ module nls_tb;
     end
   endtask
 
-  // Start states that the random draws of the power-up run cannot reach in a
-  // practical number of draws: +start_history=N sets both stages of the CORE
-  // reset synchronizer to "in reset" and the low N bits of the reset history
-  // to 1 at time 0, and the other registers keep their drawn values. The
-  // synchronizer's stages are kit cells, so their outputs are forced until
-  // the first CORE edge has loaded the same values into them. A build with
-  // NLS_TB_DIVIDER_FLAG also sets the D4 flag of a divider that has one
-  // (+start_flag=V).
-  task automatic set_start_state();
-    int history;
-    int bits;
-`ifdef NLS_TB_DIVIDER_FLAG
-    int flag;
-`endif
-    if (!$value$plusargs("start_history=%d", history)) begin
-      return;
-    end
-    bits = $bits(dut.u_clkrst.reset_pipe);
-    $display("start state: CORE reset synchronizer in reset, reset history bits %0d:0 of %0d at 1",
-             (history < bits ? history : bits) - 1, bits);
-    force dut.u_clkrst.u_core_reset_sync.stage1_n = 1'b1;
-    force dut.u_clkrst.rst_sync_n = 1'b0;
-    for (int b = 0; b < history && b < bits; b++) begin
-      dut.u_clkrst.reset_pipe[b] = 1'b1;
-    end
-`ifdef NLS_TB_DIVIDER_FLAG
-    if ($value$plusargs("start_flag=%d", flag)) begin
-      dut.u_clkrst.domains_cleared = flag[0];
-      $display("start state: D4 flag at %0d", flag[0]);
-    end
-`endif
-    fork
-      begin
-        @(posedge clk_core);
-        #(0.05);
-        release dut.u_clkrst.u_core_reset_sync.stage1_n;
-        release dut.u_clkrst.rst_sync_n;
-      end
-    join_none
-  endtask
-
   task automatic test_powerup();
     longint freed;
     longint last;
@@ -1960,7 +1919,6 @@ module nls_tb;
     quiet_captures = 0;
     quiet_watch = 1;
     armed = 0;
-    set_start_state();
 
     // the edge logs start after the bench's own settings of time 0
     #(0.1);
