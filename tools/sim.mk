@@ -151,18 +151,20 @@ powerup-states:
 
 # The power-up test from start states that the draws above cannot reach:
 # both stages of the CORE reset synchronizer read "in reset" and the low bits
-# of the reset history read 1 at time 0 (+start_history), and every other
-# register of nls_top is drawn at random, 40 draws a case.
+# of the reset history read 1 at time 0 (+start_history, set by a second top
+# beside the bench), and every other register of nls_top is drawn at random,
+# 40 draws a case.
 POWERUP_START = build/powerup-start
 POWERUP_START_CASES ?= 18 28
 POWERUP_START_DRAWS ?= $(shell seq 1 40)
-POWERUP_START_SIM = $(POPPY) sim -f files.f --top nls_tb -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 \
+POWERUP_START_TB = $(TB_FILES) $(CURDIR)/tests/powerup/nls_powerup_start.sv
+POWERUP_START_SIM = $(POPPY) sim -f files.f --top nls_tb --top nls_powerup_start -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 \
   --two-state-module nls_top +test=powerup +lanes=17 +period_ns=0.740741
 
 .PHONY: powerup-start-states powerup-start-states-fails
 powerup-start-states:
 	rm -rf $(POWERUP_START) && mkdir -p $(POWERUP_START)
-	printf '%s\n' $(addprefix $(CURDIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(TB_FILES) > $(POWERUP_START)/files.f
+	printf '%s\n' $(addprefix $(CURDIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(POWERUP_START_TB) > $(POWERUP_START)/files.f
 	printf -- '-v %s\n' $(KIT_MODELS) >> $(POWERUP_START)/files.f
 	cd $(POWERUP_START) && failed=0; total=0; \
 	for history in $(POWERUP_START_CASES); do \
@@ -186,15 +188,14 @@ powerup-start-states-fails:
 	cp -r rtl $(POWERUP_START)-fault/rtl
 	cd $(POWERUP_START)-fault && patch -s -p1 < $(CURDIR)/tests/faults/powerup_divider_stop.patch
 	for file in $(RTL_FILES); do echo $(CURDIR)/$(POWERUP_START)-fault/$$file; done > $(POWERUP_START)-fault/files.f
-	printf '%s\n' $(SRAM_MODELS) $(TB_FILES) >> $(POWERUP_START)-fault/files.f
+	printf '%s\n' $(SRAM_MODELS) $(POWERUP_START_TB) >> $(POWERUP_START)-fault/files.f
 	printf -- '-v %s\n' $(KIT_MODELS) >> $(POWERUP_START)-fault/files.f
 	cd $(POWERUP_START)-fault && missed=""; \
 	for case in $(POWERUP_START_FAULT_CASES); do \
 	  history=$${case%%:*}; flag=""; [ "$$case" = "$$history" ] || flag="+start_flag=$${case#*:}"; caught=0; \
 	  for seed in $(POWERUP_START_DRAWS); do \
 	    log=case$${case%%:*}$${flag:+_flag$${case#*:}}_draw$$seed.log; \
-	    $(POPPY) sim -f files.f --top nls_tb -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 +define+NLS_TB_DIVIDER_FLAG \
-	      --two-state-module nls_top +test=powerup +lanes=17 +period_ns=0.740741 \
+	    $(POWERUP_START_SIM) +define+NLS_TB_DIVIDER_FLAG \
 	      --seed $$seed --two-state=random:$$seed +seed=$$seed +start_history=$$history $$flag > $$log 2>&1; \
 	    grep -q '^start state:' $$log || { echo "case $$case, draw $$seed: start state not set"; exit 1; }; \
 	    if grep -q -E 'expected corr_valid 0 and corr_word 0|expected both 0 with no loop update' $$log; then caught=$$((caught + 1)); fi; \
