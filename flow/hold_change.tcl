@@ -103,16 +103,16 @@ proc location {inst} {
 }
 
 # write path
-# HOLD takes the write enable, the reset and the data pattern of the loop
-# enable beside it, with bit 1 of the held write data in place of bit 0.
+# HOLD loads as the loop enable beside it does, with bit 1 of the held write
+# data in place of bit 0. The cells of the enable's next-state logic that
+# read the enable itself or bit 0 are copied, with HOLD and bit 1 in their
+# place, and the rest of that logic (the write enable, the reset) is shared.
+# A copy whose cell and inputs equal those of an existing cell takes that
+# cell instead. The copy follows the synthesized form, whatever it is.
 set enable [cell {u_ahb.u_regs.cfg_loop_enable$_DFFE_PP_}]
-set enable_next [driver [pin_net $enable D]]
-expect_master $enable_next AO21*
-set enable_load [[[$enable_next getInst] findITerm A2] getNet]
-set load_cell [driver $enable_load]
-expect_master $load_cell AO21*
-set core_reset [[[$load_cell getInst] findITerm B] getNet]
-set write_data [pin_net [cell {u_ahb.u_slave.request_wdata[1]$_DFFE_PP_}] QN]
+set enable_q [pin_net $enable QN]
+set data0 [pin_net [cell {u_ahb.u_slave.request_wdata[0]$_DFFE_PP_}] QN]
+set data1 [pin_net [cell {u_ahb.u_slave.request_wdata[1]$_DFFE_PP_}] QN]
 lassign [location $enable] x y
 
 # a scan flop where the layout has swapped its flops, a plain one in the
@@ -123,25 +123,101 @@ set hold [add_cell $hold_master {u_ahb.u_regs.cfg_loop_hold$_DFFE_PP_} $x $y]
 set hold_n [add_net cfg_loop_hold]
 connect $hold QN $hold_n
 
-set hold_data [add_cell NOR2x1_ASAP7_75t_R hold_eco_data $x $y]
-set hold_data_net [add_net hold_eco_data]
-connect $hold_data A $write_data
-connect $hold_data B $core_reset
-connect $hold_data Y $hold_data_net
+set reads_enable {}
+proc reads_enable {net {depth 0}} {
+  if {$net eq $::enable_q || $net eq $::data0} {
+    return 1
+  }
+  set name [$net getName]
+  if {[dict exists $::reads_enable $name]} {
+    return [dict get $::reads_enable $name]
+  }
+  set result 0
+  set source [source_of $net]
+  if {$source ne "" && ![is_register [$source getInst]]} {
+    if {$depth > 16} {
+      fail "the loop enable's next-state logic is deeper than 16 cells at [$net getName]"
+    }
+    foreach iterm [[$source getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reads_enable [$iterm getNet] [expr {$depth + 1}]]} {
+        set result 1
+      }
+    }
+  }
+  dict set ::reads_enable $name $result
+  return $result
+}
 
-set hold_keep [add_cell NOR2x1_ASAP7_75t_R hold_eco_keep $x $y]
-set hold_keep_net [add_net hold_eco_keep]
-connect $hold_keep A $hold_n
-connect $hold_keep B $enable_load
-connect $hold_keep Y $hold_keep_net
+set copies {}
+set copied 0
+proc copy_net {net} {
+  if {$net eq $::enable_q} {
+    return $::hold_n
+  }
+  if {$net eq $::data0} {
+    return $::data1
+  }
+  if {![reads_enable $net]} {
+    return $net
+  }
+  if {[dict exists $::copies [$net getName]]} {
+    return [dict get $::copies [$net getName]]
+  }
+  set source [driver $net]
+  set inst [$source getInst]
+  set master [$inst getMaster]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+      lappend inputs [[$iterm getMTerm] getName] [copy_net [$iterm getNet]]
+    }
+  }
+  # an existing cell of the same kind on the same inputs
+  set result ""
+  foreach load [[lindex $inputs 1] getITerms] {
+    set other [$load getInst]
+    if {[$other getMaster] ne $master || [lsearch -exact $::added $other] >= 0} {
+      continue
+    }
+    set same 1
+    foreach {pin input} $inputs {
+      set other_iterm [$other findITerm $pin]
+      if {$other_iterm eq "NULL" || [$other_iterm getNet] ne $input} {
+        set same 0
+      }
+    }
+    if {$same} {
+      set result [[$other findITerm [[$source getMTerm] getName]] getNet]
+      if {$result ne "NULL"} {
+        puts "hold eco: [$inst getName] is taken from [$other getName]"
+        break
+      }
+      set result ""
+    }
+  }
+  if {$result eq ""} {
+    set name hold_eco_write_$::copied
+    incr ::copied
+    set copy [add_cell [$master getName] $name $::x $::y]
+    set result [add_net $name]
+    foreach {pin input} $inputs {
+      connect $copy $pin $input
+    }
+    connect $copy [[$source getMTerm] getName] $result
+    puts "hold eco: [$inst getName] ([$master getName]) copied as $name"
+  }
+  dict set ::copies [$net getName] $result
+  return $result
+}
 
-set hold_next [add_cell AO21x1_ASAP7_75t_R hold_eco_next $x $y]
-set hold_next_net [add_net hold_eco_next]
-connect $hold_next A1 $hold_data_net
-connect $hold_next A2 $enable_load
-connect $hold_next B $hold_keep_net
-connect $hold_next Y $hold_next_net
-connect $hold D $hold_next_net
+set enable_next [pin_net $enable D]
+if {![reads_enable $enable_next]} {
+  fail "the loop enable's next state reads neither the enable nor bit 0 of the write data"
+}
+connect $hold D [copy_net $enable_next]
 
 # clock and scan
 # HOLD shares the loop enable's clock leaf and follows it on its CORE chain.

@@ -20,7 +20,7 @@ $(HOLD)/design.json: $(HOLD_PATCHES) $(HOLD_INPUTS) scripts/hold_design.py
 # The gate-level reference of the HOLD ECO: release 1.0's synthesized
 # netlist, taken only at its released checksum, with the change of
 # flow/hold_change.tcl, which the ECO stage applies to the layout as well
-HOLD_SYNTH_SHA256 := 0c1f5543835216d716734168c331a2ad781dcc3356e09e6b39ed9ba8b1196c0e
+HOLD_SYNTH_SHA256 := 027978ceba21f98f8de9ddff2ccf85c1f846a43b8bb3b071e34e27570f383182
 
 .PHONY: hold-reference
 
