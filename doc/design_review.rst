@@ -20,8 +20,8 @@ The plan was reviewed twice before design work, each time by reviewers who had o
    * - R2
      - Divider gates closed during the CORE reset left every D2 and D4 register with a synchronous reset uncleared, so ``corr_valid`` stayed at 1 through a reset and was unknown through the first one.
      - high
-     - The dividers run at their rates into a reset and stop only once the whole 24-cycle reset history reads as reset and a D4 edge has found the D2 and D4 resets asserted, or after 28 cycles from unknown values (see S1). The D2 and D4 reset synchronizers take the CORE reset. A start state in which the whole history and the flag already read as done still closes the gates before D4 is cleared.
-     - Testbench: ``rst_n`` alone in mid-traffic, ``corr_valid`` low within 16 CORE cycles; ``+test=powerup`` from a random start state (one in the sign-off, 24 in ``make powerup-states``); divider run; four-state simulation with no control output unknown after reset.
+     - The dividers keep their rates through the whole reset, so no register's value can stop them, and the phase is set in the first CORE cycle after the synchronized release (see S1). The D2 and D4 reset synchronizers take the CORE reset.
+     - Testbench: ``rst_n`` alone in mid-traffic, ``corr_valid`` low within 16 CORE cycles; ``+test=powerup`` from a random start state (one in the sign-off, 24 in ``make powerup-states``) and from start states with the CORE reset synchronizer in reset and the reset history at 1 (80 in ``make powerup-start-states``); divider run; four-state simulation with no control output unknown after reset.
    * - R3
      - ``hresetn`` released through a two-stage synchronizer kept the slave in reset for the first transfer after the release, which then completed OKAY and wrote nothing.
      - medium
@@ -65,7 +65,7 @@ The plan was reviewed twice before design work, each time by reviewers who had o
    * - S1
      - With both gates held open during ``rst_n``, the forwarded clocks ran at 1.35 GHz into the front end and the timing controller for the whole reset, which neither of them is built for, and no timing check sees it.
      - high
-     - The dividers keep their rates into a reset and stop with the gates closed after 24 CORE cycles (see R2), then restart from phase 0 at the release. The CORE group stays in reset 17 more cycles after a reset of 16 cycles or more, so the D2 and D4 logic clears on running clocks. The minimum ``rst_n`` is 32 CORE cycles, and a shorter pulse is not allowed.
+     - The dividers keep their rates through the reset (see R2) and take the same phase at every release. The CORE group stays in reset 17 more cycles after a reset of 16 cycles or more, so the D2 and D4 logic clears on running clocks. The minimum ``rst_n`` is 32 CORE cycles, and a shorter pulse is not allowed.
      - Testbench divider run: the rising-to-rising interval of each forwarded clock is never below 2 and 4 CORE periods, across minimum and long resets.
    * - S2
      - ``rst_n`` asserted asynchronously reached synchronous-reset registers untimed, so a D4 edge during its propagation could send ``corr_valid`` with a partly cleared word, and the same net could cut a divider pulse short.

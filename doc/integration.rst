@@ -256,7 +256,7 @@ The front end must launch ``ing_data`` and ``ing_valid`` on the rising edge of `
      - 12.8%
      - own check
 
-Each forwarded clock is high for one CORE high phase, 370.4 ps at a 50% ``clk_core``, so its nominal duty is 25% or 12.5%. The figures above assume a 50% duty at the ``clk_core`` pin. The falling edge takes 8 to 20 ps longer through the block than the rising one, which lengthens the high phase, and any duty error of ``clk_core`` passes into it unchanged. Both forwarded clocks stop low while the CORE group is held in reset, 24 CORE cycles after the reset synchronizer asserts, and never run faster than 675 MHz and 337.5 MHz. In the shift mode they follow ``tck``.
+Each forwarded clock is high for one CORE high phase, 370.4 ps at a 50% ``clk_core``, so its nominal duty is 25% or 12.5%. The figures above assume a 50% duty at the ``clk_core`` pin. The falling edge takes 8 to 20 ps longer through the block than the rising one, which lengthens the high phase, and any duty error of ``clk_core`` passes into it unchanged. Both forwarded clocks keep their rates while the CORE group is held in reset, take the same phase after every release, and never run faster than 675 MHz and 337.5 MHz. In the shift mode they follow ``tck``.
 
 What the chip's clock tree balances
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,8 +298,8 @@ The NLS interface specification gives the ports and the outcome of each reset (s
    * - ``rst_n``
      - 32 ``clk_core`` cycles (23.7 ns) while ``clk_core`` runs
      - asynchronous, synchronized inside on CLK_CORE
-     - ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0. Ingress samples are dropped. AHB accesses to the CORE group get ERROR, and STATUS bit 0 reads 1. The interrupt causes clear. The forwarded clocks stop low 24 CORE cycles after the reset synchronizer asserts. The HCLK registers keep their values.
-     - The CORE group leaves reset 17 CORE cycles after the synchronizer releases, and the D2 and D4 logic 4 and 8 cycles after that. Software waits for STATUS bit 0 to read 0 before its first access to a CORE register. The forwarded clocks restart with the same phase after every reset.
+     - ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0. Ingress samples are dropped. AHB accesses to the CORE group get ERROR, and STATUS bit 0 reads 1. The interrupt causes clear. The forwarded clocks keep their rates. The HCLK registers keep their values.
+     - The CORE group leaves reset 17 CORE cycles after the synchronizer releases, and the D2 and D4 logic 4 and 8 cycles after that. Software waits for STATUS bit 0 to read 0 before its first access to a CORE register. The forwarded clocks take the same phase after every reset: ``clk_d2_out`` first rises at the 4th and ``clk_d4_out`` at the 6th ``clk_core`` rising edge after ``rst_n`` rises, and no divided period is shortened.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - released synchronously to ``hclk``, timed with the AHB input budget (1,375 ps)

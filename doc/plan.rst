@@ -103,18 +103,16 @@ CORE group reset sequence
      - the D2 reset synchronizer, clocked on D2, asserts the D2 reset
    * - within 12
      - the D4 reset synchronizer asserts the D4 reset, and at the next D4 edge every D4 register, ``corr_valid`` included, is cleared
-   * - 24
-     - both divider gates close with the phase counter held at 0, so the forwarded clocks stop low, once a D4 edge has found the D2 and D4 resets asserted; without that, at cycle 28
    * - release + 0
-     - the synchronizer output rises, the phase counter runs from 0, and the first D2 edge follows 2 CORE cycles later and the first D4 edge 4 cycles later
+     - the synchronizer output rises; in this cycle both divider enables are held low and the phase counter goes on from 1, so the first D2 edge follows 2 CORE cycles later and the first D4 edge 4 cycles later
    * - release + 17
      - the CORE reset is released
    * - release + 17 + 4 and + 8
      - the D2 and D4 resets are released after their two-stage synchronizers
 
-The divided clocks therefore never run faster than 675 MHz and 337.5 MHz, in reset or out of it. While they are stopped, D2 and D4 registers hold their last values, which are the reset values because the gates close only after a D4 edge at which both resets were asserted. That edge is seen by a CORE flag sampled at every D4 edge, and the gates close only when the whole 24-cycle reset history reads as reset as well, so no single register's power-up value can stop the clocks early. The 28-cycle bound lets a start with unknown values reach a known phase within the minimum reset. After release every D4 edge coincides with a CORE edge at which the phase counter returns to 0, and the phase of D2 and D4 against the release is the same after every reset.
+The dividers keep their rates through the whole reset, so the D2 and D4 reset synchronizers and registers clear on running clocks from any start state, and no register's value can stop them. Setting the phase at the release only lengthens the divided period in which it falls, so the divided clocks never run faster than 675 MHz and 337.5 MHz, in reset or out of it. After release every D4 edge coincides with a CORE edge at which the phase counter returns to 0, and the phase of D2 and D4 against the release is the same after every reset.
 
-The minimum length of ``rst_n`` is 32 CORE cycles (23.7 ns): 2 cycles of synchronizer latency, 24 cycles to clear D4 before the gates close, and 6 cycles of margin for the synchronizer's uncertainty and the D4 edge alignment. A shorter pulse is not allowed; after one, ``rst_n`` must be held low for at least 32 CORE cycles.
+The minimum length of ``rst_n`` is 32 CORE cycles (23.7 ns): 2 cycles of synchronizer latency and the 14 cycles within which the D4 registers are cleared, with margin for the synchronizer's uncertainty and the D4 edge alignment. A shorter pulse is not allowed; after one, ``rst_n`` must be held low for at least 32 CORE cycles.
 
 HCLK domain reset
 ~~~~~~~~~~~~~~~~~
