@@ -35,21 +35,21 @@ nls_compact,timed_endpoints,59636
 nls_compact,wire_length_um,713961
 nls_fast,bench_lanes,17
 nls_fast,bench_search_block_cycles,88413
-nls_fast,cell_area_um2,13279.8
+nls_fast,cell_area_um2,13284.1
 nls_fast,core_area_um2,69334.5
 nls_fast,die_area_um2,71693.5
 nls_fast,excepted_endpoints,1686
 nls_fast,exceptions,26
 nls_fast,full_search_cycles,1.76826e+07
 nls_fast,full_search_cycles_12_lanes,2.50504e+07
-nls_fast,hold_slack_ns,0.013546
+nls_fast,hold_slack_ns,0.012647
 nls_fast,max_delays_ns,14.569
 nls_fast,period_ns,0.689655
-nls_fast,power_mw,240.568
-nls_fast,setup_slack_ns,0.035705
+nls_fast,power_mw,237.696
+nls_fast,setup_slack_ns,0.031527
 nls_fast,synth_cells,82717
 nls_fast,timed_endpoints,59636
-nls_fast,wire_length_um,691864
+nls_fast,wire_length_um,696269
 nls_hold,bench_lanes,17
 nls_hold,bench_search_block_cycles,88412
 nls_hold,cell_area_um2,13221.3
