@@ -5,7 +5,7 @@ The chip carries one instance of ``nls``, top module ``nls_top``, a flat ASAP7 b
 
 Every figure names its source. "Run R12" is the rebuild of the release layout from a fresh clone at commit b88901f (run record R12): the flow's final report, the whole sign-off run, the block's own checks, the hand-off views and the chip-level trial. The hand-off step and the trial were run again in the same clone at commit b7e2b5e, which changes no layout stage, and the hand-off then added its clock report to the views. "Own check on the R12 layout" is a measurement on that layout and its hand-off views outside the flow and the sign-off, and is not part of the runs record. Each clock figure states whether it is on the sign-off run's extraction, which the hand-off's SPEF carries, or on the layout flow's own. SRAM figures rest on the kit's abstract, typical-only SRAM views and are estimates.
 
-The layouts of run R41, which carry the RTL mends of run R40, replace those of runs R12 to R39 at every level, with the same ports, pins, outlines and constraints; the compact derivative's was laid out once more in run R42, with a delay below its HCLK multiplexer. Their sign-off figures are in run records R41 and R42. The figures below that name an earlier run were measured on the earlier layouts and were not measured again on those of run R41.
+The layouts of run R44, which carry the divider of commit 13c510e that runs through a CORE reset, replace those of runs R41 and R42 for releases 1.0, 1.1 and 1.3, with the same ports, pin edges, outlines and constraints. Release 1.0's pin placer follows the netlist: on its new layout 301 signal pins moved along their edges and 7 changed their order against run R41's layout, as the grade's first sign-off run of run R44 found, so the pin spans below were measured on the earlier layout. Their sign-off figures are in run record R44. The figures below that name an earlier run were measured on the earlier layouts and were not measured again on those of run R44.
 
 Outline and pins
 ----------------
@@ -913,21 +913,21 @@ The compact derivative ``nls_compact`` is release 1.1's function, HOLD included,
    * - Bumps of VDD and VSS over the block, the plan's alignment
      - 28 and 24
      - 24 and 18 (18 and 24 with the bumps moved in y)
-   * - Workload power at SS, and over the die (runs R41 and R42)
-     - 223.4 mW, 3.1 W/mm2
+   * - Workload power at SS, and over the die (run R44)
+     - 221.8 mW, 3.1 W/mm2
      - 222.1 mW, 3.4 W/mm2
-   * - Static drop, VDD and VSS, the plan's alignment (runs R41 and R42)
-     - 1.27%, 1.64%
+   * - Static drop, VDD and VSS, the plan's alignment (run R44)
+     - 1.27%, 1.65%
      - 1.28%, 1.66%
    * - Static drop with the bumps moved by half a pitch, worst
      - 1.78% (VSS, moved in y; release 1.0's layout, run R41)
-     - 1.69% (VDD, moved in x and y; run R42)
-   * - Insertion CORE, D2, D4, HCLK at SS (own check on the sign-off extraction; runs R41 and R42)
-     - 341.0, 354.4, 337.7, 107.4 ps
-     - 367.3, 396.5, 356.5, 110.2 ps
+     - 1.69% (VDD, moved in x and y; run R44)
+   * - Insertion CORE, D2, D4, HCLK at SS (own check on the sign-off extraction; run R44)
+     - 344.3, 358.8, 334.3, 93.1 ps
+     - 354.0, 384.6, 332.0, 99.5 ps
 
 The abstract is written by ``make handoff-compact`` into ``build/handoff-compact`` with release 1.0's file names, from the derivative's layout and sign-off extraction, with its list of sizes and checksums, and ``make chip-trial-compact`` runs the chip-level trial on it. In run R33 the trial's layout step passed at the new size and its timing missed once, on the shift-mode ``scan_in`` setup at SS; run R34 traced that to the trial comparing the chip's falling edge with the block's rising one, and with both edges kept the trial passed on the same views (+1.0 ps). The derivative's crossings between CORE, D2 and D4, with their slacks at SS and FF on its sign-off extraction, are tabled in ``doc/crossings_compact.rst``, and ``make eqcheck-compact`` proves its layout netlist against release 1.1's patched RTL. The derivative's placement is drawn by ``make image-compact``, and run records R32 and R33 give the trials, the closure and the sign-off.
 
 .. figure:: images/nls_compact_placement.png
 
-   Placement of ``nls_compact`` by unit on the layout of run R42, with the SRAMs and the PLL keep-out.
+   Placement of ``nls_compact`` by unit on the layout of run R44, with the SRAMs and the PLL keep-out.

@@ -182,7 +182,7 @@ A register write in the CORE group waits for ``d4_strobe``, so HOLD changes at a
 
 The band counts HCLK cycles back from the end of the data phase, so it does not depend on how long the transfer waited for the CORE side, because the request's synchronizer and the wait for ``d4_strobe`` both come before HOLD changes. It does depend on the HCLK period, with nominal ends 3 and 4 HCLK periods before the end. The margin also covers a synchronizer that resolves one HCLK cycle late, but only while the HCLK period is shorter than the D4 period. A write cut short by ``hresetn`` has no end of data phase and may take effect or not, as for any register write.
 
-On the layout the band moves by the clock and data arrivals. On release 1.1's layout of run R41 the acknowledge reaches the synchronizer's first stage, setup included, 537.2 ps after its CORE source edge at SS (298.1 at FF), the synchronizer's HCLK arrives 106.6 ps after the ``hclk`` edge (62.3), and ``clk_d4_out`` leaves its pin 323.8 ps after the D4 source edge (201.8). The band therefore lies 106.9 ps (34.0 ps) further from the end than in zero-delay simulation. The last update that obeys the old value then lies at most 4.25 cycles before the end, with the synchronizer one HCLK cycle late, and every update from 2.57 cycles on obeys the new value, both inside the stated band. ``make hold-band`` measures these arrivals on the sign-off extraction of the HOLD ECO's layout and fails where the stated band does not hold.
+On the layout the band moves by the clock and data arrivals. On release 1.1's layout of run R44 the acknowledge reaches the synchronizer's first stage, setup included, 504.0 ps after its CORE source edge at SS (294.0 at FF), the synchronizer's HCLK arrives 92.5 ps after the ``hclk`` edge (54.4), and ``clk_d4_out`` leaves its pin 329.8 ps after the D4 source edge (209.8). The band therefore lies 96.8 ps (35.6 ps) further from the end than in zero-delay simulation. The last update that obeys the old value then lies at most 4.25 cycles before the end, with the synchronizer one HCLK cycle late, and every update from 2.56 cycles on obeys the new value, both inside the stated band. ``make hold-band`` measures these arrivals on the sign-off extraction of the HOLD ECO's layout and fails where the stated band does not hold.
 
 At the 1.45 GHz speed grade the D4 period is 2.759 ns, and the same HCLK cycles give 2.72 to 3.62 cycles in zero-delay simulation, and 4.53 with a late synchronizer, which exceeds 4.4. The band of the grade is therefore stated as follows. The testbench checks the band of the first table, at the testbench's clocks (D4 at 337.5 MHz), for both releases and the grade.
 

@@ -398,3 +398,11 @@ Each row is one build whose result decided something. The records beside this fi
      - 0
      - 0
      - 71,693 and 64,564 (die)
+   * - R44, every level laid out again with the divider that runs through the CORE reset, whole sign-off runs with --record
+     - nls, nls_hold, nls_fast (second layout) and nls_compact SIGNOFF PASS; the grade's first run failed frozen on release 1.0's previous pins; own checks of 1.0, 1.1 and 1.2, HOLD band, changed paths, views and trials passed; the derivative's TCK skew in shift missed (67.8 ps); the cut proof of make eqcheck-hold undecided
+     - +46.4 (releases 1.0 and 1.1), +28.7 (derivative), +31.5 (grade)
+     - 0
+     - +13.0, +13.0, +11.9, +12.6
+     - 0
+     - 0
+     - 71,693 and 64,564 (die)
