@@ -39,14 +39,14 @@ Figures are from run R44 unless the cell names another run. Own clock checks rea
 
 ## Closed and open
 
-With the divider that runs through the CORE reset, releases 1.0, 1.1 and 1.3 were laid out again, and each whole sign-off run gave SIGNOFF PASS (run R44). The own checks, HOLD band, changed paths, views and trials of releases 1.0 and 1.1 passed, and so did release 1.3's, except its TCK skew in shift. The grade's own checks, HOLD band, abstract comparison, views, trial and proof passed. The known weaknesses and misses are these:
+With the divider that runs through the CORE reset, releases 1.0 to 1.3 were laid out again, and each whole sign-off run gave SIGNOFF PASS (run R44). The own checks, HOLD band, changed paths, views and trials of releases 1.0 and 1.1 passed, and so did release 1.3's, except its TCK skew in shift. The grade's own checks, HOLD band, abstract comparison, views, trial and proof passed. The known weaknesses and misses are these:
 
 - Release 1.3's new layout misses its TCK skew in shift: 67.8 ps against 60 ps, from a D4 flop to a D2 SRAM (run R44, listed in `signoff/pending`). Its HCLK delay holds; the D2 SRAMs now lie too late against D4 in shift. Its layout of run R42, which passed, carries the divider that stops on the reset history.
 - `make eqcheck-hold` proves the layout against its reference and release 1.0's netlist against its RTL, but its proof of the reference against the patched RTL with the joint loop cut at its sums ended undecided at its 240 s budget, and again at 900 s with 311 registers left without a partner (run R44). CI runs the two decided proofs (`make eqcheck-hold-decided`); the sign-off's `rtl` check of release 1.1 proved 42,178 of its 43,317 compare points against the patched RTL and left the rest to random cycles.
 - Release 1.0's pin placer follows the netlist, so the new divider moved 301 of its signal pins along their edges and changed the order of 7 against run R41's layout (found by the grade's first sign-off run, run R44); the grade and the HOLD ECO take the new pins, and a chip top built on run R41's pins must take them again.
 - No fresh-clone `make signoff` or release run (`--release`) was run on the layouts of run R44, and the drop at the other bump alignments was not run again on release 1.0's new layout.
 - The DRC coverage by window was not run on the new layouts; it takes about thirty deck runs of close to an hour each on 3 threads for one layout (run R38). The coverage files in `runs/` belong to the layouts of runs R28, R36 and R38, so `make drc-coverage-check` fails at release 1.0's GDS, whose checksum is not the one its file records, and the default draw of each sign-off run judged only its own windows.
-- The integration notes' figures that name runs before R44 (clock arrivals, power, scan chains, trial tables, the HOLD band's arrivals) were measured on the earlier layouts.
+- The integration notes' figures that name runs before R44 (clock arrivals, power, scan chains, trial tables) were measured on the earlier layouts.
 - The dividers run through the CORE reset, so no register's power-up value can stop them. The power-up run covers the reset from 24 random start states (`make powerup-states`) and from 80 start states with the CORE reset synchronizer in reset and the reset history at 1 (`make powerup-start-states`); other start states are not simulated. In the four-state run the phase counter is unknown until the release, so the forwarded clocks are unknown in each CORE high phase of the power-up reset; that run checks the outputs only after the reset.
 - A mutant survives in the default draw of every level: `nls_lane_array.sv` line 258 (run R44). The survivors of the earlier draws (runs R09 and R14) are listed there with their reasons.
 - The proof of release 1.1 cuts the joint loop at its sums. That the cut nets carry the sums rests on a simulation, on cone equality with release 1.0's netlist and on release 1.0's proof (run R18).
