@@ -2,7 +2,7 @@
 
 `nls` is the network-listen synchronizer of an EN-DC small-cell baseband SoC. It decimates four LTE and NR antenna streams to 3.84 Msps and keeps 2 ms captures of them, searches the captures for PSS, SSS and CRS references with 17 complex correlators, tracks the peaks and the frequency error, and sends a 56-bit correction word to the chip's timing controller. It is one flat ASAP7 block, top module `nls_top`, with CLK_CORE at 1.35 GHz, divided clocks D2 (675 MHz) and D4 (337.5 MHz), a 400 MHz AHB-Lite slave and 42 SRAMs.
 
-<img src="doc/images/nls_placement.png" width="420" alt="Placement of nls by unit, with the SRAMs and the PLL keep-out (run R41)">
+<img src="doc/images/nls_placement.png" width="420" alt="Placement of nls by unit, with the SRAMs and the PLL keep-out (run R44)">
 
 ## Targets and results
 
