@@ -299,7 +299,7 @@ The NLS interface specification gives the ports and the outcome of each reset (s
      - 32 ``clk_core`` cycles (23.7 ns) while ``clk_core`` runs
      - asynchronous, synchronized inside on CLK_CORE
      - ``corr_valid`` is 0 from the 16th CORE cycle after ``rst_n`` falls, and ``corr_word`` is 0. Ingress samples are dropped. AHB accesses to the CORE group get ERROR, and STATUS bit 0 reads 1. The interrupt causes clear. The forwarded clocks keep their rates. The HCLK registers keep their values.
-     - The CORE group leaves reset 17 CORE cycles after the synchronizer releases, and the D2 and D4 logic 4 and 8 cycles after that. Software waits for STATUS bit 0 to read 0 before its first access to a CORE register. The forwarded clocks take the same phase after every reset: ``clk_d2_out`` first rises at the 4th and ``clk_d4_out`` at the 6th ``clk_core`` rising edge after ``rst_n`` rises, and no divided period is shortened.
+     - The CORE group leaves reset 17 CORE cycles after the synchronizer releases, and the D2 and D4 logic 4 and 8 cycles after that. Software waits for STATUS bit 0 to read 0 before its first access to a CORE register. The forwarded clocks take the same phase after every reset: ``clk_d2_out`` rises at the 4th and ``clk_d4_out`` at the 6th ``clk_core`` rising edge after ``rst_n`` rises and at their rates from there; before the 3rd edge they still run at their rates, and no divided period is shortened.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - released synchronously to ``hclk``, timed with the AHB input budget (1,375 ps)

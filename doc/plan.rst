@@ -104,7 +104,7 @@ CORE group reset sequence
    * - within 12
      - the D4 reset synchronizer asserts the D4 reset, and at the next D4 edge every D4 register, ``corr_valid`` included, is cleared
    * - release + 0
-     - the synchronizer output rises; in this cycle both divider enables are held low and the phase counter goes on from 1, so the first D2 edge follows 2 CORE cycles later and the first D4 edge 4 cycles later
+     - the synchronizer output rises; in this cycle both divider enables are held low and the phase counter goes on from 1, so the next D2 edge follows 2 CORE cycles later and the next D4 edge 4 cycles later
    * - release + 17
      - the CORE reset is released
    * - release + 17 + 4 and + 8
